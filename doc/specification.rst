@@ -49,7 +49,7 @@ P0            CARRIER_PHASE      any 32-bit value
 K             FFT_SHIFT          0 to 15
 T             THRESHOLD          0 to 65,535
 tag           PASS_TAG           0 to 255
-L             (parameter LANES)  12 to 24, not 19, 23 or 24
+L             (parameter LANES)  12 to 22, not 19
 ============  =================  ==========================================
 
 A start with N, S, E or H outside these ranges is refused (see
@@ -65,7 +65,8 @@ Derived quantities:
 * D = ceil(L/4), the cells the detector takes each cycle.
 * W = max(E, ceil(4L/D)), the cycles each store word is held by the combiner.
 * R = ceil(S/L), the number of rounds.
-* The combine phase lasts exactly 128 x W x R cycles when nothing stalls.
+* The combine phase lasts exactly 128 x W x R cycles when nothing stalls,
+  from the first store read to the end of the last word's W-cycle slot.
 
 At L = 16 and E = 16, W = 16. A 100-chip secondary code then combines in
 128 x 16 x 7 = 14,336 cycles, with no gap between words or rounds.
@@ -118,7 +119,8 @@ exp(-j theta):
 
   yQ = rnd(Q x C - I x S, 3)
 
-Both lie within -14 to 14 and are carried as 5-bit two's complement.
+Both lie within -9 to 9, because |C| + |S| never exceeds 9, and are carried
+as 5-bit two's complement.
 
 Code replica
 ------------
@@ -149,7 +151,7 @@ segment j and code bin k is
   that segment
 
 in 16-bit two's complement for I and Q. A segment holds at most 320 groups,
-so no sum exceeds 320 x 4 x 14 = 17,920 in magnitude and none saturates.
+so no sum exceeds 320 x 4 x 9 = 11,520 in magnitude and none saturates.
 
 Doppler FFT
 -----------
@@ -157,7 +159,7 @@ Doppler FFT
 For each epoch e and code bin k, the 16 partial sums x[j] = P[e][j][k] are
 transformed by a radix-2 decimation-in-frequency FFT with 20-bit two's
 complement I and Q in every stage. No stage overflows, because no output
-component can exceed 16 x 17,920 x sqrt(2) < 2^19.
+component can exceed 16 x 11,520 x sqrt(2) < 2^19.
 
 A stage of span s (8, then 4, 2 and 1) works on blocks of 2s values. For the
 value pair (u[b + t], u[b + t + s]) of block b and t = 0 to s-1 it writes
@@ -251,11 +253,13 @@ A cell is a candidate when M >= T. The cells are taken in this order: round r,
 then word w, then lane l, then cell c. Within a word the detector takes D cells
 a cycle, cell number j = 4l + c in increasing order. The four best candidates
 of the pass are kept, ranked by M. On equal magnitude the cell taken first
-ranks higher, and both are kept. Because the order depends on L, the model
+ranks higher, and both are kept. When more than four candidates tie, the
+first four in that order are kept. Because the order depends on L, the model
 takes L as a parameter.
 
 Two hypotheses whose E-chip windows are equal, or complementary, give equal
-magnitudes. This happens for a few E5 pilot codes whose characteristic
+magnitudes, unless a sum saturates (sat16 gives 32,767 where the complement
+gives -32,768). This happens for a few E5 pilot codes whose characteristic
 length is just above 16. Both then appear among the four best, in the order
 above, and you resolve them with a later pass.
 
@@ -263,7 +267,8 @@ Reports
 -------
 
 Each pass ends with exactly four reports, rank 0 first. A rank with no
-candidate is reported with FOUND = 0 and zero in the cell fields.
+candidate is reported with FOUND = 0 and zero in MAGNITUDE, PHASE, CODE_BIN
+and DOPPLER. RANK, LAST, TAG and PASS are filled as usual.
 
 =======  ==========  ===================================================
 bits     field       content

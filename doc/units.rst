@@ -135,8 +135,9 @@ Combiner, detector and result port
 It loads each round's secondary window through the secondary read port,
 reads the store word by word with the epoch inner, and broadcasts each word
 to its ``LANES`` ``acq_lane`` instances. It counts the cycles of the combine
-phase, from the first store read to the last, in ``combine_cycles[31:0]``
-(held cycles not counted). ``acq_detector`` takes D cells a cycle and keeps
+phase in ``combine_cycles[31:0]``, from the first store read to the end of
+the last word's W-cycle slot, so the count is 128 x W x R without stalls
+even when E < W (held cycles are not counted). ``acq_detector`` takes D cells a cycle and keeps
 the best four. ``acq_result_port`` sends the four reports, drives
 ``res_valid`` (flop ANDed with ``rst_n``) and ``res_data``, and pulses
 ``reports_done`` when the fourth is taken. Inputs ``cfg_secondary_length``,

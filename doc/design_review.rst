@@ -1,0 +1,89 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below has its failing case, its severity, the fix
+now in the specification and the test or run that covers it. Bench runs are
+named by their plusargs (``test=stalls`` is ``tb/bhola_acq_tb.sv`` run with
+``+test=stalls``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - DR-1
+     - An E5a carrier 250 Hz off a bin centre turns 90 degrees an epoch, and
+       16 coherent terms sum to zero.
+     - serious
+     - The specification states the coherent coverage of a pass. You step
+       the NCO by 1/(E Tp) between passes.
+     - ``test=doppler``: case ``doppler_inside`` reports the planted cell at
+       rank 0, and ``doppler_quarter`` is bit-exact to the model.
+   * - DR-2
+     - At 16 lanes and 8 epochs only 32 of 64 cells reach the detector
+       before the shadow registers are overwritten.
+     - serious
+     - Each word is held W = max(E, ceil(4L/D)) cycles with D = ceil(L/4).
+     - ``test=epochs`` (E = 4 and E = 1) bit-exact; ``test=workload``
+       measures 14,336 cycles.
+   * - DR-3
+     - ``smp_valid`` drops for one cycle and the front end takes the held
+       group twice, so the NCO and code run a group ahead.
+     - serious
+     - A valid bit travels with each group; the NCO, code generator,
+       counters and correlators advance only on valid groups.
+     - ``test=stalls``: single-cycle drops at 30% duty, bit-exact, with the
+       accepted transfers counted.
+   * - DR-4
+     - ``rst_n`` falls between edges while samples stream, and ``smp_ready``
+       stays high until the next edge.
+     - serious
+     - Each handshake output is ANDed with its raw reset input.
+     - ``test=reset_core`` and ``test=reset_apb``: outputs checked before
+       the next edge, and an access in the first cycle after each reset.
+   * - DR-5
+     - Any N under 512 chips oversubscribes the single-port corner-turn
+       buffer.
+     - serious
+     - N must be even, from 1,024 to 10,230; a start outside is refused.
+     - ``test=apb``: starts at 1,022 and 10,232 refused; ``min_length``
+       (N = 1,024) bit-exact.
+   * - DR-6
+     - Two secondary positions with equal 16-chip windows tie, and the
+       reported phase was arbitrary.
+     - serious
+     - The cell taken first ranks higher, and both are kept.
+     - ``test=tie``.
+   * - DR-7
+     - Rounds are whole, so 24 lanes take 10,240 cycles for a 100-chip code
+       instead of 9,557.
+     - minor
+     - The combine time is 128 x W x ceil(S/L), and LANES avoids 19, 23
+       and 24.
+     - ``test=workload`` (``FIGURE combine_cycles``).
+   * - DR-8
+     - With a registered ``res_ready``, a report taken at one edge is
+       offered again in the next cycle.
+     - minor
+     - ``res_ready`` drives the output register's load enable through one
+       gate.
+     - ``test=stalls``: long stretches of ``res_ready`` high, every report
+       seen once.
+   * - DR-9
+     - Four general complex multipliers would exceed the whole FFT
+       estimate.
+     - minor
+     - Constant shift-and-add twiddles; cells counted at the first
+       synthesis.
+     - First synthesis, cells by unit in ``runs/``.
+   * - DR-10
+     - The ``smp_ready`` output budget measured from the clock pin through
+       a 250 ps tree.
+     - not a fault
+     - Port budgets count from the mean clock arrival.
+     - Placed timing of ``smp_ready`` at the slow corner, in ``runs/``.
