@@ -1,0 +1,1086 @@
+// Bhola-ACQ top-level testbench
+
+`timescale 1ns/1ps
+
+module bhola_acq_tb;
+
+  import acq_tb_addresses_pkg::*;
+
+  localparam int MAX_GROUPS = 81840;
+
+  // Modes of res_ready, as in the result sink
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_STRETCH = 3;
+  localparam int READY_TAKE_ONE = 4;
+  localparam int READY_TOGGLE = 5;
+
+  // Clocks and resets
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  real  period_ns = 0.941;
+  bit   clocks_running = 0;
+
+  // Ports
+  logic        smp_valid;
+  logic        smp_ready;
+  logic [31:0] smp_data;
+  logic        res_valid;
+  logic        res_ready;
+  logic [63:0] res_data;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        irq;
+  logic [7:0]  scan_out;
+
+  // Case data, with a top bit in the file copies that marks an entry the file did not fill
+  logic [32:0] cfg_file [0:15];
+  logic [64:0] code_file [0:255];
+  logic [64:0] expected_file [0:3];
+  logic [31:0] cfg [0:15];
+  logic [63:0] code [0:255];
+  logic [63:0] expected [0:3];
+  string       case_name = "";
+  string       case_dir = "tests/cases";
+  string       test_name = "";
+  int          seed = 1;
+  int          lanes = 0;
+  int          passes_since_reset = 0;
+  int          combine_cycles = 0;
+  bit          pass_count_known = 1;
+  bit          bench_ready = 0;
+
+  bhola_acq dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .smp_valid(smp_valid),
+    .smp_ready(smp_ready),
+    .smp_data(smp_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .scan_en(1'b0),
+    .scan_mode(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  acq_tb_apb_master u_apb (
+    .pclk(pclk),
+    .presetn(presetn),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  acq_tb_sample_source #(.MAX_GROUPS(MAX_GROUPS)) u_source (
+    .clk(clk),
+    .rst_n(rst_n),
+    .smp_ready(smp_ready),
+    .res_ready(res_ready),
+    .smp_valid(smp_valid),
+    .smp_data(smp_data)
+  );
+
+  acq_tb_result_sink u_sink (
+    .clk(clk),
+    .rst_n(rst_n),
+    .res_valid(res_valid),
+    .res_data(res_data),
+    .res_ready(res_ready)
+  );
+
+  // Core clock at +period_ns, split into whole picoseconds
+  initial begin
+    int period_ps;
+    wait (clocks_running);
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    forever begin
+      #((period_ps - period_ps / 2) / 1000.0);
+      clk = 1;
+      #((period_ps / 2) / 1000.0);
+      clk = 0;
+    end
+  end
+
+  // APB clock at 10 ns, offset from the core clock
+  initial begin
+    wait (clocks_running);
+    #1.3;
+    forever begin
+      #5;
+      pclk = ~pclk;
+    end
+  end
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %s", reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic note(input string message);
+    $display("[%10.3f us] %s", $realtime / 1000.0, message);
+  endtask
+
+  task automatic wait_pclk(input int cycles);
+    repeat (cycles)
+      @(posedge pclk);
+  endtask
+
+  // Register access
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    u_apb.run(APB_READ, 0, address);
+    data = u_apb.read_data;
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input int max_waits = 1000);
+    u_apb.run(APB_WRITE, 1, address, data, 32'hFFFF_FFFF, max_waits);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] value,
+                            input logic [31:0] mask = 32'hFFFF_FFFF);
+    u_apb.run(APB_EXPECT, 0, address, value, mask);
+  endtask
+
+  // Expect an access to complete with pslverr within max_waits wait states
+  task automatic refused(input bit write, input logic [11:0] address, input logic [31:0] data,
+                         input string what, input int max_waits = 1000);
+    u_apb.run(APB_REFUSED, write, address, data, 32'hFFFF_FFFF, max_waits, 0, what);
+  endtask
+
+  task automatic expect_status(input logic [4:0] value, input logic [4:0] mask, input string when);
+    u_apb.run(APB_EXPECT, 0, STATUS, {27'h0, value}, {27'h0, mask}, 1000, 0, {" ", when});
+  endtask
+
+  task automatic expect_irq(input logic level, input string when);
+    wait_pclk(3);
+    if (irq !== level)
+      fail($sformatf("irq is %0d %s, expected %0d", irq, when, level));
+  endtask
+
+  task automatic wait_core_ready(input string when);
+    logic [31:0] data;
+    for (int i = 0; i < 200; i++) begin
+      reg_read(STATUS, data);
+      if (data[CORE_READY])
+        return;
+    end
+    fail($sformatf("CORE_READY still 0 %s", when));
+  endtask
+
+  task automatic expect_reset_values(input bit busy);
+    logic [11:0] address [0:15];
+    logic [31:0] value [0:15];
+    address = '{CONTROL, IRQ_STATUS, IRQ_ENABLE, PRIMARY_LENGTH, SECONDARY_LENGTH, SECONDARY_BASE, EPOCHS,
+                CODE_PHASE, CARRIER_STEP, CARRIER_PHASE, FFT_SHIFT, THRESHOLD, PASS_TAG, CODE_ADDR,
+                CODE_DATA_LO, CODE_DATA_HI};
+    value = '{0, 0, 0, 1023, 1, 160, 16, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    expect_status({1'b1, 3'b000, busy}, 5'b11111, "after a reset");
+    for (int i = 0; i < 16; i++)
+      reg_expect(address[i], value[i]);
+    if (irq !== 0)
+      fail("irq high after a reset");
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles)
+      @(posedge clk);
+  endtask
+
+  // Resets
+
+  task automatic reset_all();
+    logic [31:0] data;
+    rst_n = 0;
+    presetn = 0;
+    u_source.disarm();
+    u_sink.allowed = 0;
+    u_sink.set_mode(READY_HIGH);
+    wait_pclk(8);
+    #3.1;
+    presetn = 1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    passes_since_reset = 0;
+    wait_core_ready("after the first reset");
+    reg_read(ID, data);
+    if (data[31:16] !== 16'h4143 || data[15:8] !== 8'h01)
+      fail($sformatf("ID reads 0x%08h, expected 0x4143_01xx", data));
+    lanes = int'(data[7:0]);
+    if (lanes < 12 || lanes > 24 || lanes == 19 || lanes == 23 || lanes == 24)
+      fail($sformatf("ID gives LANES = %0d, outside the supported set", lanes));
+    note($sformatf("out of reset, ID 0x%08h, LANES %0d", data, lanes));
+  endtask
+
+  // Assert rst_n between clk edges and check the handshake outputs at once
+  task automatic assert_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.4);
+    rst_n = 0;
+    passes_since_reset = 0;
+    u_source.offer_only(cfg[12]);
+    #0.02;
+    if (smp_ready !== 0)
+      fail("smp_ready still high 20 ps after rst_n fell");
+    if (res_valid !== 0)
+      fail("res_valid still high 20 ps after rst_n fell");
+    note("rst_n asserted between clk edges, smp_ready and res_valid low at once");
+  endtask
+
+  task automatic release_core_reset();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    note("rst_n released");
+  endtask
+
+  // Cases
+
+  function automatic int combine_cycles_for(input int epochs, input int secondary_length);
+    int detector_width;
+    int word_cycles;
+    int rounds;
+    detector_width = (lanes + 3) / 4;
+    word_cycles = (4 * lanes + detector_width - 1) / detector_width;
+    if (epochs > word_cycles)
+      word_cycles = epochs;
+    rounds = (secondary_length + lanes - 1) / lanes;
+    return 128 * word_cycles * rounds;
+  endfunction
+
+  task automatic check_file(input string path);
+    int file;
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail($sformatf("cannot open case file %s", path));
+    $fclose(file);
+  endtask
+
+  task automatic load_case(input string name);
+    string base;
+    int groups;
+    base = {case_dir, "/", name};
+    check_file({base, ".cfg.hex"});
+    check_file({base, ".code.hex"});
+    check_file({base, ".exp.hex"});
+    check_file({base, ".smp.hex"});
+    for (int i = 0; i < 16; i++)
+      cfg_file[i] = {1'b1, 32'h0};
+    for (int i = 0; i < 256; i++)
+      code_file[i] = {1'b1, 64'h0};
+    for (int i = 0; i < 4; i++)
+      expected_file[i] = {1'b1, 64'h0};
+    $readmemh({base, ".cfg.hex"}, cfg_file);
+    $readmemh({base, ".code.hex"}, code_file);
+    $readmemh({base, ".exp.hex"}, expected_file);
+    for (int i = 0; i < 16; i++) begin
+      if (cfg_file[i][32])
+        fail($sformatf("%s.cfg.hex has no line %0d", name, i));
+      cfg[i] = cfg_file[i][31:0];
+    end
+    for (int i = 0; i < 256; i++) begin
+      if (code_file[i][64])
+        fail($sformatf("%s.code.hex has no word %0d", name, i));
+      code[i] = code_file[i][63:0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (expected_file[i][64])
+        fail($sformatf("%s.exp.hex has no report %0d", name, i));
+      expected[i] = expected_file[i][63:0];
+    end
+    u_source.load({base, ".smp.hex"}, groups);
+
+    // Check the case against the design and the specification
+    if (cfg[12] != cfg[3] * cfg[0] / 2)
+      fail($sformatf("%s: %0d sample groups stated, E x N/2 is %0d", name, cfg[12], cfg[3] * cfg[0] / 2));
+    if (groups != cfg[12])
+      fail($sformatf("%s.smp.hex holds %0d groups, expected %0d", name, groups, cfg[12]));
+    if (cfg[13] != 256)
+      fail($sformatf("%s: %0d code words stated, expected 256", name, cfg[13]));
+    if (cfg[10] != lanes)
+      fail($sformatf("%s expects LANES = %0d, the design has %0d", name, cfg[10], lanes));
+    if (cfg[11] != combine_cycles_for(cfg[3], cfg[1]))
+      fail($sformatf("%s states COMBINE_CYCLES %0d, the specification gives %0d",
+                     name, cfg[11], combine_cycles_for(cfg[3], cfg[1])));
+    for (int i = 0; i < 4; i++)
+      if (expected[i][63:48] != 0)
+        fail($sformatf("%s.exp.hex report %0d has a nonzero PASS field", name, i));
+    case_name = name;
+    note($sformatf("case %s loaded: N=%0d S=%0d B=%0d E=%0d H=%0d K=%0d T=%0d tag=%0d, %0d groups",
+                   name, cfg[0], cfg[1], cfg[2], cfg[3], cfg[4], cfg[7], cfg[8], cfg[9], cfg[12]));
+  endtask
+
+  task automatic load_code();
+    reg_write(CODE_ADDR, 0);
+    for (int word = 0; word < 256; word++) begin
+      reg_write(CODE_DATA_LO, code[word][31:0]);
+      reg_write(CODE_DATA_HI, code[word][63:32], 200);
+      if (word == 0)
+        reg_expect(CODE_ADDR, 1);
+    end
+    reg_expect(CODE_ADDR, 0);
+    note($sformatf("code image of %s loaded, 256 words", case_name));
+  endtask
+
+  task automatic configure(input logic [31:0] irq_enable = 1);
+    logic [11:0] address [0:9];
+    address = '{PRIMARY_LENGTH, SECONDARY_LENGTH, SECONDARY_BASE, EPOCHS, CODE_PHASE,
+                CARRIER_STEP, CARRIER_PHASE, FFT_SHIFT, THRESHOLD, PASS_TAG};
+    for (int i = 0; i < 10; i++)
+      reg_write(address[i], cfg[i][31:0]);
+    for (int i = 0; i < 10; i++)
+      reg_expect(address[i], cfg[i][31:0]);
+    reg_write(IRQ_ENABLE, irq_enable);
+  endtask
+
+  // Passes
+
+  task automatic start_pass(input bit stalls = 0, input bit valid_after_end = 0,
+                            input int ready_mode = READY_HIGH);
+    u_source.arm(cfg[12], stalls, valid_after_end);
+    u_sink.expect_pass();
+    u_sink.set_mode(ready_mode);
+    reg_write(CONTROL, 1, 200);
+    passes_since_reset++;
+    note($sformatf("pass %0d started: case %s", passes_since_reset - 1, case_name));
+    expect_status(5'b00001, 5'b01111, "after an accepted start");
+    if (!stalls && ready_mode == READY_HIGH)
+      for (int i = 0; u_source.transfers == 0; i++) begin
+        if (i > 200)
+          fail("no sample taken within 200 cycles of an accepted start");
+        @(posedge clk);
+      end
+  endtask
+
+  task automatic wait_samples();
+    longint limit;
+    limit = 4 * longint'(cfg[12]) + 20000;
+    for (longint i = 0; u_source.transfers < cfg[12]; i++) begin
+      if (i > limit)
+        fail($sformatf("only %0d of %0d sample groups taken after %0d cycles",
+                       u_source.transfers, cfg[12], limit));
+      @(posedge clk);
+    end
+    note($sformatf("all %0d sample groups taken", cfg[12]));
+  endtask
+
+  // Poll STATUS until DONE. BUSY and DONE must change together, and only
+  // after the fourth report.
+  task automatic wait_done();
+    logic [31:0] data;
+    realtime deadline;
+    deadline = $realtime + (4.0 * cfg[11] + 40000.0) * period_ns + 20000.0;
+    forever begin
+      reg_read(STATUS, data);
+      if (data[BUSY] && data[DONE])
+        fail("STATUS shows BUSY and DONE together");
+      if (!data[BUSY] && !data[DONE])
+        fail($sformatf("STATUS shows neither BUSY nor DONE during a pass, %0d reports taken", u_sink.count));
+      if (data[DONE]) begin
+        if (u_sink.count != 4)
+          fail($sformatf("DONE set with only %0d reports taken", u_sink.count));
+        break;
+      end
+      if ($realtime > deadline)
+        fail($sformatf("pass not done in time, %0d reports taken", u_sink.count));
+    end
+    note("DONE");
+  endtask
+
+  function automatic string fields(input logic [63:0] report);
+    return $sformatf("MAG %0d PHASE %0d BIN %0d DOPPLER %0d RANK %0d FOUND %0d LAST %0d TAG %0d PASS %0d",
+                     report[15:0], report[26:16], report[31:27], report[35:32], report[37:36],
+                     report[38], report[39], report[47:40], report[63:48]);
+  endfunction
+
+  // Compare one report with the expected one, the tag given apart
+  function automatic bit report_matches(input int rank, input logic [63:0] report, input logic [7:0] tag);
+    logic [63:0] want;
+    want = expected[rank];
+    want[47:40] = tag;
+    want[63:48] = 16'(passes_since_reset - 1);
+    if (report === want)
+      return 1;
+    $display("  rank %0d received 0x%016h: %s", rank, report, fields(report));
+    $display("  rank %0d expected 0x%016h: %s", rank, want, fields(want));
+    return 0;
+  endfunction
+
+  task automatic compare_reports(input logic [7:0] tag);
+    bit good;
+    good = 1;
+    for (int rank = 0; rank < 4; rank++)
+      if (!report_matches(rank, u_sink.reports[rank], tag))
+        good = 0;
+    if (!good)
+      fail($sformatf("reports of case %s differ from the expected ones", case_name));
+    note($sformatf("four reports of %s match, PASS field %0d", case_name, passes_since_reset - 1));
+  endtask
+
+  // Finish a started pass: samples, reports, DONE, interrupt and counters
+  task automatic finish_pass(input int ready_mode_after_samples = -1, input bit start_error = 0,
+                             input bit print_figure = 0);
+    logic [31:0] enable;
+    logic [31:0] pending;
+    wait_samples();
+    if (ready_mode_after_samples >= 0)
+      u_sink.set_mode(ready_mode_after_samples);
+    wait_done();
+    compare_reports(cfg[9][7:0]);
+    u_sink.allowed = 0;
+    expect_status({1'b1, 1'b0, start_error, 1'b1, 1'b0}, 5'b11111, "after DONE");
+
+    // Check the DONE event and clear it
+    reg_read(IRQ_ENABLE, enable);
+    if (enable[0])
+      expect_irq(1, "after DONE with the DONE event enabled");
+    reg_expect(IRQ_STATUS, 32'h1, 32'h1);
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_read(IRQ_STATUS, pending);
+    if (pending[0])
+      fail("IRQ_STATUS DONE bit still set after writing 1 to it");
+    expect_irq(|(pending[1:0] & enable[1:0]), "after the DONE event was cleared");
+
+    reg_read(COMBINE_CYCLES, combine_cycles);
+    if (print_figure)
+      $display("FIGURE combine_cycles %0d", combine_cycles);
+    if (combine_cycles != cfg[11])
+      fail($sformatf("COMBINE_CYCLES reads %0d, expected %0d", combine_cycles, cfg[11]));
+    if (pass_count_known)
+      reg_expect(PASS_COUNT, passes_since_reset);
+    note($sformatf("pass done, COMBINE_CYCLES %0d", combine_cycles));
+
+    // Give a fifth report the time to show
+    wait_clk(200);
+  endtask
+
+  task automatic run_case(input string name);
+    load_case(name);
+    load_code();
+    configure();
+    start_pass();
+    finish_pass();
+  endtask
+
+  // Runs
+
+  task automatic test_workload();
+    longint span;
+    load_case("workload");
+    load_code();
+    configure();
+    start_pass(0, 1, READY_HIGH);
+    finish_pass(-1, 0, 1);
+    span = u_source.last_transfer_cycle - u_source.first_transfer_cycle + 1;
+    note($sformatf("correlation phase: %0d groups in %0d cycles", cfg[12], span));
+    if (span != longint'(cfg[12]))
+      fail($sformatf("%0d groups took %0d cycles with valid and ready high", cfg[12], span));
+    note($sformatf("last group to first report: %0d cycles",
+                   u_sink.first_report_cycle - u_source.last_transfer_cycle));
+  endtask
+
+  task automatic test_stalls();
+    u_source.seed(seed);
+    u_sink.seed(seed);
+    load_case("workload");
+    load_code();
+    configure();
+
+    // Drop both at random while samples stream, then toggle res_ready so
+    // that every report is offered across a change of res_ready
+    note("pass with random drops of smp_valid and res_ready, then res_ready low one cycle in three");
+    u_sink.measure = 1;
+    u_sink.measured_cycles = 0;
+    u_sink.low_cycles = 0;
+    start_pass(1, 1, READY_RANDOM);
+    finish_pass(READY_TOGGLE);
+    note($sformatf("smp_valid dropped in %0d of %0d cycles (%0d%%), res_ready low in %0d of %0d (%0d%%)",
+                   u_source.dropped_cycles, u_source.free_cycles,
+                   100 * u_source.dropped_cycles / u_source.free_cycles,
+                   u_sink.low_cycles, u_sink.measured_cycles,
+                   100 * u_sink.low_cycles / u_sink.measured_cycles));
+    if (u_source.dropped_cycles * 100 < u_source.free_cycles * 20 ||
+        u_sink.low_cycles * 100 < u_sink.measured_cycles * 20)
+      fail("injected stall duty below 20%");
+
+    // Alternate long stretches of res_ready high with random drops, then
+    // hold it high while the reports leave back to back
+    note("pass with res_ready in long stretches, then held high for the reports");
+    u_sink.measured_cycles = 0;
+    u_sink.low_cycles = 0;
+    start_pass(1, 0, READY_STRETCH);
+    finish_pass(READY_HIGH);
+    note($sformatf("smp_valid dropped in %0d of %0d cycles, res_ready low in %0d of %0d",
+                   u_source.dropped_cycles, u_source.free_cycles,
+                   u_sink.low_cycles, u_sink.measured_cycles));
+    u_sink.measure = 0;
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] data;
+    logic [31:0] address_before;
+    logic        error;
+    logic [11:0] config_address [0:9];
+    config_address = '{PRIMARY_LENGTH, SECONDARY_LENGTH, SECONDARY_BASE, EPOCHS, CODE_PHASE,
+                       CARRIER_STEP, CARRIER_PHASE, FFT_SHIFT, THRESHOLD, PASS_TAG};
+    load_case("short_epochs");
+    load_code();
+    configure();
+
+    // Reset while samples stream
+    start_pass();
+    while (u_source.transfers < cfg[12] / 2)
+      @(posedge clk);
+    @(posedge clk);
+    if (!smp_ready)
+      fail("smp_ready low in mid-traffic before the reset");
+    u_sink.allowed = 0;
+    assert_core_reset();
+
+    // Check APB while the core is in reset
+    wait_pclk(4);
+    expect_status(5'b00000, 5'b10001, "during rst_n");
+    refused(1, CONTROL, 32'h1, "START during rst_n", 4);
+    note("START during rst_n refused at once");
+    reg_read(CODE_ADDR, address_before);
+    reg_write(CODE_DATA_LO, 32'hFFFF_FFFF);
+    refused(1, CODE_DATA_HI, 32'hFFFF_FFFF, "code write during rst_n", 4);
+    reg_expect(CODE_ADDR, address_before);
+    note("code write during rst_n refused at once, CODE_ADDR unchanged");
+    for (int i = 0; i < 10; i++)
+      reg_expect(config_address[i], cfg[i][31:0]);
+    wait_pclk(10);
+    expect_status(5'b00000, 5'b10001, "late in rst_n");
+    release_core_reset();
+
+    // Start in the first cycle after the reset, which may be refused until CORE_READY
+    u_source.arm(cfg[12], 0, 0);
+    u_sink.expect_pass();
+    u_sink.set_mode(READY_HIGH);
+    u_apb.run(APB_ACCESS, 1, CONTROL, 32'h1, 32'hFFFF_FFFF, 200, 1);
+    data = u_apb.read_data;
+    error = u_apb.error;
+    if (error) begin
+      note("START in the first pclk cycle after rst_n refused, polling CORE_READY");
+      wait_core_ready("after rst_n rose");
+      reg_write(CONTROL, 1, 200);
+    end else begin
+      note("START in the first pclk cycle after rst_n accepted");
+    end
+    passes_since_reset++;
+    note("pass started after rst_n, without reloading the code or the configuration");
+    finish_pass();
+
+    // Reset while a report is offered and res_ready is low
+    start_pass(0, 0, READY_TAKE_ONE);
+    for (int i = 0; !(u_sink.count == 1 && res_valid && !res_ready); i++) begin
+      if (i > 4 * cfg[11] + 40000)
+        fail("no second report offered while res_ready was low");
+      @(posedge clk);
+    end
+    wait_clk(5);
+    if (!res_valid)
+      fail("res_valid low before the reset while a report was offered");
+    u_sink.allowed = 0;
+    assert_core_reset();
+    u_sink.set_mode(READY_HIGH);
+    wait_pclk(4);
+    expect_status(5'b00000, 5'b10001, "during rst_n in the report phase");
+    wait_pclk(10);
+    release_core_reset();
+    u_apb.run(APB_ACCESS, 0, STATUS, 32'h0, 32'hFFFF_FFFF, 200, 1);
+    data = u_apb.read_data;
+    error = u_apb.error;
+    if (error)
+      fail("read of STATUS in the first pclk cycle after rst_n returned pslverr");
+    note($sformatf("STATUS read in the first pclk cycle after rst_n: 0x%02h", data[4:0]));
+    wait_core_ready("after rst_n rose");
+    wait_clk(3000);
+    expect_status(5'b10000, 5'b11111, "after rst_n ended a pass");
+    reg_expect(PASS_COUNT, 0);
+    note("pass ended by rst_n sent no further report, no DONE");
+
+    // Run a whole pass again
+    start_pass();
+    finish_pass();
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] data;
+    logic        error;
+    load_case("short_epochs");
+    load_code();
+    configure(3);
+
+    // Raise the ERROR event during the pass, so irq is high before the reset
+    start_pass();
+    refused(1, CONTROL, 32'h1, "START while BUSY");
+    expect_irq(1, "after a refused start with the ERROR event enabled");
+    while (u_source.transfers < cfg[12] / 4)
+      @(posedge clk);
+
+    // Assert presetn while an access has pready high
+    u_apb.run(APB_OPEN_READ, 0, STATUS);
+    #2;
+    if (!apb_pready)
+      fail("apb_pready fell before the reset");
+    presetn = 0;
+    #0.02;
+    if (apb_pready !== 0)
+      fail("apb_pready still high 20 ps after presetn fell");
+    note("presetn asserted between pclk edges with an access open, apb_pready low at once");
+    wait_pclk(3);
+    #1;
+    u_apb.run(APB_IDLE, 0, 12'h0, 32'h0, 32'hFFFF_FFFF, 0, 1);
+    if (irq !== 0)
+      fail("irq still high three pclk cycles into presetn");
+    wait_pclk(7);
+    #3;
+
+    // Access in the first cycle after the reset. PASS_COUNT counts from
+    // rst_n but is also a register, so its value after presetn is left open.
+    presetn = 1;
+    pass_count_known = 0;
+    u_apb.run(APB_ACCESS, 0, ID, 32'h0, 32'hFFFF_FFFF, 200, 1);
+    data = u_apb.read_data;
+    error = u_apb.error;
+    if (error || data[31:16] !== 16'h4143 || data[7:0] !== 8'(lanes))
+      fail($sformatf("ID read in the first pclk cycle after presetn gave 0x%08h, pslverr %0d", data, error));
+    note($sformatf("ID read in the first pclk cycle after presetn: 0x%08h after %0d wait states",
+                   data, u_apb.last_waits));
+
+    // Check the reset values while the pass goes on
+    expect_reset_values(1);
+    if (u_source.transfers >= cfg[12])
+      fail("the pass had no samples left after the register checks");
+    note("registers back to their reset values, pass still running");
+
+    // The pass sends its reports and a DONE event after the reset
+    finish_pass();
+
+    // Reset during a code write, then rewrite the same word and run again
+    configure();
+    reg_write(CODE_ADDR, 0);
+    reg_write(CODE_DATA_LO, code[0][31:0]);
+    u_apb.run(APB_OPEN_WRITE, 1, CODE_DATA_HI, code[0][63:32]);
+    #3;
+    presetn = 0;
+    note("presetn asserted during a code write");
+    wait_pclk(3);
+    #1;
+    u_apb.run(APB_IDLE, 0, 12'h0, 32'h0, 32'hFFFF_FFFF, 0, 1);
+    wait_pclk(5);
+    #3;
+    presetn = 1;
+    u_apb.run(APB_ACCESS, 0, CODE_ADDR, 32'h0, 32'hFFFF_FFFF, 200, 1);
+    data = u_apb.read_data;
+    error = u_apb.error;
+    if (error || data !== 0)
+      fail($sformatf("CODE_ADDR read in the first pclk cycle after presetn gave 0x%08h, pslverr %0d", data, error));
+    configure();
+    reg_write(CODE_ADDR, 0);
+    reg_write(CODE_DATA_LO, code[0][31:0]);
+    reg_write(CODE_DATA_HI, code[0][63:32], 200);
+    note("code write after presetn completed");
+    start_pass();
+    finish_pass();
+  endtask
+
+  task automatic refused_start(input logic [11:0] address, input logic [31:0] value, input string what);
+    logic [31:0] saved;
+    reg_read(address, saved);
+    reg_write(address, value);
+    refused(1, CONTROL, 32'h1, $sformatf("START with %s", what), 200);
+    expect_status(5'b10100, 5'b11111, $sformatf("after the start with %s", what));
+    reg_expect(IRQ_STATUS, 32'h2);
+    reg_write(IRQ_STATUS, 32'h2);
+    reg_write(address, saved);
+    note($sformatf("start with %s refused", what));
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [11:0] read_only [0:3];
+    logic [11:0] unmapped [0:10];
+    logic [11:0] unaligned [0:4];
+    logic [11:0] rw_address [0:12];
+    logic [31:0] rw_mask [0:12];
+
+    // Reset values
+    expect_reset_values(0);
+    reg_expect(COMBINE_CYCLES, 0);
+    reg_expect(PASS_COUNT, 0);
+    note("reset values checked");
+
+    // Read-only registers ignore writes
+    // The outcome of a write to a read-only register is not specified, only
+    // that the register keeps its value
+    reg_read(ID, data);
+    read_only = '{ID, STATUS, COMBINE_CYCLES, PASS_COUNT};
+    foreach (read_only[i])
+      u_apb.run(APB_ACCESS, 1, read_only[i], 32'hFFFF_FFFF);
+    reg_expect(ID, data);
+    expect_status(5'b10000, 5'b11111, "after writes to read-only registers");
+    reg_expect(COMBINE_CYCLES, 0);
+    reg_expect(PASS_COUNT, 0);
+
+    // Unused bits read 0 and ignore writes
+    rw_address = '{IRQ_ENABLE, PRIMARY_LENGTH, SECONDARY_LENGTH, SECONDARY_BASE, EPOCHS, CODE_PHASE,
+                   CARRIER_STEP, CARRIER_PHASE, FFT_SHIFT, THRESHOLD, PASS_TAG, CODE_ADDR, CODE_DATA_LO};
+    rw_mask = '{32'h3, 32'h3FFF, 32'h7FF, 32'hFF, 32'h1F, 32'h7FFF,
+                32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hF, 32'hFFFF, 32'hFF, 32'hFF, 32'hFFFF_FFFF};
+    foreach (rw_address[i]) begin
+      reg_write(rw_address[i], 32'hFFFF_FFFF);
+      reg_expect(rw_address[i], rw_mask[i]);
+      reg_write(rw_address[i], 32'hA5A5_A5A5);
+      reg_expect(rw_address[i], 32'hA5A5_A5A5 & rw_mask[i]);
+      reg_write(rw_address[i], 32'h5A5A_5A5A);
+      reg_expect(rw_address[i], 32'h5A5A_5A5A & rw_mask[i]);
+      reg_write(rw_address[i], 32'h0);
+      reg_expect(rw_address[i], 32'h0);
+    end
+    if (irq !== 0)
+      fail("irq high with IRQ_STATUS clear");
+    note("register widths checked");
+
+    // Unmapped and unaligned addresses
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h048, 12'h04C, 12'h05C, 12'h068, 12'h06C,
+                 12'h100, 12'h800, 12'hFFC};
+    unaligned = '{12'h001, 12'h005, 12'h021, 12'h022, 12'h067};
+    reg_write(PRIMARY_LENGTH, 1023);
+    foreach (unmapped[i]) begin
+      refused(0, unmapped[i], 32'h0, $sformatf("read of unmapped 0x%03h", unmapped[i]));
+      refused(1, unmapped[i], 32'hFFFF_FFFF, $sformatf("write of unmapped 0x%03h", unmapped[i]));
+    end
+    foreach (unaligned[i]) begin
+      refused(0, unaligned[i], 32'h0, $sformatf("read of unaligned 0x%03h", unaligned[i]));
+      refused(1, unaligned[i], 32'h0000_0401, $sformatf("write of unaligned 0x%03h", unaligned[i]));
+    end
+    reg_expect(PRIMARY_LENGTH, 1023);
+    expect_status(5'b10000, 5'b11111, "after unaligned writes");
+    reg_expect(PASS_COUNT, 0);
+    note("unmapped and unaligned accesses refused");
+
+    // Raise the ERROR event with a refused start and clear it by writing 1
+    refused(1, CONTROL, 32'h1, "START with the reset configuration (odd N)", 200);
+    expect_status(5'b10100, 5'b11111, "after a refused start");
+    reg_expect(IRQ_STATUS, 32'h2);
+    expect_irq(0, "with IRQ_ENABLE clear");
+    reg_write(IRQ_ENABLE, 32'h2);
+    expect_irq(1, "with the ERROR event enabled");
+    reg_write(IRQ_ENABLE, 32'h1);
+    expect_irq(0, "with only the DONE event enabled");
+    reg_write(IRQ_ENABLE, 32'h2);
+    reg_write(IRQ_STATUS, 32'h1);
+    reg_expect(IRQ_STATUS, 32'h2);
+    expect_irq(1, "after clearing the DONE bit alone");
+    reg_write(IRQ_STATUS, 32'h0);
+    reg_expect(IRQ_STATUS, 32'h2);
+    reg_write(IRQ_STATUS, 32'h2);
+    reg_expect(IRQ_STATUS, 32'h0);
+    expect_irq(0, "after clearing the ERROR bit");
+    reg_write(IRQ_ENABLE, 32'h0);
+    note("ERROR event, IRQ_STATUS and irq checked");
+
+    // Starts out of range are refused, with samples on offer
+    load_case("min_length");
+    load_code();
+    configure(0);
+    u_source.offer_only(cfg[12]);
+    refused_start(PRIMARY_LENGTH, 1022, "N = 1022");
+    refused_start(PRIMARY_LENGTH, 10232, "N = 10232");
+    refused_start(PRIMARY_LENGTH, 1025, "odd N = 1025");
+    refused_start(SECONDARY_LENGTH, 0, "S = 0");
+    refused_start(SECONDARY_LENGTH, 1801, "S = 1801");
+    refused_start(EPOCHS, 0, "E = 0");
+    refused_start(EPOCHS, 17, "E = 17");
+    refused_start(CODE_PHASE, 2 * cfg[0], "H = 2N");
+    reg_expect(PASS_COUNT, 0);
+
+    // Abort while idle has no effect
+    reg_write(CONTROL, 32'h2, 200);
+    expect_status(5'b10100, 5'b11111, "after ABORT while idle");
+    reg_write(IRQ_STATUS, 32'h3);
+
+    // Start at the upper limits, refuse requests while BUSY, then abort with both bits set
+    reg_write(PRIMARY_LENGTH, 10230);
+    reg_write(SECONDARY_LENGTH, 1800);
+    reg_write(EPOCHS, 16);
+    reg_write(CODE_PHASE, 2 * 10230 - 1);
+    u_source.arm(16 * 10230 / 2, 0, 1);
+    u_source.strict = 0;
+    u_sink.expect_pass();
+    u_sink.set_mode(READY_HIGH);
+    reg_write(CONTROL, 32'h1, 200);
+    passes_since_reset++;
+    note("start accepted at N = 10230, S = 1800, E = 16, H = 2N-1");
+    expect_status(5'b10001, 5'b11111, "after the start at the upper limits");
+    refused(1, CONTROL, 32'h1, "START while BUSY", 200);
+    expect_status(5'b10101, 5'b11111, "after START while BUSY");
+    reg_read(CODE_ADDR, data);
+    reg_write(CODE_DATA_LO, 32'hFFFF_FFFF);
+    refused(1, CODE_DATA_HI, 32'hFFFF_FFFF, "code write while BUSY", 200);
+    reg_expect(CODE_ADDR, data);
+    note("START and code write while BUSY refused");
+    while (u_source.transfers < 200)
+      @(posedge clk);
+    u_source.abort_pending = 1;
+    reg_write(CONTROL, 32'h3, 300);
+    u_source.refuse();
+    note($sformatf("ABORT (both bits) completed after %0d groups", u_source.transfers));
+    expect_status(5'b11100, 5'b11111, "after ABORT");
+    reg_expect(IRQ_STATUS, 32'h0, 32'h1);
+    reg_expect(PASS_COUNT, 1);
+    wait_clk(3000);
+    if (u_sink.count != 0)
+      fail("an aborted pass sent a report");
+    u_sink.allowed = 0;
+    u_source.disarm();
+    reg_write(IRQ_STATUS, 32'h3);
+
+    // Full pass at N = 1024, with configuration writes while BUSY
+    configure(1);
+    start_pass();
+    refused(1, CONTROL, 32'h1, "START while BUSY", 200);
+    reg_write(PASS_TAG, cfg[9] ^ 32'hFF);
+    reg_write(PRIMARY_LENGTH, 2048);
+    reg_write(EPOCHS, 1);
+    reg_write(SECONDARY_LENGTH, 7);
+    reg_write(FFT_SHIFT, cfg[7] ^ 32'hF);
+    reg_write(THRESHOLD, cfg[8] ^ 32'hFFFF);
+    finish_pass(-1, 1);
+    reg_write(IRQ_STATUS, 32'h3);
+
+    // Abort while a report is offered and res_ready is low
+    reg_write(PRIMARY_LENGTH, cfg[0]);
+    reg_write(EPOCHS, cfg[3]);
+    reg_write(SECONDARY_LENGTH, cfg[1]);
+    reg_write(FFT_SHIFT, cfg[7]);
+    reg_write(THRESHOLD, cfg[8]);
+    start_pass(0, 0, READY_TAKE_ONE);
+    wait_samples();
+    for (int i = 0; !(u_sink.count == 1 && res_valid && !res_ready); i++) begin
+      if (i > 4 * cfg[11] + 40000)
+        fail("no second report offered while res_ready was low");
+      @(posedge clk);
+    end
+    wait_clk(10);
+    reg_write(CONTROL, 32'h2, 300);
+    if (!res_valid)
+      fail("the offered report was withdrawn by ABORT");
+    expect_status(5'b11000, 5'b11111, "after ABORT with a report offered");
+    note("ABORT completed with a report offered and res_ready low");
+    u_sink.set_mode(READY_HIGH);
+    for (int i = 0; u_sink.count < 2; i++) begin
+      if (i > 100)
+        fail("the offered report was not taken after ABORT");
+      @(posedge clk);
+    end
+    u_sink.allowed = 0;
+    if (!report_matches(0, u_sink.reports[0], cfg[9][7:0] ^ 8'hFF) ||
+        !report_matches(1, u_sink.reports[1], cfg[9][7:0] ^ 8'hFF))
+      fail("reports before and at ABORT differ from the expected ones (PASS_TAG written while BUSY)");
+    wait_clk(3000);
+    reg_expect(IRQ_STATUS, 32'h0, 32'h1);
+    reg_expect(PASS_COUNT, 3);
+    note("the offered report was taken and no other followed");
+
+    // Run the case again, the code unchanged since the refused write
+    reg_write(PASS_TAG, cfg[9]);
+    start_pass();
+    finish_pass();
+  endtask
+
+  task automatic test_doppler();
+    run_case("doppler_inside");
+    if (!u_sink.reports[0][38])
+      fail("doppler_inside: rank 0 holds no candidate");
+    note($sformatf("doppler_inside best cell: %s", fields(u_sink.reports[0])));
+    run_case("doppler_quarter");
+  endtask
+
+  task automatic test_tie();
+    bit tied;
+    run_case("tie");
+    tied = 0;
+    for (int i = 0; i < 4; i++)
+      for (int j = i + 1; j < 4; j++) begin
+        logic [63:0] first;
+        logic [63:0] second;
+        first = u_sink.reports[i];
+        second = u_sink.reports[j];
+        if (first[38] && second[38] && first[15:0] == second[15:0] && first[35:27] == second[35:27]) begin
+          if (first[26:16] > second[26:16])
+            fail($sformatf("tied phases %0d and %0d reported later one first", first[26:16], second[26:16]));
+          if (first[26:16] < second[26:16]) begin
+            tied = 1;
+            note($sformatf("tie: phases %0d (rank %0d) and %0d (rank %0d), magnitude %0d",
+                           first[26:16], i, second[26:16], j, first[15:0]));
+          end
+        end
+      end
+    if (!tied)
+      fail("tie: no two reports of one cell with equal magnitude and different phases");
+  endtask
+
+  // Watchdog, scaled with the clock period
+  task automatic watchdog(input real microseconds);
+    fork
+      begin
+        #(microseconds * 1000.0 * period_ns / 0.941);
+        fail($sformatf("watchdog: %s not finished after %0.0f us", test_name, microseconds * period_ns / 0.941));
+      end
+    join_none
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("no +period_ns given, clk runs at %0.3f ns", period_ns);
+    if (!$value$plusargs("test=%s", test_name))
+      fail("no +test=NAME given");
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_dir));
+    $display("test %s, seed %0d, clk %0.3f ns, pclk 10 ns, cases in %s", test_name, seed, period_ns, case_dir);
+    clocks_running = 1;
+
+    case (test_name)
+      "workload": watchdog(300);
+      "stalls": watchdog(800);
+      "reset_core": watchdog(500);
+      "reset_apb": watchdog(500);
+      "apb": watchdog(800);
+      "epochs": watchdog(400);
+      "doppler": watchdog(600);
+      "tie": watchdog(300);
+      "long": watchdog(400);
+      "saturate": watchdog(300);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    reset_all();
+    bench_ready = 1;
+  end
+
+  task automatic finish_run();
+    note($sformatf("test %s finished", test_name));
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Each run has its own process, which keeps every generated function small
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "stalls") begin
+      test_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_apb") begin
+      test_reset_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "apb") begin
+      test_apb();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "epochs") begin
+      run_case("short_epochs");
+      run_case("one_epoch");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "doppler") begin
+      test_doppler();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "tie") begin
+      test_tie();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "long") begin
+      run_case("long_code");
+      run_case("odd_segments");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "saturate") begin
+      run_case("saturate");
+      run_case("threshold");
+      finish_run();
+    end
+  end
+
+  // Check that apb_pready stays low while presetn is low
+  always @(posedge pclk)
+    if (!presetn && apb_pready)
+      fail($sformatf("apb_pready high at a pclk edge while presetn was low (psel %0d, penable %0d)",
+                          apb_psel, apb_penable));
+
+endmodule
