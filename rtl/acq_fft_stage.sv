@@ -1,0 +1,187 @@
+// FFT delay-feedback stage
+
+module acq_fft_stage #(
+  parameter int SPAN = 32,
+  parameter int BITS = 16,
+  parameter int OFFSET = 0
+) (
+  input  logic                   clk,
+  input  logic                   clear,
+  input  logic                   hold,
+  input  logic                   scan_en,
+  input  logic                   step,
+  input  logic [5:0]             phase,
+  input  logic signed [BITS-1:0] in_re,
+  input  logic signed [BITS-1:0] in_im,
+  output logic signed [BITS:0]   out_re,
+  output logic signed [BITS:0]   out_im
+);
+
+  localparam int WIDE = BITS + 1;
+  localparam int MULTIPLY = SPAN >= 16 ? 1 : 0;
+  localparam int DEPTH = SPAN >= 16 ? SPAN - 2 : SPAN;
+  localparam int INDEX_BITS = SPAN == 32 ? 6 : (SPAN == 16 ? 5 : (SPAN == 8 ? 4 : 3));
+
+  logic                  step_clk;
+  logic                  control_clk;
+  logic [5:0]            next_phase;
+  logic                  second_half;
+  logic                  rotate;
+
+  logic signed [WIDE-1:0] head_re;
+  logic signed [WIDE-1:0] head_im;
+  logic signed [WIDE-1:0] push_re;
+  logic signed [WIDE-1:0] push_im;
+  logic signed [WIDE-1:0] line_re [DEPTH];
+  logic signed [WIDE-1:0] line_im [DEPTH];
+
+  acq_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step & ~hold),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  acq_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      ((step & ~hold) | clear),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  // Place a step within the block of 2 x SPAN points
+  // Four code bins are interleaved, so a point pairs with the one SPAN steps
+  // later and the twiddle index is the segment offset, SPAN / 4 to a block.
+  function automatic logic in_second_half(input logic [5:0] at);
+    logic [5:0] local_phase;
+    local_phase = at - 6'(OFFSET);
+    return local_phase[INDEX_BITS-1:0] >= INDEX_BITS'(SPAN);
+  endfunction
+
+  // Rotate by W^4 on the way into the span-8 delay line
+  function automatic logic in_rotation(input logic [5:0] at);
+    logic [5:0] local_phase;
+    local_phase = at - 6'(OFFSET);
+    return SPAN == 8 && local_phase[INDEX_BITS-1:0] >= INDEX_BITS'(12);
+  endfunction
+
+  // Find the twiddle power of the entry that enters the multiplier
+  // It was pushed SPAN - 2 steps ago; inputs of the first half pass with
+  // power zero.
+  function automatic logic [2:0] entry_power(input logic [5:0] at);
+    logic [5:0]            entry_phase;
+    logic [INDEX_BITS-1:0] entry_index;
+    logic [INDEX_BITS-1:0] entry_offset;
+    entry_phase = at - 6'(OFFSET + SPAN - 2);
+    entry_index = entry_phase[INDEX_BITS-1:0];
+    entry_offset = entry_index - INDEX_BITS'(SPAN);
+    entry_power = 3'd0;
+    if (entry_index >= INDEX_BITS'(SPAN)) begin
+      entry_power = 3'(entry_offset >> 2);
+    end
+    if (SPAN == 16) begin
+      entry_power = entry_power << 1;
+    end
+  endfunction
+
+  // Decode the controls one step ahead
+  // They come from registers, so the phase decode stays off the adders; a
+  // clear sets them for the first step of a pass.
+  assign next_phase = clear ? 6'd0 : phase + 6'd1;
+
+  always_ff @(posedge control_clk) begin
+    second_half <= in_second_half(next_phase);
+    rotate      <= in_rotation(next_phase);
+  end
+
+  // Push the input in the first half and the difference in the second
+  always_comb begin
+    push_re = WIDE'(in_re);
+    push_im = WIDE'(in_im);
+    if (second_half) begin
+      push_re = head_re - WIDE'(in_re);
+      push_im = head_im - WIDE'(in_im);
+    end
+    if (rotate) begin
+      push_re = head_im - WIDE'(in_im);
+      push_im = WIDE'(in_re) - head_re;
+    end
+  end
+
+  always_ff @(posedge step_clk) begin
+    line_re[0] <= push_re;
+    line_im[0] <= push_im;
+    for (int slot = 1; slot < DEPTH; slot++) begin
+      line_re[slot] <= line_re[slot-1];
+      line_im[slot] <= line_im[slot-1];
+    end
+  end
+
+  // Finish the delay line through the multiplier
+  generate
+    if (MULTIPLY == 1) begin : g_twiddle
+      logic [2:0] power;
+      logic       scale_odd;
+      logic       scale_even;
+      logic [1:0] select_a;
+      logic [1:0] select_b;
+      logic       negate_re;
+      logic       subtract_im;
+
+      assign power = entry_power(next_phase);
+
+      // Decode the power into products, terms and signs
+      always_ff @(posedge control_clk) begin
+        scale_odd   <= power[0];
+        scale_even  <= power == 3'd2 || power == 3'd6;
+        negate_re   <= power >= 3'd5;
+        subtract_im <= power <= 3'd3;
+        select_a    <= 2'd1;
+        if (power == 3'd4) begin
+          select_a <= 2'd0;
+        end
+        if (power == 3'd3 || power == 3'd5) begin
+          select_a <= 2'd2;
+        end
+        select_b <= 2'd1;
+        if (power == 3'd0) begin
+          select_b <= 2'd0;
+        end
+        if (power == 3'd1 || power == 3'd7) begin
+          select_b <= 2'd2;
+        end
+      end
+
+      acq_fft_twiddle #(.BITS(WIDE), .FULL(SPAN == 32)) u_twiddle (
+        .clk         (step_clk),
+        .in_re       (line_re[DEPTH-1]),
+        .in_im       (line_im[DEPTH-1]),
+        .scale_odd   (scale_odd),
+        .scale_even  (scale_even),
+        .select_a    (select_a),
+        .select_b    (select_b),
+        .negate_re   (negate_re),
+        .subtract_im (subtract_im),
+        .out_re      (head_re),
+        .out_im      (head_im)
+      );
+    end
+    else begin : g_plain
+      assign head_re = line_re[DEPTH-1];
+      assign head_im = line_im[DEPTH-1];
+    end
+  endgenerate
+
+  // Send the sum in the second half and the stored difference in the first
+  always_ff @(posedge step_clk) begin
+    if (second_half) begin
+      out_re <= head_re + WIDE'(in_re);
+      out_im <= head_im + WIDE'(in_im);
+    end
+    else begin
+      out_re <= head_re;
+      out_im <= head_im;
+    end
+  end
+
+endmodule

@@ -1,0 +1,97 @@
+// Sample port
+
+module acq_sample_port (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        rst_n,
+  input  logic        hold,
+  input  logic        scan_en,
+  input  logic        pass_start,
+  input  logic        pass_abort,
+  input  logic [16:0] pass_groups,
+  input  logic        code_ready,
+  input  logic        stall_port,
+  input  logic        smp_valid,
+  output logic        smp_ready,
+  input  logic [31:0] smp_data,
+  output logic        samples_owed,
+  output logic        group_valid,
+  output logic [31:0] group_data
+);
+
+  logic        ready_q;
+  logic        accepted_q;
+  logic [16:0] owed_q;
+  logic        owed_q_is_one;
+  logic        owed_q_is_two;
+  logic        none_left;
+  logic        one_left;
+  logic        transfer;
+  logic        port_clk;
+
+  // Gate the handshake output with the raw reset
+  assign smp_ready = ready_q & rst_n;
+  assign transfer = smp_valid & smp_ready;
+
+  // Count the groups not yet accepted
+  // The counter lags the port by one cycle through accepted_q, so that
+  // smp_valid reaches each flop through one or two gates only.
+  assign owed_q_is_one = owed_q == 17'd1;
+  assign owed_q_is_two = owed_q == 17'd2;
+  assign none_left = (owed_q == 17'd0) | (owed_q_is_one & accepted_q);
+  assign one_left = (owed_q_is_one & ~accepted_q) | (owed_q_is_two & accepted_q);
+
+  // Track the groups owed
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      owed_q <= '0;
+      accepted_q <= 1'b0;
+      samples_owed <= 1'b0;
+    end else if (pass_start) begin
+      owed_q <= pass_groups;
+      accepted_q <= 1'b0;
+      samples_owed <= 1'b1;
+    end else if (pass_abort) begin
+      owed_q <= '0;
+      accepted_q <= 1'b0;
+      samples_owed <= 1'b0;
+    end else begin
+      owed_q <= owed_q - {16'd0, accepted_q};
+      accepted_q <= transfer;
+      samples_owed <= ~none_left & ~(one_left & transfer);
+    end
+  end
+
+  // Drive ready while groups are owed, nothing stalls and the taps are primed
+  // The port stays closed for about 14 cycles after pass_start, while the
+  // code generator reads the code memory and primes its chip window.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ~pass_start & ~pass_abort & code_ready & ~stall_port & ~none_left & ~(one_left & transfer);
+    end
+  end
+
+  // Gate the port register with the stall
+  acq_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (~hold),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  // Register the transfer, dropping one taken in the cycle of an abort
+  always_ff @(posedge port_clk) begin
+    if (reset) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= transfer & ~pass_abort;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    group_data <= smp_data;
+  end
+
+endmodule
