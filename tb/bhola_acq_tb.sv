@@ -10,6 +10,7 @@ module bhola_acq_tb;
 
   // Modes of res_ready, as in the result sink
   localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_STRETCH = 3;
   localparam int READY_TAKE_ONE = 4;
@@ -630,6 +631,32 @@ module bhola_acq_tb;
     // Run a whole pass again
     start_pass();
     finish_pass();
+
+    // Pulse rst_n inside one cycle while the engine is stalled
+    start_pass();
+    while (u_source.transfers < cfg[12] / 3)
+      @(posedge clk);
+    u_sink.set_mode(READY_LOW);
+    wait_clk(10);
+    u_sink.allowed = 0;
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 0;
+    passes_since_reset = 0;
+    u_source.offer_only(cfg[12]);
+    #(period_ns * 0.3);
+    rst_n = 1;
+    note("rst_n pulsed for 0.3 of a cycle while res_ready was low");
+    u_sink.set_mode(READY_HIGH);
+    wait_core_ready("after the short rst_n pulse");
+    wait_clk(3000);
+    expect_status(5'b10000, 5'b11111, "after a short rst_n pulse ended a pass");
+    reg_expect(PASS_COUNT, 0);
+    note("short rst_n pulse ended the pass, no report, no DONE");
+
+    // Run a whole pass after the short pulse
+    start_pass();
+    finish_pass();
   endtask
 
   task automatic test_reset_apb();
@@ -1073,6 +1100,7 @@ module bhola_acq_tb;
     if (test_name == "saturate") begin
       run_case("saturate");
       run_case("threshold");
+      run_case("high_shift");
       finish_run();
     end
   end
