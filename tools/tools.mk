@@ -1,0 +1,20 @@
+# Tools of the Bhola-ACQ flow
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+
+# Threads, pinned for a shared machine
+SYNTH_THREADS := 4
+PNR_THREADS := 8
+EQUIV_THREADS := 4
+
+# Synthesis reads SYNTH_TOP, SYNTH_RTL, SYNTH_SDC and SYNTH_OUT from the environment
+SYNTH_RUN = $(SYNTH_TOOL) tools/synth.tcl
+
+# Place and route runs one stage script and exits, failing on a Tcl error
+PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS)
+
+# Equivalence of a placed netlist with the RTL, scan held off
+EQUIV_RUN = python3 tools/equivalence.py --synthesis $(SYNTH_TOOL) --checker $(EQUIV_TOOL) --threads $(EQUIV_THREADS)
