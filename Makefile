@@ -1,0 +1,111 @@
+# Bhola-ACQ build
+
+include tools/tools.mk
+
+DESIGN := bhola_acq
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := build/flow/$(DESIGN)
+STAMPS := $(FLOW_BUILD)/stamps
+LOGS := $(FLOW_BUILD)/logs
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export FLOW_RESULTS := $(FLOW_BUILD)/results
+export FLOW_REPORTS := $(FLOW_BUILD)/reports
+export FLOW_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN).v
+export FLOW_SDC := constraints/$(DESIGN)_func.sdc
+
+STAGE = python3 scripts/run_stage.py
+FLOW_INPUTS = flow/settings.tcl flow/common.tcl $(SDC)
+
+.PHONY: all synth units floorplan place checks report picture equiv early floorplan-check ci-flow clean-flow
+all: place
+
+# Synthesis, from a copy of the RTL that the equivalence check reads too
+RTL_COPY := $(addprefix $(FLOW_BUILD)/synth/source/,$(RTL))
+
+synth:
+	@mkdir -p $(FLOW_BUILD)/synth/source $(STAMPS)
+	@cp --parents $(RTL) $(FLOW_BUILD)/synth/source
+	@SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL_COPY)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(FLOW_BUILD)/synth \
+	  SYNTH_THREADS=$(SYNTH_THREADS) $(STAGE) --name synth --stamp $(STAMPS)/synth --log $(LOGS)/synth.log \
+	  --inputs $(RTL_COPY) $(SDC) tools/synth.tcl tools/tools.mk design.json \
+	  --env SYNTH_LANES --outputs $(FLOW_NETLIST) -- $(SYNTH_RUN)
+
+# Cells by unit, from a synthesis that keeps the units apart
+units:
+	@mkdir -p $(FLOW_BUILD)/units $(STAMPS)
+	@SYNTH_BY_UNIT=1 SYNTH_TOP=$(DESIGN) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OUT=$(FLOW_BUILD)/units \
+	  SYNTH_THREADS=$(SYNTH_THREADS) $(STAGE) --name units --stamp $(STAMPS)/units --log $(LOGS)/units.log \
+	  --inputs $(RTL) $(SDC) tools/synth.tcl tools/tools.mk design.json \
+	  --env SYNTH_LANES --outputs $(FLOW_BUILD)/units/$(DESIGN).units.v -- $(SYNTH_RUN)
+	@python3 scripts/cells_by_unit.py $(FLOW_BUILD)/units/$(DESIGN).units.v
+
+# Layout stages, each from the database of the one before
+define layout_stage
+.PHONY: stage-$(1)
+stage-$(1): $(if $(3),stage-$(3),synth)
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(STAMPS)
+	@$(STAGE) --name $(1) --stamp $(STAMPS)/$(1) --log $(LOGS)/$(1).log \
+	  --inputs flow/$(1).tcl $(FLOW_INPUTS) $(if $(4),$(FLOW_RESULTS)/$(4).odb,$(FLOW_NETLIST)) \
+	  --outputs $(FLOW_RESULTS)/$(2).odb -- $(PNR_RUN) flow/$(1).tcl
+endef
+
+$(eval $(call layout_stage,floorplan,1_floorplan,,))
+$(eval $(call layout_stage,macros,2_macros,floorplan,1_floorplan))
+$(eval $(call layout_stage,pins,3_pins,macros,2_macros))
+$(eval $(call layout_stage,power_grid,4_power_grid,pins,3_pins))
+$(eval $(call layout_stage,taps,5_taps,power_grid,4_power_grid))
+$(eval $(call layout_stage,scan_swap,6_scan_swap,taps,5_taps))
+$(eval $(call layout_stage,global_place,7_global_place,scan_swap,6_scan_swap))
+$(eval $(call layout_stage,scan_stitch,8_scan_stitch,global_place,7_global_place))
+$(eval $(call layout_stage,repair,9_repair,scan_stitch,8_scan_stitch))
+$(eval $(call layout_stage,detail_place,10_detail_place,repair,9_repair))
+
+floorplan: stage-scan_swap
+
+# Checks and reports on the placed design
+checks: stage-detail_place
+	@FLOW_CHECK_STAGE=10_detail_place $(STAGE) --name checks --stamp $(STAMPS)/checks --log $(LOGS)/checks.log \
+	  --inputs flow/checks.tcl $(FLOW_INPUTS) $(FLOW_RESULTS)/10_detail_place.odb -- $(PNR_RUN) flow/checks.tcl
+
+report: stage-detail_place
+	@$(STAGE) --name report --stamp $(STAMPS)/report --log $(LOGS)/report.log \
+	  --inputs flow/report.tcl $(FLOW_INPUTS) $(FLOW_RESULTS)/10_detail_place.odb \
+	  --outputs $(FLOW_REPORTS)/placed_summary.txt -- $(PNR_RUN) flow/report.tcl
+	@cat $(FLOW_REPORTS)/placed_summary.txt
+
+picture: stage-detail_place
+	@QT_QPA_PLATFORM=offscreen $(STAGE) --name picture --stamp $(STAMPS)/picture --log $(LOGS)/picture.log \
+	  --inputs flow/picture.tcl flow/settings.tcl $(FLOW_RESULTS)/placed.def \
+	  --outputs $(FLOW_REPORTS)/placed.png -- openroad -no_splash -exit flow/picture.tcl
+
+place: report picture
+
+# Equivalence of the placed netlist with the RTL
+LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+equiv: stage-detail_place
+	@$(STAGE) --name equiv --stamp $(STAMPS)/equiv --log $(LOGS)/equiv.log \
+	  --inputs tools/equivalence.py $(RTL_COPY) $(FLOW_RESULTS)/placed.v -- \
+	  $(EQUIV_RUN) --top $(DESIGN) --rtl $(RTL_COPY) --netlist $(FLOW_RESULTS)/placed.v \
+	  --stages $(FLOW_BUILD)/synth/stages --lib $(LIBERTY) --clock clk pclk --work $(FLOW_BUILD)/equiv \
+	  $(if $(SYNTH_LANES),--param LANES=$(SYNTH_LANES))
+
+# Early sign-off on the placed layout
+early: stage-detail_place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/placed.def
+
+# Floorplan and scan targets on the placed layout
+floorplan-check: stage-detail_place
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(FLOW_RESULTS)/placed.def
+
+ci-flow: place checks equiv floorplan-check
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)

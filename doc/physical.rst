@@ -1,0 +1,184 @@
+Physical design
+===============
+
+Bhola-ACQ is closed flat in ASAP7 at 941 ps and delivered as a hard macro.
+It holds about 50,000 placed standard cells and ten SRAM macros: the code
+memory (``fakeram_256x64``), the corner-turn buffer and eight epoch banks
+(``fakeram_256x128``). Every size below is derived by the flow from the
+synthesized netlist, so the figures are those of the current netlist at 16
+lanes. The macros have a typical Liberty view only, so every
+timing figure that passes through them is an estimate.
+
+Running the flow
+----------------
+
+You run the flow from the repository root. Each stage redoes its work only
+when the content of its inputs has changed::
+
+    make synth        # synthesis at the slow corner
+    make units        # cells by unit, from a synthesis that keeps the units apart
+    make floorplan    # outline, macros, pins, power grid, taps, scan flops
+    make place        # global placement, scan stitching, repair, detailed placement
+    make checks       # constraints, endpoints, macros and supplies of the placed design
+    make equiv        # placed netlist against the RTL, scan held off
+    make ci-flow      # all of the above and the floorplan check
+
+The stages write their databases and DEF files to
+``build/flow/bhola_acq/results`` and their reports, including the layout
+picture ``placed.png``, to ``build/flow/bhola_acq/reports``. The tools that
+run each step are listed in ``tools/README.rst``, and the settings of every
+stage are in ``flow/settings.tcl``.
+
+Outline
+-------
+
+The core is a 1.4:1 rectangle (width to height) sized so that the
+synthesized standard cells and the macros fill 53% of it. The flow measures
+both areas from the netlist and snaps the core to whole sites (0.054 um)
+and rows (0.27 um). The die adds a margin of 2.16 um on every side for the
+pins.
+
+=============================== ==================
+quantity                        value
+=============================== ==================
+standard cells, synthesized     7,898 um\ :sup:`2`
+macros                          13,343 um\ :sup:`2`
+core area, at 53%               40,095 um\ :sup:`2`
+core                            236.84 x 169.29 um
+die                             241.16 x 173.61 um
+=============================== ==================
+
+Macro placement
+---------------
+
+The data flows west to east, so the macros follow it. The south row holds,
+west to east, the corner-turn buffer and the eight epoch banks in four
+mirrored pairs, all flush with the south edge of the core. Each macro has
+its pins on one long edge, so a pair is placed MY and R0 with its pin edges
+facing a shared channel, where the bank wrappers, read registers and hold
+buffers go. The corner-turn buffer is placed R0 with its pins facing a
+channel of the same width on the west side, towards the front end. The
+macros' backs abut, so no row is cut into slivers between them.
+
+The south row is 9 x 16.72 = 150.48 um of macros, and the rest of the core
+width is shared by the five channels: (236.84 - 150.48) / 5, or 17.23 um on
+the site grid. The flow refuses channels under 12 um. The code memory stands
+MY in the north-west corner of the core, facing east towards the code
+generator.
+The flow finds the macros by master name, tells the corner-turn buffer by
+its instance name and orders the banks by the index in theirs.
+
+Every macro has a keep-out of 1.08 um on each side, in which no row is
+left. Rows beside the macros still get tap cells, because the flow gives a
+tap to every row piece that the tap step left without one.
+
+Pins
+----
+
+The pins sit on the edge that faces the logic behind them, on M4 on the
+west and east edges and on M5 on the north edge.
+
+======= ====== ======================================================== ========================
+edge    pins   ports                                                    span
+======= ====== ======================================================== ========================
+west    34     ``smp_valid``, ``smp_ready``, ``smp_data[31:0]``         87.2 to 128.3 um
+east    66     ``res_valid``, ``res_ready``, ``res_data[63:0]``         87.2 to 170.6 um
+north   104    clocks, resets, APB, ``irq`` and the scan ports          20.0 to 238.2 um
+======= ====== ======================================================== ========================
+
+The west span lies between the top of the macro row and the bottom of the
+code memory, and the east span above the macro row, so no port wire has to
+cross a macro. The north span starts east of the code memory.
+
+Power grid
+----------
+
+============ ============================== ==================================
+layer        shape                          purpose
+============ ============================== ==================================
+M1, M2       rails on every row             cell supplies
+M5           0.12 um straps, 5.4 um pitch   rails up, and over the macros' M4 supply pins
+M6           0.288 um straps, 5.4 um pitch  rails up
+M7           0.544 um straps, 21.6 um pitch joins M6 to M8, which run the same way
+M8, M9       1.6 um straps, 21.6 um pitch   mesh and the block's supply pins
+============ ============================== ==================================
+
+The M6 to M7 vias are spaced at a cut pitch of 0.078 um and the M8 to M9
+vias at 0.114 um, because the generator's default spacing breaks the via
+spacing rules of the kit. Signals route on M2 to M7 only.
+
+Clock plan
+----------
+
+Both clocks enter on the north edge. Placement and repair run with ideal
+clocks, and the clock tree is built later. The tree targets an insertion
+delay under 300 ps and a skew under 50 ps among the flops.
+
+The port budgets count from the mean clock arrival at the registers, which
+the constraints take from the sign-off procedure ``at_mean_arrival``. The
+insertion delay of the tree then cancels, as long as the port registers are
+clocked near the mean. With the setup uncertainty of 30 ps, this leaves
+inside the block:
+
+=================== ================ =========================== ==========================================
+interface           external budget  inside the block, ps        for
+=================== ================ =========================== ==========================================
+sample input        612 ps           941 - 612 - 30 = 299        input wire, one gate, setup
+``smp_ready``       612 ps           941 - 612 - 30 = 299        clock to output, reset gate, buffer, wire
+result port         425 ps           941 - 425 - 30 = 486        one gate and the load enable
+APB and ``irq``     5,000 ps         10,000 - 5,000 - 30 = 4,970 register file logic
+=================== ================ =========================== ==========================================
+
+After a scan flop's setup time (about 23 ps) and the 5% late derate, the
+sample port keeps about 270 ps. That is enough for a buffer and one gate
+between the port and its flop, and not for logic.
+
+The macros need 50 ps of hold on every input at every corner, and their
+typical view is derated by 10%. A flop's earliest clock-to-output at the
+fast corner is well under that, so about 1,300 macro inputs would each need
+delay cells. The macros are therefore clocked about 50 ps ahead of the flops
+around them. Their clock pins are taken off the register tree while it is
+built, and joined to an earlier point afterwards. Setup on flop-to-macro
+paths loses those 50 ps, which the macro-to-flop paths gain, and the read
+data (218 ps from the clock, 240 ps with the derate) has the cycle to spare.
+
+Scan
+----
+
+The plain flops (``DFFHQNx1`` to ``x3``) are replaced by the scan flops of
+the same drive (``SDFHx1`` to ``x3``) after the floorplan, and ``scan_en``
+drives every scan enable. ``SDFH`` has only an inverted output, like the
+flops it replaces, so the function is unchanged and each chain inverts at
+every stage. The reset synchronizers' asynchronous flops have no scan twin
+and stay out of the chains.
+
+After global placement the flops are stitched by location into eight
+chains. Chain 7 holds the ``pclk`` flops, and chains 0 to 6 hold the ``clk``
+flops in seven vertical strips of equal count. Each chain runs down the west
+half of its strip and back up the east half, so it starts and ends near its
+scan pins on the north edge. No chain ends on a synchronizer's first stage.
+``reports/scan_chains.txt`` lists every chain in shift order.
+
+Results at placement
+--------------------
+
+The figures below are from the slow corner after detailed placement, with
+ideal clocks, 5% OCV and the uncertainty, and with the SRAM figures as
+estimates.
+
+================================== ====================
+figure                             value
+================================== ====================
+placed cells (no taps)             50,067
+cell area                          9,209 um\ :sup:`2`
+utilization (cells, taps, macros)  56.6%
+SLVT cells                         10.5% (limit 35%)
+worst setup slack                  +50.3 ps
+total negative slack               0 ps
+scan flops                         14,351 in 8 chains
+================================== ====================
+
+The worst paths end in the lanes' accumulate loop, with 50 ps to spare,
+and at the constant twiddle products of the second FFT stage, with 66 ps.
+The raw reset reaches ``smp_ready`` with 181 ps to spare within its bound of
+one period.

@@ -1,0 +1,51 @@
+# Bhola-ACQ floorplan
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+
+read_libraries
+read_verilog $netlist
+link_design $design
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+# Size the core from the synthesized area
+set block [ord::get_db_block]
+lassign [instance_areas $block] cell_area macro_area
+set core_area [expr {($cell_area + $macro_area) / $floorplan_utilization}]
+set core_width [expr {sqrt($core_area * $floorplan_aspect)}]
+set core_height [expr {$core_width / $floorplan_aspect}]
+
+# Snap the core to whole sites and rows
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set sites [expr {round($core_width / $site_width)}]
+set rows [expr {round($core_height / $row_height)}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um (%d rows of %d sites)" \
+    $cell_area $macro_area $core_width $core_height $rows $sites]
+
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Record the sizing for the floorplan check
+set report [open $reports_dir/floorplan.txt w]
+puts $report "cell_area_um2 $cell_area"
+puts $report "macro_area_um2 $macro_area"
+puts $report "core_width_um $core_width"
+puts $report "core_height_um $core_height"
+puts $report "die_width_um $die_width"
+puts $report "die_height_um $die_height"
+puts $report "utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]"
+close $report
+
+save_stage 1_floorplan

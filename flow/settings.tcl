@@ -1,0 +1,60 @@
+# Bhola-ACQ flow settings
+
+# Design and platform
+set design bhola_acq
+set platform_dir $::env(PLATFORM_DIR)
+set results_dir $::env(FLOW_RESULTS)
+set reports_dir $::env(FLOW_REPORTS)
+set netlist $::env(FLOW_NETLIST)
+set sdc_file $::env(FLOW_SDC)
+set vt_flavors {L SL}
+set sram_masters {fakeram_256x64 fakeram_256x128}
+set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Floorplan
+set floorplan_utilization 0.53
+set floorplan_aspect 1.4
+set site_name asap7sc7p5t
+set core_margin 2.16
+
+# Macro placement
+set macro_channel_min 12.0
+set macro_halo_x 1.08
+set macro_halo_y 1.08
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 3.0
+set sample_ports {smp_valid smp_ready smp_data[*]}
+set result_ports {res_valid res_ready res_data[*]}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.5 pitch 21.6 offset 2.7}
+set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 2.7}
+set m9_strap {width 1.6 spacing 1.0 pitch 21.6 offset 2.7}
+set m6_m7_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan
+set scan_chains 8
+set scan_pclk_chain 7
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement and repair
+set target_period 941
+set place_density 0.60
+set place_seed 1
+set repair_setup_margin 0
+set slvt_limit_pct 35

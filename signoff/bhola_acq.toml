@@ -1,0 +1,74 @@
+include = "signoff/bhola_acq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/bhola_acq/synth/bhola_acq.v"
+def = "build/flow/bhola_acq/results/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bhola_acq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bhola_acq_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset_sync.reset_stage1", "u_clk_reset_sync.reset_stage2", "u_core_reset_pclk_sync.reset_stage1", "u_core_reset_pclk_sync.reset_stage2"]
+modes = ["func"]
+reason = "rst_n is released into each clock through its own two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.reset_stage1", "u_pclk_reset_sync.reset_stage2"]
+modes = ["func"]
+reason = "presetn is released into pclk through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n gates smp_ready and res_valid at once, and the port logic reads the gated signals. The flops behind them stay at 0 under the synchronized reset until two edges after rst_n rises, so only the assertion passes, and that resets the domain anyway."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clk_reset_sync.reset_stage2"]
+reason = "the synchronized core reset reaches pclk through the two-flop synchronizer u_apb_regs.u_core_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_command_handshake.request_q", "u_command_handshake.acknowledge_q", "u_done_handshake.request_q", "u_done_handshake.acknowledge_q", "u_sequencer.pass_busy_q"]
+reason = "four-phase request and acknowledge of the command and done handshakes, and the busy flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.primary_length", "u_apb_regs.secondary_length", "u_apb_regs.secondary_base", "u_apb_regs.epochs", "u_apb_regs.code_phase", "u_apb_regs.carrier_step", "u_apb_regs.carrier_phase", "u_apb_regs.fft_shift", "u_apb_regs.threshold", "u_apb_regs.pass_tag", "u_command_handshake.payload_q"]
+reason = "settings and command fields are held in pclk registers while the synchronized command request opens the clock gate of the clk copies"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_done_handshake.payload_q", "u_command_handshake.outcome_q", "u_sequencer.pass_count_q"]
+reason = "counts and the command outcome are held in clk registers while the synchronized request or acknowledge opens the clock gate of the pclk copies"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift, so the tester drives the resets directly"
