@@ -21,7 +21,8 @@ export FLOW_SDC := constraints/$(DESIGN)_func.sdc
 STAGE = python3 scripts/run_stage.py
 FLOW_INPUTS = flow/settings.tcl flow/common.tcl $(SDC)
 
-.PHONY: all synth units floorplan place checks report picture equiv early floorplan-check ci-flow clean-flow
+.PHONY: all synth units floorplan place checks report picture equiv early floorplan-check ci-flow clean-flow \
+	function model-test xcheck xcheck-fails
 all: place
 
 # Synthesis, from a copy of the RTL that the equivalence check reads too
@@ -106,6 +107,24 @@ floorplan-check: stage-detail_place
 	  --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(FLOW_RESULTS)/placed.def
 
 ci-flow: place checks equiv floorplan-check
+
+# Lock, design, bench and mutants, as the sign-off command judges them
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Model self-test
+model-test:
+	python3 model/test_model.py
+
+# Four-state reset check, and its run before the first edge that must fail
+SIM_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_L.v
+XCHECK_BENCH := tests/xcheck/bhola_acq_reset_xcheck.sv
+
+xcheck:
+	$(XCHECK_RUN) $(RTL) $(SIM_MODELS) $(XCHECK_BENCH)
+
+xcheck-fails:
+	! $(XCHECK_RUN) $(RTL) $(SIM_MODELS) $(XCHECK_BENCH) +before_first_edge
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
