@@ -18,3 +18,6 @@ PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS)
 
 # Equivalence of a placed netlist with the RTL, scan held off
 EQUIV_RUN = python3 tools/equivalence.py --synthesis $(SYNTH_TOOL) --checker $(EQUIV_TOOL) --threads $(EQUIV_THREADS)
+
+# Four-state simulation of the reset check
+XCHECK_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_reset_xcheck
