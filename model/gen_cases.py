@@ -106,9 +106,9 @@ def cases():
              notes=["THRESHOLD equals the best magnitude, so only rank 0 is found"]),
         Case("high_shift", cfg(N=4092, S=20, B=64, E=4, H=17, F=0x00C49BA6,
                                P0=0x1000_0000, K=14, T=0, tag=0xEC),
-             seed=12, code_bin=12, doppler=3, phase=5, amplitude=7.0, noise=1.0,
-             notes=["FFT_SHIFT 14 on a strong signal, so the rounding of the",
-                    "largest shifts decides the small results"]),
+             seed=12, code_bin=12, doppler=3, phase=5, amplitude=2.0, noise=0.5,
+             notes=["FFT_SHIFT 14 with the planted cell near 10,000 before the",
+                    "shift, so the rounding of the largest shifts decides results"]),
     ]
 
 

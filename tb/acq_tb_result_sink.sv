@@ -16,6 +16,7 @@ module acq_tb_result_sink (
   localparam int READY_STRETCH = 3;
   localparam int READY_TAKE_ONE = 4;
   localparam int READY_TOGGLE = 5;
+  localparam int READY_WINDOW = 6;
 
   logic [63:0] reports [0:3];
   int          count = 0;
@@ -35,6 +36,10 @@ module acq_tb_result_sink (
   longint      low_cycles = 0;
   bit          measure = 0;
   logic        next_ready = 1;
+  longint      first_offer_cycle = 0;
+  longint      window_start = 0;
+  longint      window_end = 0;
+  bit          offered_in_window = 0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s", reason);
@@ -59,6 +64,8 @@ module acq_tb_result_sink (
   function automatic void expect_pass();
     count = 0;
     allowed = 1;
+    first_offer_cycle = 0;
+    offered_in_window = 0;
     for (int i = 0; i < 4; i++)
       reports[i] = '0;
   endfunction
@@ -103,6 +110,12 @@ module acq_tb_result_sink (
     end
     reset_seen = 0;
 
+    // Note the first offer of a pass, and an offer while the window holds res_ready low
+    if (allowed && res_valid && first_offer_cycle == 0)
+      first_offer_cycle = cycle;
+    if (mode == READY_WINDOW && res_valid && !res_ready && cycle > window_start && cycle <= window_end)
+      offered_in_window = 1;
+
     // Take a report
     if (!rst_n && res_valid)
       fail("res_valid high at a clk edge while rst_n was low");
@@ -146,6 +159,8 @@ module acq_tb_result_sink (
         end
       READY_RANDOM:
         next_ready = !random_low();
+      READY_WINDOW:
+        next_ready = !(cycle >= window_start && cycle < window_end);
       READY_TOGGLE: begin
         // Low one cycle in three, so every report meets an edge of res_ready
         stretch_left = (stretch_left + 1) % 3;

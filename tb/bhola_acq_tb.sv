@@ -15,6 +15,7 @@ module bhola_acq_tb;
   localparam int READY_STRETCH = 3;
   localparam int READY_TAKE_ONE = 4;
   localparam int READY_TOGGLE = 5;
+  localparam int READY_WINDOW = 6;
 
   // Clocks and resets
   logic clk = 0;
@@ -975,6 +976,32 @@ module bhola_acq_tb;
       end
     if (!tied)
       fail("tie: no two reports of one cell with equal magnitude and different phases");
+    check_offer_before_ready();
+  endtask
+
+  // Offer the first report without waiting for res_ready
+  // A pass measures the cycles from its first sample to its first offered
+  // report. An equal pass then holds res_ready low from just before that
+  // point, late enough that the stall can't hold the detector back, and the
+  // report must still be offered while res_ready is low.
+  task automatic check_offer_before_ready();
+    longint base;
+    longint offset;
+    start_pass();
+    base = u_sink.cycle;
+    finish_pass();
+    offset = u_sink.first_offer_cycle - base;
+    note($sformatf("first report offered %0d cycles after the first sample", offset));
+    start_pass();
+    base = u_sink.cycle;
+    u_sink.window_start = base + offset - 2;
+    u_sink.window_end = base + offset + 20;
+    u_sink.set_mode(READY_WINDOW);
+    finish_pass();
+    if (!u_sink.offered_in_window)
+      fail("first report not offered while res_ready was low");
+    note("first report offered while res_ready was low");
+    u_sink.set_mode(READY_HIGH);
   endtask
 
   // Watchdog, scaled with the clock period
