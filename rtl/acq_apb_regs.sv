@@ -23,7 +23,7 @@ module acq_apb_regs #(
   input  logic        core_reset,
   input  logic        core_reset_pclk,
   input  logic        pass_busy,
-  input  logic [15:0] pass_number,
+  input  logic [15:0] pass_count,
 
   // Settings
   output logic [13:0] primary_length,
@@ -145,7 +145,7 @@ module acq_apb_regs #(
 
   assign core_ready = ~core_reset_pclk & ~core_reset_sync;
 
-  // DONE masks BUSY, so both change at the edge that takes the done event
+  // Mask BUSY with DONE, so both change at the edge that takes the done event
   assign busy_status = busy_sync & ~done_q & core_ready;
 
   // Decode the address
@@ -318,8 +318,6 @@ module acq_apb_regs #(
         WORD_PASS_TAG: pass_tag <= apb_pwdata[7:0];
         WORD_CODE_ADDR: code_addr_q <= apb_pwdata[7:0];
         WORD_CODE_DATA_LO: code_data_lo_q <= apb_pwdata;
-        default: begin
-        end
       endcase
     end
   end
@@ -376,7 +374,7 @@ module acq_apb_regs #(
       combine_cycles_q <= done_payload[31:0];
       pass_count_q <= done_payload[47:32];
     end else if (start_accepted) begin
-      pass_count_q <= pass_number;
+      pass_count_q <= pass_count;
     end
   end
 

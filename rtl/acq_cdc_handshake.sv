@@ -39,7 +39,7 @@ module acq_cdc_handshake #(
   logic             acknowledge_q;
   logic             outcome_q;
 
-  // Source: raise the request, drop it on the acknowledge
+  // Raise the request and drop it on the acknowledge
   // A new request waits until the previous acknowledge has fallen, so a
   // late acknowledge after a cancel or a reset can't complete it.
   assign src_busy = request_q | acknowledge_sync;
@@ -99,7 +99,7 @@ module acq_cdc_handshake #(
     .sync_out (acknowledge_sync)
   );
 
-  // Destination: answer each request once
+  // Answer each request once
   // After its own reset the destination refuses a request that is still
   // raised, because the request may have been taken before the reset.
   always_ff @(posedge dst_clk) begin

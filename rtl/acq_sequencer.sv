@@ -81,8 +81,9 @@ module acq_sequencer (
   logic        done_waiting_q;
   logic        done_sent_q;
   logic        check_ok_q;
+  logic [12:0] half_length;
   logic [14:0] groups_low_q;
-  logic [15:0] groups_high_q;
+  logic [14:0] groups_mid_q;
   logic [16:0] pass_groups_q;
   logic [15:0] pass_number_q;
   logic [15:0] pass_count_q;
@@ -124,12 +125,12 @@ module acq_sequencer (
         command_respond = command_live_q & command_request;
         command_outcome = accept;
       end
-      CODE, ABORT: begin
-        command_respond = command_live_q & command_request;
-        command_outcome = 1'b1;
+      CHECK: begin
+        command_respond = 1'b0;
       end
       default: begin
-        command_respond = 1'b0;
+        command_respond = command_live_q & command_request;
+        command_outcome = 1'b1;
       end
     endcase
   end
@@ -162,15 +163,18 @@ module acq_sequencer (
   assign epochs_ok = (cfg_epochs != 5'd0) & (cfg_epochs <= 5'd16);
   assign phase_ok = {1'b0, cfg_code_phase} < {1'b0, cfg_primary_length, 1'b0};
 
-  // Form E x N/2 over the two check cycles, two epoch bits and then three
+  // Form E x N/2 over the two check cycles, one adder in each
+  // An accepted E of 16 or more is exactly 16, so bit 4 selects N/2 x 16 alone.
+  assign half_length = cfg_primary_length[13:1];
+
   always_ff @(posedge clk) begin
     if (state_q == CHECK) begin
       check_ok_q <= length_ok & secondary_ok & epochs_ok & phase_ok;
-      groups_low_q <= {2'd0, cfg_epochs[1:0]} * {2'd0, cfg_primary_length[13:1]};
-      groups_high_q <= {13'd0, cfg_epochs[4:2]} * {3'd0, cfg_primary_length[13:1]};
+      groups_low_q <= (cfg_epochs[0] ? {2'd0, half_length} : 15'd0) + (cfg_epochs[1] ? {1'd0, half_length, 1'd0} : 15'd0);
+      groups_mid_q <= (cfg_epochs[2] ? {2'd0, half_length} : 15'd0) + (cfg_epochs[3] ? {1'd0, half_length, 1'd0} : 15'd0);
     end
     if (state_q == DECIDE) begin
-      pass_groups_q <= {2'd0, groups_low_q} + {groups_high_q[14:0], 2'd0};
+      pass_groups_q <= cfg_epochs[4] ? {half_length, 4'd0} : {2'd0, groups_low_q} + {groups_mid_q, 2'd0};
     end
   end
 
@@ -262,14 +266,11 @@ module acq_sequencer (
         CODE: begin
           state_q <= IDLE;
         end
-        ABORT: begin
+        default: begin
           if (~hold) begin
             pass_abort_q <= 1'b0;
             state_q <= IDLE;
           end
-        end
-        default: begin
-          state_q <= IDLE;
         end
       endcase
       if (done_acknowledged) begin

@@ -182,7 +182,7 @@ module bhola_acq #(
     .hold         (hold)
   );
 
-  // Register file
+  // Hold the registers on pclk
   acq_apb_regs #(
     .LANES (LANES)
   ) u_apb_regs (
@@ -202,7 +202,7 @@ module bhola_acq #(
     .core_reset       (reset),
     .core_reset_pclk  (core_reset_pclk),
     .pass_busy        (pass_busy),
-    .pass_number      (pass_count),
+    .pass_count       (pass_count),
     .primary_length   (setting_primary_length),
     .secondary_length (setting_secondary_length),
     .secondary_base   (setting_secondary_base),
@@ -267,8 +267,8 @@ module bhola_acq #(
   );
 
   // Sequence the pass
-  // Every stall copy carries the same value; the sequencer takes the result
-  // port's copy, which relies on seeing the sequencer's pulses at unheld edges.
+  // Every stall copy carries the same value. The sequencer takes the result
+  // port's copy, because the result port takes a start only at an unheld edge.
   acq_sequencer u_sequencer (
     .clk                      (clk),
     .reset                    (reset),
@@ -317,7 +317,7 @@ module bhola_acq #(
     .done_acknowledged        (done_acknowledged)
   );
 
-  // Sample port and carrier wipe-off
+  // Take the samples and wipe off the carrier
   acq_sample_port u_sample_port (
     .clk          (clk),
     .reset        (reset),
@@ -353,7 +353,7 @@ module bhola_acq #(
     .wipe_q            (wipe_q)
   );
 
-  // Code generator and correlators
+  // Correlate with the code replica
   acq_front_end u_front_end (
     .clk                (clk),
     .reset              (reset),
@@ -384,7 +384,7 @@ module bhola_acq #(
     .dump_q             (dump_q)
   );
 
-  // Corner turn and Doppler FFT
+  // Turn the dumps and transform them
   acq_corner_turn u_corner_turn (
     .clk          (clk),
     .reset        (reset),
@@ -422,7 +422,7 @@ module bhola_acq #(
     .store_wr_data  (store_wr_data)
   );
 
-  // Epoch store
+  // Store the epochs
   acq_epoch_store u_epoch_store (
     .clk            (clk),
     .reset          (reset),
@@ -442,7 +442,7 @@ module bhola_acq #(
     .store_done     (store_done)
   );
 
-  // Combiner and lanes
+  // Combine the epochs
   acq_combiner #(
     .LANES (LANES)
   ) u_combiner (
@@ -475,7 +475,7 @@ module bhola_acq #(
     .cell_index           (cell_index)
   );
 
-  // Detector and result port
+  // Detect and report
   acq_detector #(
     .LANES (LANES)
   ) u_detector (
