@@ -15,6 +15,25 @@ with_output_to_variable paths {
 puts $timing $paths
 close $timing
 
+# Port paths from and to the registers of the sample and result ports
+set ports [open $reports_dir/placed_ports.txt w]
+foreach port {smp_ready res_valid} {
+    with_output_to_variable paths {
+        report_checks -path_delay max -from [all_registers -clock_pins] -to [get_ports $port] -digits 1
+    }
+    puts $ports $paths
+}
+foreach port {smp_valid res_ready} {
+    with_output_to_variable paths {
+        report_checks -path_delay max -from [get_ports $port] -digits 1
+    }
+    puts $ports $paths
+}
+close $ports
+
+# Count SLVT cells against the 35% limit
+set slvt 0
+
 # Count placed cells as sign-off does, without taps, fill and decap
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
@@ -31,6 +50,9 @@ foreach inst [$block getInsts] {
     } else {
         incr cells
         set cell_area [expr {$cell_area + $area}]
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
     }
 }
 set core [$block getCoreArea]
@@ -49,6 +71,7 @@ foreach {key value} [list \
     tap_area_um2 $tap_area \
     macro_area_um2 $macro_area \
     utilization_pct [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}] \
+    slvt_cells_pct [expr {100.0 * $slvt / $cells}] \
     setup_wns_ps [worst_slack -max] \
     setup_tns_ps [total_negative_slack -max]] {
     puts $summary [format "%-16s %.3f" $key $value]
