@@ -87,3 +87,13 @@ named by their plusargs (``test=stalls`` is ``tb/bhola_acq_tb.sv`` run with
      - not a fault
      - Port budgets count from the mean clock arrival.
      - Placed timing of ``smp_ready`` at the slow corner, in ``runs/``.
+   * - DR-11
+     - The FFT became one pipeline with the four code bins of a word
+       interleaved. At N = 1,024 an epoch gives it exactly 512 cycles for 512
+       points, and dumps closer than 32 cycles would overrun the corner turn.
+     - minor
+     - Dumps closer than 32 cycles need N under 1,024, which DR-5 refuses.
+       The corner turn serves reads first while a word register is free and
+       asserts that no dump arrives before the last one is written.
+     - ``test=apb`` (case ``min_length``, N = 1,024) bit-exact, and every
+       N = 1,024 case of the other runs.

@@ -41,11 +41,11 @@ pins.
 =============================== ==================
 quantity                        value
 =============================== ==================
-standard cells, synthesized     7,898 um\ :sup:`2`
+standard cells, synthesized     7,859 um\ :sup:`2`
 macros                          13,343 um\ :sup:`2`
-core area, at 53%               40,095 um\ :sup:`2`
-core                            236.84 x 169.29 um
-die                             241.16 x 173.61 um
+core area, at 53%               39,995 um\ :sup:`2`
+core                            236.63 x 169.02 um
+die                             240.95 x 173.34 um
 =============================== ==================
 
 Macro placement
@@ -61,7 +61,7 @@ channel of the same width on the west side, towards the front end. The
 macros' backs abut, so no row is cut into slivers between them.
 
 The south row is 9 x 16.72 = 150.48 um of macros, and the rest of the core
-width is shared by the five channels: (236.84 - 150.48) / 5, or 17.23 um on
+width is shared by the five channels: (236.63 - 150.48) / 5, or 17.23 um on
 the site grid. The flow refuses channels under 12 um. The code memory stands
 MY in the north-west corner of the core, facing east towards the code
 generator.
@@ -162,23 +162,22 @@ scan pins on the north edge. No chain ends on a synchronizer's first stage.
 Results at placement
 --------------------
 
-The figures below are from the slow corner after detailed placement, with
-ideal clocks, 5% OCV and the uncertainty, and with the SRAM figures as
-estimates.
+The figures below are from run ``placed-16-lanes`` in ``runs/runs.rst``, at
+the slow corner after detailed placement, with ideal clocks, 5% OCV and the
+uncertainty. Figures through the SRAMs are estimates.
 
 ================================== ====================
 figure                             value
 ================================== ====================
-placed cells (no taps)             50,067
-cell area                          9,209 um\ :sup:`2`
-utilization (cells, taps, macros)  56.6%
-SLVT cells                         10.5% (limit 35%)
-worst setup slack                  +50.3 ps
+placed cells (no taps)             50,150
+core                               236.63 x 169.02 um
+utilization (cells, taps, macros)  56.7%
+SLVT cells                         8.8% (limit 35%)
+worst setup slack                  +5.5 ps
 total negative slack               0 ps
-scan flops                         14,351 in 8 chains
+scan flops                         14,389 in 8 chains
 ================================== ====================
 
-The worst paths end in the lanes' accumulate loop, with 50 ps to spare,
-and at the constant twiddle products of the second FFT stage, with 66 ps.
-The raw reset reaches ``smp_ready`` with 181 ps to spare within its bound of
-one period.
+The worst paths end at the constant twiddle products of the second FFT
+stage. ``smp_ready`` leaves its register with 121 ps to spare, and the raw
+reset reaches it with 131 ps to spare within its bound of one period.

@@ -35,7 +35,8 @@ the next cycle and keeps it there, through any hold, until the next access;
 the wrapper registers the macro output after the first cycle for this,
 because the macro's model gives X after a cycle with ``ce_in`` low. A write
 replaces the whole word. The macro instance inside each wrapper is named
-``u_macro``.
+``u_macro``. Both wrappers also take ``scan_en`` for the clock gate of their
+capture register.
 
 Sample port ``acq_sample_port``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,7 +50,10 @@ flop is 1 while groups are owed, ``stall_port`` is 0 and the last group has
 not been accepted, so it falls in the cycle after the last transfer and in
 the cycle after ``stall_port`` rises. The port register (valid bit and data)
 loads ``smp_valid & smp_ready`` and ``smp_data`` through its clock gate. It
-drives ``group_valid`` and ``group_data[31:0]``.
+drives ``group_valid`` and ``group_data[31:0]``. ``smp_ready`` first rises in
+the cycle after ``code_ready``, which the code generator raises once its
+delay line is primed (13 cycles after ``pass_start``), so the first group
+never waits for the code.
 
 Stall ``acq_stall``
 ~~~~~~~~~~~~~~~~~~~
@@ -116,11 +120,17 @@ Corner turn, FFT and epoch store
 ``acq_corner_turn`` takes the dumps into ``u_corner_turn_mem`` (half
 ``dump_epoch mod 2``, address half x 128 + segment x 8 + k div 4) and reads
 each finished epoch back in the order word group q = 0 to 7, segment 0 to 15,
-four code bins a word, into ``acq_fft``. Writes have priority over reads.
-``acq_fft`` runs four 16-point FFTs in lockstep, one input point a cycle for
-each, and writes through a 4 x 4 transpose into ``acq_epoch_store``, which
-holds ``u_epoch_bank[0]`` to ``u_epoch_bank[7]``. ``store_done`` (a level,
-cleared by ``pass_start``) rises when all E epochs are written. Inputs
+four code bins a word. It hands the points to ``acq_fft`` one a cycle, the
+four code bins of a word one after another. Reads go first while one of the
+corner turn's two word registers is free, and the eight writes of a dump
+still finish within about 11 cycles, well inside the 32 cycles between dumps
+at N = 1,024. ``acq_fft`` is one delay-feedback pipeline with the four code
+bins interleaved, so it does a quarter of the arithmetic of four lockstep
+pipelines and exactly fills the minimum epoch of 512 cycles. It writes
+through a 4 x 4 transpose into ``acq_epoch_store``, which holds
+``u_epoch_bank[0]`` to ``u_epoch_bank[7]`` with one write register for each
+bank pair in the pair's channel. ``store_done`` (a level, cleared by
+``pass_start``) rises when all E epochs are written. Inputs
 ``cfg_epochs[4:0]`` and ``cfg_fft_shift[3:0]``.
 
 The combiner reads the store through ``st_rd_req``, ``st_rd_epoch[3:0]`` and
