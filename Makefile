@@ -22,7 +22,7 @@ STAGE = python3 scripts/run_stage.py
 FLOW_INPUTS = flow/settings.tcl flow/common.tcl $(SDC)
 
 .PHONY: all synth units floorplan place checks report picture equiv early floorplan-check ci-flow clean-flow \
-	function model-test xcheck xcheck-fails
+	function model-test xcheck xcheck-fails runs-picture
 all: place
 
 # Synthesis, from a copy of the RTL that the equivalence check reads too
@@ -85,6 +85,10 @@ picture: stage-detail_place
 	  --outputs $(FLOW_REPORTS)/placed.png -- openroad -no_splash -exit flow/picture.tcl
 
 place: report picture
+
+# Small copy of the layout picture for the run records
+runs-picture: picture
+	convert $(FLOW_REPORTS)/placed.png -resize 600x -colors 64 runs/placed.png
 
 # Equivalence of the placed netlist with the RTL
 LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \

@@ -10,6 +10,8 @@ so the clock tree is the next step.
 .. image:: placed.png
    :width: 480
 
+The picture is the flow's ``placed.png`` scaled down by ``make runs-picture``.
+
 Results
 -------
 
