@@ -21,3 +21,9 @@ EQUIV_RUN = python3 tools/equivalence.py --synthesis $(SYNTH_TOOL) --checker $(E
 
 # Four-state simulation of the reset check
 XCHECK_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_reset_xcheck
+
+# Four-state scan shift of the placed netlist, cell timing off
+SCAN_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_scan_tb -nospecify
+
+# Reports on one layout database, four threads
+REPORT_RUN = $(PNR_TOOL) -exit -no_splash -threads 4
