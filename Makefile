@@ -132,3 +132,58 @@ xcheck-fails:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Scan shift through every chain of the placed netlist, and a run with one chain cut that must fail
+SCAN_BUILD := build/scan
+SCAN_SOURCES = $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/placed.v tests/scan/bhola_acq_scan_tb.sv
+
+.PHONY: scan-bench scan-shift scan-shift-fails vt-check clock-check check-cases
+
+scan-bench: stage-detail_place
+	@mkdir -p $(SCAN_BUILD)
+	python3 tests/scan/gen_scan_bench.py --netlist $(FLOW_RESULTS)/placed.v --chains $(FLOW_REPORTS)/scan_chains.txt \
+	  --kit $(PLATFORM_DIR)/verilog/stdcell --own ICGx1_ASAP7_75t_L --out $(SCAN_BUILD)
+
+scan-shift: scan-bench
+	$(SCAN_RUN) +incdir+$(SCAN_BUILD) $(SCAN_SOURCES)
+
+scan-shift-fails: scan-bench
+	@{ $(SCAN_RUN) +incdir+$(SCAN_BUILD) $(SCAN_SOURCES) +break_chain; echo $$? > $(SCAN_BUILD)/break.status; } 2>&1 \
+	  | tee $(SCAN_BUILD)/break.log
+	@if [ "$$(cat $(SCAN_BUILD)/break.status)" = 0 ] || ! grep -q 'FAIL, 1 of 8 chains wrong' $(SCAN_BUILD)/break.log; then \
+	  echo "scan-shift-fails: the cut chain was not caught"; exit 1; fi
+	@echo "scan-shift-fails: the cut chain was caught, as it must be"
+
+# SLVT share of the placed cells
+vt-check: stage-detail_place
+	python3 scripts/check_vt_mix.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/placed.def
+
+# Clock skew and insertion delay, from the built tree unless CLOCK_STAGE names another stage
+CLOCK_STAGE ?= 11_clock_tree
+CLOCK_PROPAGATE ?= 1
+CLOCK_REPORT = $(FLOW_REPORTS)/clock_arrival_$(CLOCK_STAGE).txt
+
+clock-check:
+	CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_PROPAGATE=$(CLOCK_PROPAGATE) CLOCK_REPORT=$(CLOCK_REPORT) \
+	  $(REPORT_RUN) scripts/clock_arrival.tcl
+	python3 scripts/check_clock_tree.py --report $(CLOCK_REPORT)
+
+# Bad cases that the checks must reject, each with the line that names its fault
+define expect_failure
+	@echo "check-cases: $(1)"
+	@$(2) > $(SCAN_BUILD)/cases/$(1).log 2>&1; status=$$?; cat $(SCAN_BUILD)/cases/$(1).log; \
+	  if [ $$status -eq 0 ] || ! grep -q '$(3)' $(SCAN_BUILD)/cases/$(1).log; then \
+	    echo "check-cases: $(1) was not caught"; exit 1; fi
+endef
+
+check-cases:
+	@mkdir -p $(SCAN_BUILD)/cases
+	$(call expect_failure,bad_floorplan,python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan tests/cases/bad_floorplan_start.def --placed tests/cases/bad_floorplan_placed.def,FAIL utilization)
+	$(call expect_failure,bad_aspect,python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan tests/cases/bad_aspect_start.def --placed tests/cases/bad_floorplan_placed.def,FAIL core aspect)
+	$(call expect_failure,bad_vt_mix,python3 scripts/check_vt_mix.py --settings flow/settings.tcl \
+	  --def tests/cases/bad_vt_mix.def,SLVT share 40.0% of 10 cells is over)
+	$(call expect_failure,bad_clock_arrival,python3 scripts/check_clock_tree.py \
+	  --report tests/cases/bad_clock_arrival.txt,FAIL clk skew 65.9 ps)
+	@echo "check-cases: every bad case was caught"

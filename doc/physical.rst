@@ -159,6 +159,51 @@ half of its strip and back up the east half, so it starts and ends near its
 scan pins on the north edge. No chain ends on a synchronizer's first stage.
 ``reports/scan_chains.txt`` lists every chain in shift order.
 
+Scan shift simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+You run a shift through every chain of the placed netlist with::
+
+    make scan-shift          # every chain, ends in PASS
+    make scan-shift-fails    # chain 3 cut halfway down, must be caught
+
+``tests/scan/gen_scan_bench.py`` prepares the run in ``build/scan``. It reads
+the chain lengths from ``reports/scan_chains.txt``, traces every chain
+through ``placed.v``, and fails where the traced flops differ from the
+report. It also counts the inverters that repair put on the scan paths.
+Every ``SDFH`` stage inverts and the stitching corrects nothing, so a chain
+delivers its input inverted when its length plus those inverters is odd.
+The cell models are the kit's RVT models renamed to the ``_L`` and ``_SL``
+cells of the netlist, with the clock gate and SRAM models from ``sim/``.
+
+The testbench (``tests/scan/bhola_acq_scan_tb.sv``) holds ``scan_mode`` and
+``scan_en`` at 1 and runs ``clk`` and ``pclk`` at 100 MHz, ``pclk`` a quarter
+period behind. It drives a pseudo-random bit into every ``scan_in[i]`` on
+each falling edge for 4,060 cycles, twice the longest chain plus 64, and
+compares ``scan_out[i]`` with the bit that entered exactly the chain length
+in rising edges before. The simulation runs in four states from X with cell
+timing off, so shift timing is left to the static timing of the shift mode.
+With ``+break_chain`` the scan input of the flop halfway down chain 3 is
+held at 0.
+
+On the placed netlist (14,381 scan flops) every chain passed in about two
+seconds, and the cut chain 3 failed with 1,037 of 2,065 bits wrong.
+
+===== ===== ====== ================= ======== =============
+chain clock flops  inverters on path output   bits compared
+===== ===== ====== ================= ======== =============
+0     clk   1,997  32                inverted 2,065
+1     clk   1,997  32                inverted 2,065
+2     clk   1,997  28                inverted 2,065
+3     clk   1,997  2                 inverted 2,065
+4     clk   1,997  12                inverted 2,065
+5     clk   1,997  16                inverted 2,065
+6     clk   1,998  8                 true     2,064
+7     pclk  401    0                 inverted 3,661
+===== ===== ====== ================= ======== =============
+
+The testbench has not been run in Verilator.
+
 Results at placement
 --------------------
 
@@ -181,3 +226,44 @@ scan flops                         14,389 in 8 chains
 The worst paths end at the constant twiddle products of the second FFT
 stage. ``smp_ready`` leaves its register with 121 ps to spare, and the raw
 reset reaches it with 131 ps to spare within its bound of one period.
+
+Target checks
+-------------
+
+The sign-off command does not measure the targets below, so the project's
+own scripts do. Each check has been seen to reject a bad case in
+``tests/cases``, and ``make check-cases`` runs them all on those cases and
+fails if one is passed.
+
+======================== ========================== ========================== ===========================
+target                   make target                limit                      bad case
+======================== ========================== ========================== ===========================
+SLVT share               ``make vt-check``          35% of placed cells        ``bad_vt_mix.def``
+outline aspect           ``make floorplan-check``   1.4:1 within 1%            ``bad_aspect_start.def``
+utilization at floorplan ``make floorplan-check``   53% within half a point    ``bad_floorplan_start.def``
+clock skew               ``make clock-check``       50 ps among the flops      ``bad_clock_arrival.txt``
+insertion delay          ``make clock-check``       300 ps at the latest flop  ``bad_clock_arrival.txt``
+======================== ========================== ========================== ===========================
+
+``make vt-check`` counts the components of ``placed.def`` without taps, fill,
+decap and macros, as sign-off counts cells. ``make clock-check`` opens
+``11_clock_tree`` with propagated clocks, and ``scripts/clock_arrival.tcl``
+writes the mean of the early and late rising arrival at every register
+clock pin to ``reports/clock_arrival_11_clock_tree.txt``.
+``scripts/check_clock_tree.py`` then reports the minimum, mean and maximum by
+clock. Skew and insertion delay count the flops only, because the SRAM clock
+pins are hung ahead of them on purpose, and their lead is listed. You can
+point the check at another stage with ``CLOCK_STAGE``, and
+``CLOCK_PROPAGATE=0`` keeps the clocks ideal.
+
+=================================== ===============================================================
+run                                 result
+=================================== ===============================================================
+``make vt-check``                   8.8% SLVT of 50,150 cells, pass
+``make floorplan-check``            aspect 1.400:1, utilization 53.01%, pass
+``make clock-check`` (ideal clocks) ``10_detail_place``, skew and insertion 0 ps, pass
+=================================== ===============================================================
+
+The run on ``10_detail_place`` only shows that the scripts work, since ideal
+clocks arrive together. Arrival counts from the clock port, behind the
+driving cell that the constraints give every input, at the slow corner.
