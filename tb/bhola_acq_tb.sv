@@ -42,6 +42,7 @@ module bhola_acq_tb;
   logic        apb_pslverr;
   logic        irq;
   logic [7:0]  scan_out;
+  logic        scan_mode = 0;
 
   // Case data, with a top bit in the file copies that marks an entry the file did not fill
   logic [32:0] cfg_file [0:15];
@@ -81,7 +82,7 @@ module bhola_acq_tb;
     .apb_pslverr(apb_pslverr),
     .irq(irq),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(8'h00),
     .scan_out(scan_out)
   );
@@ -739,6 +740,127 @@ module bhola_acq_tb;
     note("code write after presetn completed");
     start_pass();
     finish_pass();
+
+    test_reset_apb_pass_end();
+    test_reset_apb_held_report();
+    test_reset_apb_scan_mode();
+  endtask
+
+  // Hold presetn from the last sample group until after the fourth report,
+  // so the pass's DONE event arrives during the reset and is lost
+  task automatic test_reset_apb_pass_end();
+    start_pass();
+    wait_samples();
+    wait_pclk(1);
+    #3;
+    presetn = 0;
+    note("presetn asserted after the last sample group");
+    for (int i = 0; u_sink.count < 4; i++) begin
+      if (i > 4 * cfg[11] + 40000)
+        fail($sformatf("only %0d reports sent while presetn was low", u_sink.count));
+      @(posedge clk);
+    end
+    wait_clk(200);
+    wait_pclk(1);
+    #3;
+    presetn = 1;
+    note("presetn released after the fourth report");
+    compare_reports(cfg[9][7:0]);
+    u_sink.allowed = 0;
+
+    // Check that no DONE or DONE event is left, then run a pass again
+    wait_pclk(20);
+    expect_status(5'b10000, 5'b11111, "after presetn held across the end of a pass");
+    reg_expect(IRQ_STATUS, 32'h0);
+    if (irq !== 0)
+      fail("irq high after a DONE event lost in presetn");
+    note("DONE event lost in presetn, BUSY clear");
+    configure();
+    start_pass();
+    finish_pass();
+  endtask
+
+  // Abort with a report held by res_ready low, then assert presetn while a
+  // code write is open. Either outcome of the write leaves word 0 as it was.
+  task automatic test_reset_apb_held_report();
+    start_pass(0, 0, READY_TAKE_ONE);
+    wait_samples();
+    for (int i = 0; !(u_sink.count == 1 && res_valid && !res_ready); i++) begin
+      if (i > 4 * cfg[11] + 40000)
+        fail("no second report offered while res_ready was low");
+      @(posedge clk);
+    end
+    wait_clk(10);
+    reg_write(CONTROL, 32'h2, 300);
+    expect_status(5'b11000, 5'b11111, "after ABORT with a report offered");
+    note("ABORT completed with a report offered and res_ready low");
+    reg_write(CODE_ADDR, 0);
+    reg_write(CODE_DATA_LO, code[0][31:0]);
+    u_apb.run(APB_OPEN_WRITE, 1, CODE_DATA_HI, code[0][63:32]);
+    wait_pclk(4);
+    #3;
+    presetn = 0;
+    note("presetn asserted during a code write, the aborted pass's report still offered");
+    wait_pclk(3);
+    #1;
+    u_apb.run(APB_IDLE, 0, 12'h0, 32'h0, 32'hFFFF_FFFF, 0, 1);
+    wait_pclk(5);
+    #3;
+    presetn = 1;
+
+    // Take the offered report, and no other
+    u_sink.set_mode(READY_HIGH);
+    for (int i = 0; u_sink.count < 2; i++) begin
+      if (i > 100)
+        fail("the offered report was not taken after presetn");
+      @(posedge clk);
+    end
+    u_sink.allowed = 0;
+    if (!report_matches(0, u_sink.reports[0], cfg[9][7:0]) ||
+        !report_matches(1, u_sink.reports[1], cfg[9][7:0]))
+      fail("reports before and at ABORT differ from the expected ones");
+    wait_clk(3000);
+    expect_status(5'b10000, 5'b11111, "after presetn during a code write");
+    note("the offered report was taken and no other followed");
+
+    // Rewrite word 0 and run the case, which needs both handshakes idle
+    configure();
+    reg_write(CODE_ADDR, 0);
+    reg_write(CODE_DATA_LO, code[0][31:0]);
+    reg_write(CODE_DATA_HI, code[0][63:32], 200);
+    reg_expect(CODE_ADDR, 1);
+    note("code write after presetn completed");
+    start_pass();
+    finish_pass();
+  endtask
+
+  // Release presetn with scan_mode high, which bypasses the reset
+  // synchronizer, so an access in the next cycle takes no extra wait state
+  task automatic test_reset_apb_scan_mode();
+    logic [31:0] data;
+    int          ordinary_waits;
+    reg_read(ID, data);
+    ordinary_waits = u_apb.last_waits;
+    scan_mode = 1;
+    wait_pclk(2);
+    #3;
+    presetn = 0;
+    note("presetn asserted with scan_mode high");
+    wait_pclk(4);
+    #3;
+    presetn = 1;
+    u_apb.run(APB_ACCESS, 0, ID, 32'h0, 32'hFFFF_FFFF, 200, 1);
+    if (u_apb.error || u_apb.read_data !== data)
+      fail($sformatf("ID read after presetn with scan_mode high gave 0x%08h, pslverr %0d",
+                     u_apb.read_data, u_apb.error));
+    if (u_apb.last_waits != ordinary_waits)
+      fail($sformatf("ID read in the first pclk cycle after presetn with scan_mode high took %0d wait states, an ordinary read %0d",
+                     u_apb.last_waits, ordinary_waits));
+    note($sformatf("ID read in the first pclk cycle after presetn with scan_mode high: %0d wait states, as an ordinary read",
+                   u_apb.last_waits));
+    wait_pclk(2);
+    scan_mode = 0;
+    expect_reset_values(0);
   endtask
 
   task automatic refused_start(input logic [11:0] address, input logic [31:0] value, input string what);
@@ -855,6 +977,14 @@ module bhola_acq_tb;
     // Abort while idle has no effect
     reg_write(CONTROL, 32'h2, 200);
     expect_status(5'b10100, 5'b11111, "after ABORT while idle");
+
+    // Write CONTROL with neither START nor ABORT, which does nothing
+    reg_write(CONTROL, 32'h0);
+    reg_write(CONTROL, 32'hFFFF_FFFC);
+    expect_status(5'b10100, 5'b11111, "after CONTROL writes without START or ABORT");
+    reg_expect(IRQ_STATUS, 32'h0);
+    reg_expect(PASS_COUNT, 0);
+    note("CONTROL writes without START or ABORT had no effect");
     reg_write(IRQ_STATUS, 32'h3);
 
     // Start at the upper limits, refuse requests while BUSY, then abort with both bits set
@@ -897,6 +1027,9 @@ module bhola_acq_tb;
     configure(1);
     start_pass();
     refused(1, CONTROL, 32'h1, "START while BUSY", 200);
+    reg_write(CONTROL, 32'h0);
+    reg_write(CONTROL, 32'hFFFF_FFFC);
+    expect_status(5'b10101, 5'b11111, "after CONTROL writes without START or ABORT while BUSY");
     reg_write(PASS_TAG, cfg[9] ^ 32'hFF);
     reg_write(PRIMARY_LENGTH, 2048);
     reg_write(EPOCHS, 1);
