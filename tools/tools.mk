@@ -27,3 +27,6 @@ SCAN_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_scan_tb -nospecify
 
 # Reports on one layout database, four threads
 REPORT_RUN = $(PNR_TOOL) -exit -no_splash -threads 4
+
+# Options of the layout tool beyond OpenROAD's, which the flow's stages take from here
+export PNR_HOOKS := tools/pnr_hooks.tcl
