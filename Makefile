@@ -19,10 +19,10 @@ export FLOW_NETLIST := $(FLOW_BUILD)/synth/$(DESIGN).v
 export FLOW_SDC := constraints/$(DESIGN)_func.sdc
 
 STAGE = python3 scripts/run_stage.py
-FLOW_INPUTS = flow/settings.tcl flow/common.tcl $(SDC)
+FLOW_INPUTS = flow/settings.tcl flow/common.tcl tools/pnr_hooks.tcl $(SDC)
 
-.PHONY: all synth units floorplan place checks report picture equiv early floorplan-check ci-flow clean-flow \
-	function model-test xcheck xcheck-fails runs-picture
+.PHONY: all synth units floorplan place checks clock-tree route gds report picture equiv early floorplan-check ci-flow clean-flow \
+	function model-test xcheck xcheck-fails runs-picture signoff
 all: place
 
 # Synthesis, from a copy of the RTL that the equivalence check reads too
@@ -51,7 +51,7 @@ define layout_stage
 stage-$(1): $(if $(3),stage-$(3),synth)
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS) $(STAMPS)
 	@$(STAGE) --name $(1) --stamp $(STAMPS)/$(1) --log $(LOGS)/$(1).log \
-	  --inputs flow/$(1).tcl $(FLOW_INPUTS) $(if $(4),$(FLOW_RESULTS)/$(4).odb,$(FLOW_NETLIST)) \
+	  --inputs flow/$(1).tcl $(FLOW_INPUTS) $(5) $(if $(4),$(FLOW_RESULTS)/$(4).odb,$(FLOW_NETLIST)) \
 	  --outputs $(FLOW_RESULTS)/$(2).odb -- $(PNR_RUN) flow/$(1).tcl
 endef
 
@@ -67,6 +67,30 @@ $(eval $(call layout_stage,repair,9_repair,scan_stitch,8_scan_stitch))
 $(eval $(call layout_stage,detail_place,10_detail_place,repair,9_repair))
 
 floorplan: stage-scan_swap
+
+# Clock tree and routing, timed at the slow and the fast corner
+$(eval $(call layout_stage,clock_tree,11_clock_tree,detail_place,10_detail_place,flow/corners.tcl))
+$(eval $(call layout_stage,global_route,12_global_route,clock_tree,11_clock_tree,flow/corners.tcl))
+$(eval $(call layout_stage,detail_route,13_detail_route,global_route,12_global_route,flow/corners.tcl))
+
+clock-tree: stage-clock_tree
+route: stage-detail_route
+
+# Stream of the routed layout with the kit's cells and the SRAMs' LEF views
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GDS_SRAMS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+gds: stage-detail_route
+	@$(STAGE) --name gds --stamp $(STAMPS)/gds --log $(LOGS)/gds.log \
+	  --inputs scripts/merge_gds.py $(FLOW_RESULTS)/final.def --outputs $(FLOW_RESULTS)/final.gds -- \
+	  klayout -zz -r scripts/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_RESULTS)/final.def \
+	  -rd out_file=$(FLOW_RESULTS)/final.gds -rd lefs="$(GDS_LEFS)" -rd srams="$(GDS_SRAMS)"
+
+# Whole sign-off on the routed layout, then the project's own checks
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) xcheck scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases
 
 # Checks and reports on the placed design
 checks: stage-detail_place
@@ -112,9 +136,9 @@ floorplan-check: stage-detail_place
 
 ci-flow: place checks equiv floorplan-check
 
-# Lock, design, bench and mutants, as the sign-off command judges them
+# Lock, design, bench, coverage and mutants, as the sign-off command judges them
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Model self-test
 model-test:

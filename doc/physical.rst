@@ -142,6 +142,33 @@ built, and joined to an earlier point afterwards. Setup on flop-to-macro
 paths loses those 50 ps, which the macro-to-flop paths gain, and the read
 data (218 ps from the clock, 240 ps with the derate) has the cycle to spare.
 
+The tree is built by ``make clock-tree`` from LVT buffers (``BUFx4`` to
+``BUFx12f``, with ``BUFx16f`` at the roots), with the clock wires estimated
+on M5 and the skew bounded at 30 ps. After the tree the port budgets are
+read again from the mean arrival, and setup and hold are repaired with the
+FF libraries loaded beside the SS ones and the shift mode timed beside the
+functional one. Each SRAM gets a buffer of its own next to its clock pin,
+fed from the ungated tree net that brings it nearest to 50 ps ahead of the
+flops within 30 um of the pin.
+
+The figures below are from run ``routed-16-lanes``, with wires estimated
+from the placement. Latencies are those of the flop clock pins.
+
+================================== ============== ==============
+figure                             ``clk``        ``pclk``
+================================== ============== ==============
+flops                              13,982         405
+tree buffers                       1,066          71
+insertion at SS                    262 to 294 ps  170 to 175 ps
+skew among flops at SS             32.4 ps        6.0 ps
+skew among flops at FF             19.2 ps        3.6 ps
+SRAM clock ahead of nearby flops   42 to 58 ps
+================================== ============== ==============
+
+The scan chains are stitched by location and not by leaf net, so a shift
+path between neighbouring flops on two leaf nets sees the whole leaf skew
+with no logic to absorb it. Most of the hold cells sit on those paths.
+
 Scan
 ----
 

@@ -1,5 +1,13 @@
 # Bhola-ACQ flow procedures
 
+# Take the layout tool's own options from the tool folder, or none
+if {[info exists ::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+} else {
+    proc tool_cts_options {max_skew} { return {} }
+    proc tool_hold_options {} { return {} }
+}
+
 proc read_libraries {} {
     global platform_dir vt_flavors sram_masters
     read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -58,3 +58,27 @@ set place_density 0.60
 set place_seed 1
 set repair_setup_margin 0
 set slvt_limit_pct 35
+
+# Corners and modes
+set shift_sdc_file constraints/bhola_acq_shift.sdc
+set fast_corner_lib FF
+set slow_corner_lib SS
+
+# Clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_wire_layer M5
+set cts_max_skew 30
+set cts_max_slew 60
+set sram_clock_pin clk
+set sram_clock_lead 50
+set sram_neighbour_radius 30
+set sram_tries 9
+set hold_margin 5
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set cts_setup_margin 5
+
+# Detailed routing and fill
+set route_threads 8
+set route_setup_limit -20
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

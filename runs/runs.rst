@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run that decided something, newest last. Slacks are at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and ideal
-clocks, since no clock tree is built yet. Hold, overflow and DRC need the
-clock tree and routing, which no run has reached. Runs marked "snapshot" used
-RTL between commits and are kept for the decision they supported.
+Every run that decided something, newest last. Setup slacks are at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty, hold
+slacks at the fast corner (FF) with 8 ps hold uncertainty. Placed runs have
+ideal clocks. Runs with a clock tree give the figures of their last stage:
+wires estimated from the placement at the tree, and extracted wires once
+routed. The DRC count is the router's own. Runs marked "snapshot" used RTL
+between commits and are kept for the decision they supported.
 
 .. list-table::
    :header-rows: 1
@@ -76,3 +78,25 @@ RTL between commits and are kept for the decision they supported.
      - 50,150
      - 39,995
      - :doc:`first_placement`
+   * - ``cts-16-lanes-trial``
+     - 538364b
+     - clock tree
+     - +34.1
+     - 0
+     - +10.0 at FF, 11,058 hold cells
+     - not routed
+     - not routed
+     - about 62,500
+     - 39,995
+     - :doc:`clock_tree`
+   * - ``routed-16-lanes``
+     - 538364b
+     - detailed routing and GDS
+     - +44.3
+     - 0
+     - +5.1 at FF, 4,776 hold cells
+     - 0
+     - 0
+     - 56,269
+     - 39,995
+     - :doc:`routing`

@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/bhola_acq/synth/bhola_acq.v"
-def = "build/flow/bhola_acq/results/placed.def"
+def = "build/flow/bhola_acq/results/final.def"
+gds = "build/flow/bhola_acq/results/final.gds"
 
 [[mode]]
 name = "func"
@@ -72,3 +73,18 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers in shift, so the tester drives the resets directly"
+
+[[coverage.exclude]]
+module = "acq_apb_regs"
+text = ["end else if (settings_write) begin"]
+reason = "with scan_en low, u_settings_gate opens only for preset, code_advance or settings_write, so the settings flops never clock with none of the three true. With scan_en high the netlist shifts these flops through the scan chain, which the RTL does not model."
+
+[[coverage.exclude]]
+module = "acq_apb_regs"
+text = ["end else if (start_accepted) begin"]
+reason = "with scan_en low, u_counts_gate opens only for preset, ~core_ready, done_event or start_accepted, so the count flops never clock with none of the four true. With scan_en high the netlist shifts these flops through the scan chain, which the RTL does not model."
+
+[[coverage.exclude]]
+module = "acq_apb_regs"
+text = ["if (settle_finished) begin"]
+reason = "no input makes APB_SETTLE wait. The clk side raises pass_busy at the edge of its acknowledge of a start and lowers it before its acknowledge of an abort, and a core reset that clears pass_busy clears the outcome too, so that start is refused. Busy and acknowledge cross through equal two-flop synchronizers, so busy_sync already matches when command_done arrives. The wait is kept for synchronizer resolution in silicon."

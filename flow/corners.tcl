@@ -1,0 +1,85 @@
+# Bhola-ACQ corners and modes
+
+proc read_corner_libraries {} {
+    global platform_dir vt_flavors sram_masters slow_corner_lib fast_corner_lib
+    define_corners slow fast
+    read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+    foreach flavor $vt_flavors {
+        read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    foreach master $sram_masters {
+        read_lef $platform_dir/lef/$master.lef
+    }
+    foreach {corner process} [list slow $slow_corner_lib fast $fast_corner_lib] {
+        set ::corner_libraries($corner) {}
+        foreach flavor $vt_flavors {
+            set vt [dict get {L LVT SL SLVT R RVT} $flavor]
+            foreach group {AO INVBUF OA SIMPLE SEQ} {
+                foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*] {
+                    read_liberty -corner $corner $lib
+                    lappend ::corner_libraries($corner) $lib
+                }
+            }
+        }
+        # The SRAMs have a typical view only, derated in the constraints, so both corners read it.
+        foreach master $sram_masters {
+            read_liberty -corner $corner $platform_dir/lib/NLDM/$master.lib
+            lappend ::corner_libraries($corner) $platform_dir/lib/NLDM/$master.lib
+        }
+    }
+}
+
+# Open a saved stage with both corners, its constraints and wire values
+proc load_corner_stage {stage} {
+    global results_dir sdc_file platform_dir
+    read_corner_libraries
+    read_db $results_dir/$stage.odb
+    read_sdc -mode func $sdc_file
+    source $platform_dir/setRC.tcl
+}
+
+# Time the scan shift mode beside the functional one, at both corners
+proc add_shift_mode {} {
+    global shift_sdc_file
+    read_sdc -mode shift $shift_sdc_file
+    define_scene shift_slow -mode shift -liberty $::corner_libraries(slow)
+    define_scene shift_fast -mode shift -liberty $::corner_libraries(fast)
+}
+
+# Print setup and hold of every scene
+proc report_scenes {label} {
+    foreach scene {slow fast shift_slow shift_fast} {
+        puts [format "%s: %-10s setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps" $label $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+}
+
+# Latency of every register clock pin of a clock, macros left out, in one corner
+proc register_latencies {clock corner} {
+    set head "($clock ^) r "
+    set found {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
+        with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+        set at [string first $head $text]
+        if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+            dict set found [get_full_name $pin] [expr {($early + $late) / 2}]
+        }
+    }
+    return $found
+}
+
+# Print insertion delay and skew of each clock in each corner
+proc report_tree {label} {
+    foreach clock {clk pclk} {
+        foreach corner {slow fast} {
+            set times [dict values [register_latencies $clock $corner]]
+            set low [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts [format "%s: clock %s %s sinks %d insertion min %.1f mean %.1f max %.1f skew %.1f ps" \
+                $label $clock $corner [llength $times] $low $mean $high [expr {$high - $low}]]
+        }
+    }
+}
