@@ -114,6 +114,28 @@ proc port_net {block name} {
     return $net
 }
 
+# Remove the cells that drove a freed port net, back to its tie cell
+# Synthesis buffers the tied scan outputs, and a buffer left behind would keep
+# a net named after the port, which a netlist written from the layout joins
+# to the port as a second driver.
+proc drop_dead_drivers {net} {
+    if {[llength [$net getBTerms]] > 0} { return }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] || ![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} { continue }
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} { lappend inputs [$pin getNet] }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs { drop_dead_drivers $input }
+    }
+    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+
 # Stitch each chain from scan_in to scan_out
 set report [open $reports_dir/scan_chains.txt w]
 dict for {chain members} $chains {
@@ -133,14 +155,7 @@ dict for {chain members} $chains {
     set tied [$scan_out getNet]
     if {$tied ne "NULL"} {
         $scan_out disconnect
-        if {[llength [$tied getBTerms]] == 0} {
-            foreach iterm [$tied getITerms] {
-                if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                    odb::dbInst_destroy [$iterm getInst]
-                }
-            }
-            if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
-        }
+        drop_dead_drivers $tied
     }
 
     set previous [port_net $block "scan_in\[$chain\]"]
