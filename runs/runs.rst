@@ -100,3 +100,14 @@ between commits and are kept for the decision they supported.
      - 56,269
      - 39,995
      - :doc:`routing`
+   * - ``routed-16-lanes-scanfix``
+     - 538364b (layout e8988e1)
+     - detailed routing and GDS
+     - +31.7
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - not counted
+     - 39,995
+     - :doc:`signoff`
