@@ -38,7 +38,10 @@ port              dir  width  edge   description
 
 The sample and result ports follow the valid and ready rule: a transfer
 happens at a rising edge of ``clk`` where both are 1. A source keeps its
-valid and data still until the transfer. ``smp_data`` and ``res_data`` are
+valid and data still until the transfer. The sample source must raise
+``smp_valid`` as soon as it has a group, without waiting for ``smp_ready``,
+because ``smp_ready`` stays 0 while ``smp_valid`` is 0 and samples are owed.
+A source that waited for ``smp_ready`` would never send again. ``smp_data`` and ``res_data`` are
 laid out as :doc:`specification` describes under Samples and Reports.
 
 The engine accepts exactly E x N/2 sample transfers in a pass and none
@@ -46,6 +49,13 @@ outside a pass. ``smp_ready`` is 0 in every cycle in which no pass owes
 samples. The result sink must drive ``res_ready`` without waiting for
 ``res_valid``, since ``res_ready`` low stalls the whole engine, as
 ``smp_valid`` low does while samples are owed.
+
+The stall holds the datapath only. Every APB access, code write, START and
+ABORT completes, and the DONE event and the interrupt are raised, while
+``res_ready`` or ``smp_valid`` is 0. A sink may therefore keep ``res_ready``
+at 0 from reset until the host has set it up, and may take each report with
+a single cycle of ``res_ready``. A pass that is started while the engine
+stalls waits at its first step and runs once the stall ends.
 
 APB follows AMBA APB with wait states and error response. Every access takes
 at least one wait state. Registers are 32 bits wide at word addresses; an

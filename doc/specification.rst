@@ -317,14 +317,26 @@ until the output register takes them, so the stall latency needs no queue.
 With stalls injected on both ports at any duty, the reports are bit-exact to
 this document.
 
+The sequencer, both crossings, the code-memory write port and the result
+port's control run on the free clock. A start, abort or code write is answered
+while the engine stalls, and the end of a pass is signalled as soon as the last
+report is taken, held or not. A start or abort reaches the held units as a
+level that stays raised until an edge at which they are not held. An abort
+that is still waiting for such an edge delays the start that follows it to
+the next such edge, so the units never see both at once.
+
 Resets
 ------
 
 Each clock has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for
-``pclk``, active low. Each is asserted asynchronously and released through a
-two-flop reset synchronizer, which ``scan_mode`` bypasses. Control registers
-are reset synchronously from the synchronizer's output, and datapath
-registers are not reset.
+``pclk``, active low. Each is asserted asynchronously into a two-flop reset
+synchronizer, whose output passes two more flops before it reaches the
+domain, so the reset is timed at its assertion as well as at its release.
+``scan_mode`` bypasses all four. Control registers are reset synchronously
+from the last flop, and datapath registers are not reset. The domain's logic
+is therefore reset from the third edge after the raw reset falls until the
+fourth edge after it rises, and every register enters and leaves the reset at
+the same edge.
 
 A handshake output (``smp_ready``, ``res_valid``, ``apb_pready``) is gated by
 its domain's raw reset input, so it falls as soon as the reset is asserted,

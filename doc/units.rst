@@ -7,14 +7,16 @@ Common signals
 ==============  ===  ========================================================
 signal          dir  meaning
 ==============  ===  ========================================================
-``reset``       in   synchronous reset, active high, from the ``rst_n``
-                     synchronizer; control registers only
+``reset``       in   synchronous reset, active high, from the last flop of
+                     the ``rst_n`` synchronizer; control registers only
 ``hold``        in   the region's stall copy (``stall_q``); feeds the enable
                      of every clock gate of the unit
 ``scan_en``     in   test enable of every clock gate
-``pass_start``  in   one-cycle pulse; the ``cfg_*`` values are valid from
-                     this cycle to the end of the pass
-``pass_abort``  in   one-cycle pulse; the unit returns to idle and produces
+``pass_start``  in   raised until the first edge at which the unit is not
+                     held; the ``cfg_*`` values are valid from then to the
+                     end of the pass
+``pass_abort``  in   raised in the same way, never together with
+                     ``pass_start``; the unit returns to idle and produces
                      no further output for the pass
 ==============  ===  ========================================================
 

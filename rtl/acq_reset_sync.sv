@@ -9,6 +9,8 @@ module acq_reset_sync (
 
   logic reset_stage1;
   logic reset_stage2;
+  logic reset_stage3;
+  logic reset_stage4;
 
   // Assert at once, release two edges after the raw reset rises
   always_ff @(posedge clk or negedge rst_n_raw) begin
@@ -21,7 +23,15 @@ module acq_reset_sync (
     end
   end
 
+  // Delay the reset by two plain flops
+  // The synchronous resets then see the assertion at a clock edge as well as
+  // the release, so one register can't leave the reset an edge before another.
+  always_ff @(posedge clk) begin
+    reset_stage3 <= reset_stage2;
+    reset_stage4 <= reset_stage3;
+  end
+
   // Hand the reset pin straight through in scan, so the tester controls it
-  assign reset = scan_mode ? ~rst_n_raw : reset_stage2;
+  assign reset = scan_mode ? ~rst_n_raw : reset_stage4;
 
 endmodule

@@ -34,7 +34,6 @@ module acq_result_port (
   logic [35:0] cell_fields;
   logic [63:0] report;
   logic        final_taken;
-  logic        done_pending;
 
   // Take the start once, at an edge that is not held
   assign start_event = pass_start & ~hold;
@@ -93,24 +92,16 @@ module acq_result_port (
 
   assign res_valid = out_valid & rst_n;
 
-  // Pulse reports_done for one cycle that is not held
+  // Pulse reports_done once the last report is taken
+  // The sequencer runs on the free clock, so the pulse does not wait for the
+  // stall to end. A sink may take the last report and drop res_ready at once.
   assign final_taken = out_valid & res_ready & out_final;
-
-  always_ff @(posedge clk) begin
-    if (reset || start_event) begin
-      done_pending <= 1'b0;
-    end else if (final_taken) begin
-      done_pending <= 1'b1;
-    end else if (!hold && reports_done) begin
-      done_pending <= 1'b0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reports_done <= 1'b0;
-    end else if (!hold) begin
-      reports_done <= done_pending & ~reports_done;
+    end else begin
+      reports_done <= final_taken;
     end
   end
 

@@ -76,6 +76,7 @@ module acq_sequencer (
   logic        command_live_q;
   logic        pass_start_q;
   logic        pass_abort_q;
+  logic        start_waiting_q;
   logic        combine_start_q;
   logic        code_wr_req_q;
   logic        done_waiting_q;
@@ -203,6 +204,7 @@ module acq_sequencer (
       command_live_q <= 1'b0;
       pass_start_q <= 1'b0;
       pass_abort_q <= 1'b0;
+      start_waiting_q <= 1'b0;
       combine_start_q <= 1'b0;
       code_wr_req_q <= 1'b0;
       pass_number_q <= '0;
@@ -211,6 +213,12 @@ module acq_sequencer (
     end else begin
       code_wr_req_q <= 1'b0;
       command_live_q <= command_live_q & command_request;
+
+      // Drop the abort at the first edge that the units are not held
+      if (~hold) begin
+        pass_abort_q <= 1'b0;
+      end
+
       case (state_q)
         IDLE: begin
           if (take_start) begin
@@ -226,8 +234,11 @@ module acq_sequencer (
           state_q <= DECIDE;
         end
         DECIDE: begin
+          // Hold a start back while an abort still waits for an unheld edge,
+          // so the units never see both at once.
           if (accept) begin
-            pass_start_q <= 1'b1;
+            pass_start_q <= ~(pass_abort_q & hold);
+            start_waiting_q <= pass_abort_q & hold;
             pass_number_q <= pass_count_q;
             pass_count_q <= pass_count_q + 16'd1;
             pass_busy_q <= 1'b1;
@@ -240,9 +251,13 @@ module acq_sequencer (
           if (take_abort) begin
             command_live_q <= 1'b1;
             pass_start_q <= 1'b0;
+            start_waiting_q <= 1'b0;
             pass_abort_q <= 1'b1;
             pass_busy_q <= 1'b0;
             state_q <= ABORT;
+          end else if (start_waiting_q) begin
+            pass_start_q <= ~hold;
+            start_waiting_q <= hold;
           end else if (pass_start_q) begin
             pass_start_q <= hold;
           end else if (store_done) begin
@@ -267,10 +282,7 @@ module acq_sequencer (
           state_q <= IDLE;
         end
         default: begin
-          if (~hold) begin
-            pass_abort_q <= 1'b0;
-            state_q <= IDLE;
-          end
+          state_q <= IDLE;
         end
       endcase
       if (done_acknowledged) begin

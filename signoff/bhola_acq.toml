@@ -46,11 +46,11 @@ reason = "presetn is released into pclk through a two-flop reset synchronizer"
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n gates smp_ready and res_valid at once, and the port logic reads the gated signals. The flops behind them stay at 0 under the synchronized reset until two edges after rst_n rises, so only the assertion passes, and that resets the domain anyway."
+reason = "rst_n gates smp_ready and res_valid at once, and the port logic reads the gated signals. The flops behind them stay at 0 under the synchronized reset until four edges after rst_n rises, so only the assertion passes, and that resets the domain anyway."
 
 [[crossing]]
 scheme = "reset"
-from = ["u_clk_reset_sync.reset_stage2"]
+from = ["u_clk_reset_sync.reset_stage4"]
 reason = "the synchronized core reset reaches pclk through the two-flop synchronizer u_apb_regs.u_core_reset_sync"
 
 [[crossing]]
