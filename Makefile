@@ -211,3 +211,6 @@ check-cases:
 	$(call expect_failure,bad_clock_arrival,python3 scripts/check_clock_tree.py \
 	  --report tests/cases/bad_clock_arrival.txt,FAIL clk skew 65.9 ps)
 	@echo "check-cases: every bad case was caught"
+
+# Hand-off views
+include flow/handoff.mk

@@ -7,26 +7,56 @@ B2a. This page tells you what the chip around it must provide. The ports and
 registers are in :doc:`interface`, the arithmetic in :doc:`specification`
 and the layout in :doc:`physical`.
 
-Views
------
+Hand-off views
+--------------
 
-The views of the macro come from the routed database. The layout is not
-routed yet, so none of them is built so far. They will be:
+``make handoff`` builds the views of the macro from the routed database into
+``build/flow/bhola_acq/handoff/`` and checks them. You can repeat the check
+alone with ``make handoff-check``.
 
-=================  ==============================================
-view               content
-=================  ==============================================
-GDS                layout with the ten SRAM macros merged
-LEF                abstract with pins on their edges, M1 to M7
-                   obstructed, M8 and M9 supply straps as pins
-Liberty            timing views at the slow and fast corners
-netlist            final Verilog netlist with scan stitched
-SPEF               extracted parasitics of the final netlist
-SDC                the func and shift constraints
-=================  ==============================================
+=========================  ================================================
+file                       content
+=========================  ================================================
+``bhola_acq.gds``          layout, with the kit's cells and the ten SRAM
+                           macros merged
+``bhola_acq.lef``          abstract of the block
+``bhola_acq_ss.lib``       timing view at SS, 0.63 V, 100 C
+``bhola_acq_ff.lib``       timing view at FF, 0.77 V, 0 C
+``bhola_acq.v``            final netlist with the scan chains stitched, tap
+                           cells kept and fill cells left out
+``bhola_acq_ss.spef``      parasitics of the routed wires, for the SS view
+``bhola_acq_ff.spef``      parasitics of the routed wires, for the FF view
+``bhola_acq_func.sdc``     functional constraints, written after the clock
+                           tree
+``bhola_acq_shift.sdc``    scan shift constraints, written after the clock
+                           tree
+=========================  ================================================
 
-The SRAM macros have a typical view only, so every timing and power figure
-that rests on them is an estimate.
+In the abstract the signal pins lie on M4 at the west edge (sample port) and
+the east edge (result port), and on M5 at the north edge (every other port).
+``VDD`` and ``VSS`` are the M8 and M9 straps of the block's grid. M1 to M9 are
+obstructed over the whole block, so no wire of the chip can cross it.
+
+Each timing view is written in a session that has only its own corner
+loaded, because with both corners loaded the fast view would take the slow
+clock-to-output and hide hold misses at the chip level. The views model the
+functional mode, in which ``scan_en``, ``scan_mode`` and ``scan_in`` are held
+by case analysis and have no arcs. Time the scan shift on the netlist with
+``bhola_acq_shift.sdc`` instead. The arcs carry no on-chip variation derate,
+and you apply your own at the chip level.
+
+The kit has one set of extraction rules, so both SPEF files hold the same
+resistances and capacitances. They name the nets of ``bhola_acq.v``. For flat
+timing, read them with ``read_spef -path`` once for each instance.
+
+The SDC files give times in picoseconds and capacitances in femtofarads, as
+the ASAP7 libraries do. Port budgets count from the mean clock arrival at the
+registers, so every input and output delay names a register clock pin as its
+``-reference_pin``.
+
+The SRAM macros have a typical view only. Both timing views take it at their
+own corner, derated by 10% each way, so every timing and power figure that
+rests on the SRAMs is an estimate.
 
 Clocks and resets
 -----------------
