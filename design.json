@@ -77,11 +77,12 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=apb",
-      "+test=epochs",
+      "+test=lengths",
       "+test=doppler",
-      "+test=tie",
-      "+test=long",
-      "+test=saturate"
+      "+test=detector",
+      "+test=stall_control",
+      "+test=reset_edge",
+      "+test=source_rule"
     ],
     "timescale": "1ns/1ps"
   },

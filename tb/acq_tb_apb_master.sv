@@ -32,6 +32,8 @@ module acq_tb_apb_master
   logic [31:0] read_data = '0;
   logic        error = 0;
   int          last_waits = 0;
+  realtime     last_edge_time = 0;
+  realtime     last_setup_time = 0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s", reason);
@@ -76,6 +78,7 @@ module acq_tb_apb_master
     paddr = address;
     pwdata = data;
     @(posedge pclk);
+    last_setup_time = $realtime;
     @(negedge pclk);
     penable = 1;
     waits = 0;
@@ -113,6 +116,7 @@ module acq_tb_apb_master
     read_data = prdata;
     error = pslverr;
     last_waits = waits;
+    last_edge_time = $realtime;
     @(negedge pclk);
     psel = 0;
     penable = 0;

@@ -17,8 +17,11 @@ module acq_tb_result_sink (
   localparam int READY_TAKE_ONE = 4;
   localparam int READY_TOGGLE = 5;
   localparam int READY_WINDOW = 6;
+  localparam int READY_PULSE = 7;
+  localparam int READY_TAKE_SOME = 8;
 
   logic [63:0] reports [0:3];
+  longint      report_cycles [0:3];
   int          count = 0;
   bit          allowed = 0;
   int          mode = READY_HIGH;
@@ -40,6 +43,9 @@ module acq_tb_result_sink (
   longint      window_start = 0;
   longint      window_end = 0;
   bit          offered_in_window = 0;
+  int          take_limit = 4;
+  realtime     last_report_time = 0;
+  longint      pulses = 0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s", reason);
@@ -74,6 +80,13 @@ module acq_tb_result_sink (
     mode = new_mode;
     gap_left = 0;
     stretch_left = 0;
+  endfunction
+
+  // Drop res_ready now rather than at the next falling edge
+  function automatic void hold_low();
+    mode = READY_LOW;
+    next_ready = 0;
+    res_ready = 0;
   endfunction
 
   // Draw a gap for 30% low duty, half single cycles and half 2 to 10 cycles
@@ -130,6 +143,8 @@ module acq_tb_result_sink (
       if (count == 0)
         first_report_cycle = cycle;
       reports[count] = res_data;
+      report_cycles[count] = cycle;
+      last_report_time = $realtime;
       $display("[%10.3f us] report %0d received: 0x%016h", $realtime / 1000.0, count, res_data);
       count++;
       last_report_cycle = cycle;
@@ -161,6 +176,21 @@ module acq_tb_result_sink (
         next_ready = !random_low();
       READY_WINDOW:
         next_ready = !(cycle >= window_start && cycle < window_end);
+      READY_TAKE_SOME:
+        next_ready = count < take_limit;
+      READY_PULSE: begin
+        // Raise single-cycle pulses 2 to 9 cycles apart until take_limit reports are in
+        if (count >= take_limit) begin
+          next_ready = 0;
+        end else if (gap_left > 0) begin
+          gap_left--;
+          next_ready = 0;
+        end else begin
+          gap_left = 1 + next_random() % 8;
+          next_ready = 1;
+          pulses++;
+        end
+      end
       READY_TOGGLE: begin
         // Low one cycle in three, so every report meets an edge of res_ready
         stretch_left = (stretch_left + 1) % 3;

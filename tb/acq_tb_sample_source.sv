@@ -13,11 +13,17 @@ module acq_tb_sample_source #(
   output logic [31:0] smp_data = '0
 );
 
+  localparam int BREAK_DROP = 1;
+  localparam int BREAK_DATA = 2;
+
   // Bit 32 marks an entry that the case file did not fill
   logic [32:0] samples [0:MAX_GROUPS];
 
   int          total = 0;
   int          transfers = 0;
+  int          supply = 0;
+  int          stream = 0;
+  int          rule_break = 0;
   bit          enabled = 0;
   bit          accept_allowed = 0;
   bit          strict = 1;
@@ -77,6 +83,8 @@ module acq_tb_sample_source #(
   task automatic arm(input int count, input bit stalls, input bit valid_after_end);
     total = count;
     transfers = 0;
+    supply = count;
+    stream++;
     stall_mode = stalls;
     keep_valid_after_end = valid_after_end;
     gap_left = 0;
@@ -91,12 +99,14 @@ module acq_tb_sample_source #(
 
   // Keep the offer but allow no further transfer
   task automatic refuse();
+    stream++;
     accept_allowed = 0;
     abort_pending = 0;
   endtask
 
   // Stop offering samples and refuse further transfers
   task automatic disarm();
+    stream++;
     enabled = 0;
     accept_allowed = 0;
     abort_pending = 0;
@@ -107,6 +117,8 @@ module acq_tb_sample_source #(
   task automatic offer_only(input int count);
     total = count;
     transfers = 0;
+    supply = count;
+    stream++;
     stall_mode = 0;
     keep_valid_after_end = 0;
     strict = 0;
@@ -120,6 +132,22 @@ module acq_tb_sample_source #(
     if (random_state == 0)
       random_state = 1;
   endfunction
+
+  // Break the valid and ready rule on request, to show that the bench catches it.
+  // With drop the source withdraws an offer that was not taken, with data it
+  // changes the data of a held offer.
+  initial begin
+    string broken;
+    if ($value$plusargs("bad_source=%s", broken)) begin
+      if (broken == "drop")
+        rule_break = BREAK_DROP;
+      else if (broken == "data")
+        rule_break = BREAK_DATA;
+      else
+        fail($sformatf("unknown +bad_source=%s, expected drop or data", broken));
+      $display("sample source breaks the valid and ready rule (%s)", broken);
+    end
+  end
 
   always @(posedge clk) begin
     bit taken;
@@ -169,9 +197,16 @@ module acq_tb_sample_source #(
       next_valid = 0;
     end else if (smp_valid && !taken) begin
       // Hold valid and data until the transfer
+      if (rule_break == BREAK_DROP && owed_before)
+        next_valid = 0;
+      else if (rule_break == BREAK_DATA && owed_before)
+        next_data = ~next_data;
     end else if (transfers >= total) begin
       next_valid = keep_valid_after_end;
       next_data = 32'h5A5A_A5A5;
+    end else if (transfers >= supply) begin
+      // Run dry until the bench gives more groups
+      next_valid = 0;
     end else begin
       free_cycles++;
       if (gap_left > 0) begin

@@ -16,6 +16,8 @@ module bhola_acq_tb;
   localparam int READY_TAKE_ONE = 4;
   localparam int READY_TOGGLE = 5;
   localparam int READY_WINDOW = 6;
+  localparam int READY_PULSE = 7;
+  localparam int READY_TAKE_SOME = 8;
 
   // Clocks and resets
   logic clk = 0;
@@ -218,13 +220,16 @@ module bhola_acq_tb;
 
   // Resets
 
-  task automatic reset_all();
+  task automatic reset_all(input bit ready_low = 0);
     logic [31:0] data;
     rst_n = 0;
     presetn = 0;
     u_source.disarm();
     u_sink.allowed = 0;
-    u_sink.set_mode(READY_HIGH);
+    if (ready_low)
+      u_sink.hold_low();
+    else
+      u_sink.set_mode(READY_HIGH);
     wait_pclk(8);
     #3.1;
     presetn = 1;
@@ -1137,6 +1142,597 @@ module bhola_acq_tb;
     u_sink.set_mode(READY_HIGH);
   endtask
 
+  // Time and clk cycle for messages
+  function automatic string stamp();
+    return $sformatf("at %0.3f ns, clk cycle %0d", $realtime, u_sink.cycle);
+  endfunction
+
+  // Load only the code words that the case uses
+  // The primary code fills words 0 up, the secondary code words B up, so the
+  // other words keep whatever they held. With spoil_first word 0 is written
+  // inverted, for a later write to mend.
+  task automatic load_code_words(input bit spoil_first = 0);
+    int next_address;
+    int primary_words;
+    int secondary_words;
+    int word;
+    primary_words = (cfg[0] + 63) / 64;
+    secondary_words = (cfg[1] + 63) / 64;
+    reg_write(CODE_ADDR, 0);
+    for (int i = 0; i < primary_words + secondary_words; i++) begin
+      word = i < primary_words ? i : (cfg[2] + i - primary_words) % 256;
+      if (i > 0 && word != next_address)
+        reg_write(CODE_ADDR, word);
+      if (i == 0 && spoil_first) begin
+        reg_write(CODE_DATA_LO, ~code[0][31:0]);
+        reg_write(CODE_DATA_HI, ~code[0][63:32], 200);
+      end else begin
+        reg_write(CODE_DATA_LO, code[word][31:0]);
+        reg_write(CODE_DATA_HI, code[word][63:32], 200);
+      end
+      next_address = (word + 1) % 256;
+    end
+    reg_expect(CODE_ADDR, next_address);
+    note($sformatf("code of %s loaded, %0d primary and %0d secondary words", case_name,
+                   primary_words, secondary_words));
+  endtask
+
+  // Sample source rule, smp_ready bound and dry spells
+
+  realtime     last_clk_edge = 0;
+  int          held_stream = -1;
+  int          offer_stream = -1;
+  logic [31:0] held_data = '0;
+  int          ready_wait = 0;
+  longint      dry_low_cycles = 0;
+  longint      dry_ready_cycles = 0;
+
+  function automatic bit samples_owed();
+    return rst_n && u_source.accept_allowed && u_source.transfers < u_source.total;
+  endfunction
+
+  // Check that the bench's source keeps an offer that was not taken, valid and
+  // data unchanged, until the transfer. A new stream (arm, refuse, disarm or a
+  // reset) may withdraw an offer raised before it.
+  always @(posedge clk) begin
+    if (held_stream == u_source.stream && rst_n) begin
+      if (smp_valid !== 1'b1)
+        fail($sformatf("sample source dropped smp_valid before the transfer (group %0d), %s",
+                       u_source.transfers, stamp()));
+      if (smp_data !== held_data)
+        fail($sformatf("sample source changed smp_data from 0x%08h to 0x%08h before the transfer (group %0d), %s",
+                       held_data, smp_data, u_source.transfers, stamp()));
+    end
+    if (smp_valid !== 1'b1)
+      offer_stream = u_source.stream;
+    held_stream = (smp_valid === 1'b1 && smp_ready !== 1'b1 && samples_owed() && offer_stream == u_source.stream) ?
+                  u_source.stream : -1;
+    held_data = smp_data;
+  end
+
+  always @(posedge clk)
+    last_clk_edge = $realtime;
+
+  // Bound the cycles that smp_ready stays 0 while a group is offered, res_ready
+  // is 1 and the pass owes samples
+  always @(posedge clk) begin
+    if (samples_owed() && u_source.transfers > 0 && !u_source.abort_pending &&
+        smp_valid === 1'b1 && res_ready === 1'b1 && smp_ready !== 1'b1) begin
+      ready_wait++;
+      if (ready_wait > 3)
+        fail($sformatf("smp_ready 0 for %0d edges with smp_valid and res_ready 1 and %0d groups owed, %s",
+                       ready_wait, u_source.total - u_source.transfers, stamp()));
+    end else begin
+      ready_wait = 0;
+    end
+    if (samples_owed() && u_source.transfers > 0 && smp_valid === 1'b0) begin
+      if (res_ready === 1'b0)
+        dry_low_cycles++;
+      else if (smp_ready !== 1'b1)
+        dry_ready_cycles++;
+    end
+  end
+
+  // Stall against control
+
+  // Write with a bound on the wait states and report them
+  task automatic bounded_write(input logic [11:0] address, input logic [31:0] data, input string what);
+    reg_write(address, data, 300);
+    note($sformatf("%s completed after %0d wait states, res_ready %0d", what, u_apb.last_waits, res_ready));
+  endtask
+
+  // Finish a pass whose sink holds res_ready at 0 once the last report is in.
+  // DONE, the DONE event and irq must follow while res_ready stays 0.
+  task automatic finish_held_pass(input string what);
+    realtime delay;
+    wait_samples();
+    wait_done();
+    delay = $realtime - u_sink.last_report_time;
+    if (res_ready !== 0)
+      fail($sformatf("res_ready is 1 when DONE is read (%s), %s", what, stamp()));
+    if (delay > 3000.0)
+      fail($sformatf("DONE read %0.1f ns after the last report (%s), bound 300 pclk cycles", delay, what));
+    expect_irq(1, $sformatf("after DONE with res_ready 0 (%s)", what));
+    expect_status(5'b10010, 5'b11111, $sformatf("after DONE with res_ready 0 (%s)", what));
+    reg_expect(IRQ_STATUS, 32'h1);
+    compare_reports(cfg[9][7:0]);
+    reg_expect(COMBINE_CYCLES, cfg[11]);
+    reg_expect(PASS_COUNT, passes_since_reset);
+    reg_write(IRQ_STATUS, 32'h1);
+    expect_irq(0, "after the DONE event was cleared");
+    if (res_ready !== 0)
+      fail($sformatf("res_ready rose before the checks after DONE ended (%s)", what));
+    note($sformatf("%s: DONE read %0.1f ns after the last report, irq 1, res_ready 0 throughout", what, delay));
+    wait_clk(200);
+    u_sink.allowed = 0;
+  endtask
+
+  task automatic test_stall_control();
+    bit watching;
+    load_case("short_epochs");
+
+    // Watch that res_ready stays 0 until the pulses begin
+    watching = 1;
+    fork
+      while (watching) begin
+        @(posedge clk);
+        if (watching && res_ready !== 0)
+          fail($sformatf("res_ready rose before the sink was armed, %s", stamp()));
+      end
+    join_none
+
+    // Load the code, word 0 wrong on purpose, and the configuration
+    load_code_words(1);
+    configure(1);
+    note("code and configuration loaded with res_ready 0 since reset");
+
+    // Start while stalled, then abort
+    u_source.arm(cfg[12], 0, 0);
+    u_sink.expect_pass();
+    bounded_write(CONTROL, 32'h1, "START");
+    passes_since_reset++;
+    expect_status(5'b10001, 5'b11111, "after START with res_ready 0");
+    wait_clk(300);
+    if (u_source.transfers != 0)
+      fail($sformatf("%0d groups taken while res_ready was 0", u_source.transfers));
+    bounded_write(CONTROL, 32'h2, "ABORT");
+    u_source.refuse();
+    expect_status(5'b11000, 5'b11111, "after ABORT with res_ready 0");
+    reg_expect(IRQ_STATUS, 32'h0);
+    u_sink.allowed = 0;
+
+    // Mend word 0 and start again, still stalled
+    reg_write(CODE_ADDR, 0);
+    reg_write(CODE_DATA_LO, code[0][31:0]);
+    bounded_write(CODE_DATA_HI, code[0][63:32], "code write after ABORT");
+    reg_expect(CODE_ADDR, 1);
+    u_source.arm(cfg[12], 0, 0);
+    u_sink.expect_pass();
+    bounded_write(CONTROL, 32'h1, "START after ABORT");
+    passes_since_reset++;
+    expect_status(5'b10001, 5'b11111, "after the second START with res_ready 0");
+    wait_clk(300);
+    if (u_source.transfers != 0)
+      fail($sformatf("%0d groups taken while res_ready was 0", u_source.transfers));
+    note("no group taken while res_ready was 0");
+
+    // Run the pass on single-cycle pulses of res_ready
+    watching = 0;
+    u_sink.seed(seed);
+    u_sink.pulses = 0;
+    u_sink.take_limit = 4;
+    u_sink.set_mode(READY_PULSE);
+    note("res_ready pulsed for single cycles, 2 to 9 cycles apart");
+    finish_held_pass("pulses");
+    note($sformatf("%0d pulses of res_ready in the pass", u_sink.pulses));
+
+    // Take the last report and drop res_ready at once
+    start_pass(0, 0, READY_TAKE_SOME);
+    finish_held_pass("res_ready dropped after the last report");
+    u_sink.set_mode(READY_HIGH);
+  endtask
+
+  // Resets between edges
+  // An RTL simulation resets every flop of a domain at the same edge, so
+  // these runs show what the ports and STATUS give, not the timing of the
+  // reset net.
+
+  // Release presetn just before a pclk edge and read ID in the first cycle.
+  // The logic is reset up to the fourth edge, so at least three wait states.
+  task automatic release_apb_reset(input int ordinary_waits, input string when);
+    logic [31:0] data;
+    int          waits;
+    @(posedge pclk);
+    #9.7;
+    presetn = 1;
+    u_apb.run(APB_ACCESS, 0, ID, 32'h0, 32'hFFFF_FFFF, 200, 1);
+    data = u_apb.read_data;
+    waits = u_apb.last_waits;
+    if (u_apb.error || data[31:16] !== 16'h4143 || data[7:0] !== 8'(lanes))
+      fail($sformatf("ID read in the first pclk cycle after presetn (%s) gave 0x%08h, pslverr %0d",
+                     when, data, u_apb.error));
+    if (waits < 3)
+      fail($sformatf("ID read in the first pclk cycle after presetn (%s) completed after %0d wait states, within the reset",
+                     when, waits));
+    if (waits > ordinary_waits + 4)
+      fail($sformatf("ID read in the first pclk cycle after presetn (%s) took %0d wait states, an ordinary read %0d",
+                     when, waits, ordinary_waits));
+    note($sformatf("presetn released 0.3 ns before an edge (%s), first read after %0d wait states, an ordinary read %0d",
+                   when, waits, ordinary_waits));
+  endtask
+
+  // Open a START and assert presetn 0.3 ns before edge offset of it, counted
+  // from the first edge with penable (-1 is the setup edge), then release it.
+  // The command goes out 1 ns after an edge, so the setup edge is 19 ns on.
+  task automatic cut_start(input int offset, input int ordinary_waits, input string when);
+    pass_count_known = 0;
+    @(posedge pclk);
+    fork
+      begin
+        #(29.7 + 10.0 * offset);
+        presetn = 0;
+        #0.02;
+        if (apb_pready !== 0)
+          fail($sformatf("apb_pready high 20 ps after presetn fell (%s)", when));
+      end
+    join_none
+    #11;
+    u_apb.run(APB_OPEN_WRITE, 1, CONTROL, 32'h1);
+    wait (presetn === 0);
+    note($sformatf("presetn asserted 0.3 ns before edge %0d of a START (%s)", offset, when));
+    wait_pclk(3);
+    #1;
+    u_apb.run(APB_IDLE, 0, 12'h0, 32'h0, 32'hFFFF_FFFF, 0, 1);
+    wait_pclk(5);
+    release_apb_reset(ordinary_waits, when);
+  endtask
+
+  // Idle engine: the cut START runs the pass as configured, or none
+  task automatic cut_start_idle(input int offset, input int ordinary_waits);
+    logic [31:0] status;
+    configure(1);
+    u_source.arm(cfg[12], 0, 0);
+    u_sink.expect_pass();
+    u_sink.set_mode(READY_HIGH);
+    cut_start(offset, ordinary_waits, "engine idle");
+    wait_pclk(100);
+    reg_read(STATUS, status);
+    if (u_source.transfers == 0) begin
+      if (status[BUSY] || status[DONE])
+        fail($sformatf("STATUS 0x%02h with no group taken after a START cut by presetn", status[4:0]));
+      u_source.refuse();
+      u_sink.allowed = 0;
+      note($sformatf("START cut at edge %0d ran no pass, STATUS 0x%02h", offset, status[4:0]));
+      configure(1);
+      start_pass();
+      finish_pass();
+    end else begin
+      if (!status[BUSY])
+        fail($sformatf("STATUS 0x%02h while the pass of a START cut by presetn takes samples", status[4:0]));
+      passes_since_reset++;
+      note($sformatf("START cut at edge %0d ran its pass, %0d groups taken so far", offset,
+                     u_source.transfers));
+      finish_pass();
+    end
+  endtask
+
+  // Busy engine: presetn with irq high and a read offered, then cut STARTs.
+  // The running pass keeps streaming and reports as configured.
+  task automatic cut_start_busy(input int ordinary_waits);
+    int taken_before;
+    configure(3);
+    start_pass();
+    refused(1, CONTROL, 32'h1, "START while BUSY");
+    expect_irq(1, "after a refused start with the ERROR event enabled");
+    while (u_source.transfers < cfg[12] / 5)
+      @(posedge clk);
+
+    // Check pready at once and irq from the third edge
+    u_apb.run(APB_OPEN_READ, 0, STATUS);
+    #8.7;
+    taken_before = u_source.transfers;
+    presetn = 0;
+    pass_count_known = 0;
+    #0.02;
+    if (apb_pready !== 0)
+      fail("apb_pready high 20 ps after presetn fell with a read offered");
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      @(posedge pclk);
+      #1;
+      if (edge_count < 3 && irq !== 1)
+        fail($sformatf("irq fell at pclk edge %0d after presetn, before the third", edge_count));
+      if (edge_count == 3 && irq !== 0)
+        fail("irq still 1 after the third pclk edge after presetn");
+    end
+    note("presetn asserted 0.3 ns before a read completed: apb_pready 0 at once, irq 0 from the third edge");
+    u_apb.run(APB_IDLE, 0, 12'h0, 32'h0, 32'hFFFF_FFFF, 0, 1);
+    wait_pclk(5);
+    release_apb_reset(ordinary_waits, "read offered");
+    expect_reset_values(1);
+    if (u_source.transfers <= taken_before || u_source.transfers >= cfg[12])
+      fail($sformatf("pass not streaming across presetn: %0d groups before, %0d after", taken_before,
+                     u_source.transfers));
+
+    // Cut STARTs while streaming and while combining
+    while (u_source.transfers < cfg[12] / 2)
+      @(posedge clk);
+    taken_before = u_source.transfers;
+    cut_start(0, ordinary_waits, "pass streaming");
+    if (u_source.transfers <= taken_before)
+      fail("pass stopped streaming after a START cut by presetn");
+    wait_samples();
+    cut_start(1, ordinary_waits, "pass combining");
+
+    // Finish: the cut STARTs may have set START_ERROR
+    wait_done();
+    compare_reports(cfg[9][7:0]);
+    u_sink.allowed = 0;
+    expect_status(5'b10010, 5'b11011, "after DONE of the pass that ran across presetn");
+    reg_expect(IRQ_STATUS, 32'h1, 32'h1);
+    reg_write(IRQ_STATUS, 32'h3);
+    reg_expect(COMBINE_CYCLES, cfg[11]);
+    note("the pass ran on across three presetn pulses and reported as configured");
+    wait_clk(200);
+  endtask
+
+  // Read STATUS with the setup edge at the first pclk edge from earliest on
+  task automatic read_status_from(input realtime earliest, output logic [31:0] status);
+    do
+      @(posedge pclk);
+    while ($realtime + 10.0 < earliest);
+    #1;
+    u_apb.run(APB_ACCESS, 0, STATUS, 32'h0, 32'hFFFF_FFFF, 200, 1);
+    status = u_apb.read_data;
+    if (u_apb.error)
+      fail("read of STATUS returned pslverr");
+  endtask
+
+  // Hold rst_n low for some pclk cycles and release it just before a clk
+  // edge, reading STATUS. CORE_READY reads 0 from three pclk cycles after the
+  // fall until the synchronized reset ends (fourth clk edge after the rise),
+  // and 1 from three pclk cycles after that.
+  task automatic watch_core_reset(input realtime fall_time, input int hold_cycles, input string when);
+    logic [31:0] status;
+    realtime     rise_time;
+    realtime     ready_time;
+    int          low_reads;
+    realtime     first_low;
+
+    // Read from three pclk cycles after the fall until shortly before the rise
+    low_reads = 0;
+    read_status_from(fall_time + 30.0, status);
+    first_low = u_apb.last_setup_time - fall_time;
+    do begin
+      low_reads++;
+      if (status[CORE_READY] || status[BUSY] || status[DONE])
+        fail($sformatf("STATUS 0x%02h in a read begun %0.3f ns after rst_n fell (%s)",
+                       status[4:0], u_apb.last_setup_time - fall_time, when));
+      if ($realtime > fall_time + 10.0 * hold_cycles - 80.0)
+        break;
+      reg_read(STATUS, status);
+    end while (1);
+
+    // Release rst_n 0.2 ns before a clk edge and count four edges
+    while ($realtime < fall_time + 10.0 * hold_cycles)
+      @(posedge clk);
+    #(period_ns - 0.2);
+    rst_n = 1;
+    rise_time = $realtime;
+    repeat (4)
+      @(posedge clk);
+    ready_time = $realtime;
+
+    // Read from three pclk cycles after the synchronized reset ended
+    read_status_from(ready_time + 30.0, status);
+    if (!status[CORE_READY])
+      fail($sformatf("CORE_READY 0 in a read begun %0.3f ns after the synchronized reset ended (%s)",
+                     u_apb.last_setup_time - ready_time, when));
+    note($sformatf("rst_n low %0.1f ns (%s): CORE_READY 0 in %0d reads from %0.1f ns after the fall, 1 in a read begun %0.1f ns after the synchronized reset ended",
+                   rise_time - fall_time, when, low_reads, first_low, u_apb.last_setup_time - ready_time));
+  endtask
+
+  // Assert rst_n 0.2 ns before the next clk edge
+  task automatic core_reset_before_edge(output realtime fall_time, output bit valid_before);
+    bit ready_before;
+    #0.05;
+    #(last_clk_edge + period_ns - 0.3 - $realtime);
+    ready_before = smp_ready;
+    valid_before = res_valid;
+    #0.1;
+    rst_n = 0;
+    fall_time = $realtime;
+    passes_since_reset = 0;
+    u_sink.allowed = 0;
+    u_source.offer_only(cfg[12]);
+    #0.02;
+    if (smp_ready !== 0 || res_valid !== 0)
+      fail($sformatf("20 ps after rst_n fell smp_ready is %0d (was %0d) and res_valid %0d (was %0d)",
+                     smp_ready, ready_before, res_valid, valid_before));
+  endtask
+
+  // Check what a pass cut by rst_n leaves. DONE is allowed only once the
+  // fourth report was taken.
+  task automatic check_cut_pass(input string when);
+    logic [31:0] status;
+    logic [31:0] pending;
+    bit          done_allowed;
+    done_allowed = u_sink.count == 4;
+    u_sink.set_mode(READY_HIGH);
+    wait_clk(1000);
+    reg_read(STATUS, status);
+    reg_read(IRQ_STATUS, pending);
+    if (status[BUSY] || status[ABORTED] || !status[CORE_READY])
+      fail($sformatf("STATUS 0x%02h after rst_n cut a pass (%s)", status[4:0], when));
+    if (!done_allowed && (status[DONE] || pending[0] || irq))
+      fail($sformatf("DONE %0d, DONE event %0d, irq %0d after rst_n cut a pass with %0d reports taken (%s)",
+                     status[DONE], pending[0], irq, u_sink.count, when));
+    if (status[DONE] != pending[0] || irq != pending[0])
+      fail($sformatf("DONE %0d, DONE event %0d and irq %0d disagree (%s)", status[DONE], pending[0], irq, when));
+    reg_expect(PASS_COUNT, 0);
+    pass_count_known = 1;
+    reg_write(IRQ_STATUS, 32'h3);
+    note($sformatf("rst_n cut the pass with %0d reports taken (%s): no report after, DONE %0d", u_sink.count,
+                   when, status[DONE]));
+  endtask
+
+  task automatic test_reset_edge();
+    int      ordinary_waits;
+    longint  first;
+    longint  reference [0:3];
+    longint  target;
+    int      expected_count;
+    realtime fall_time;
+    bit      valid_before;
+    int      offsets [0:3];
+
+    // presetn at the edges of a START, with every setting away from its reset value
+    load_case("threshold");
+    load_code_words();
+    reg_read(ID, ordinary_waits);
+    ordinary_waits = u_apb.last_waits;
+    for (int offset = -2; offset <= 2; offset++)
+      cut_start_idle(offset, ordinary_waits);
+    cut_start_busy(ordinary_waits);
+
+    // rst_n in mid-traffic, then a reference pass for the report cycles
+    load_case("one_epoch");
+    load_code_words();
+    configure(1);
+    start_pass();
+    while (u_source.transfers < cfg[12] / 2)
+      @(posedge clk);
+    @(posedge clk);
+    core_reset_before_edge(fall_time, valid_before);
+    note("rst_n asserted 0.2 ns before a clk edge in mid-traffic, smp_ready 0 at once");
+    watch_core_reset(fall_time, 15, "mid-traffic");
+    check_cut_pass("mid-traffic");
+    start_pass();
+    first = u_source.first_transfer_cycle;
+    finish_pass();
+    for (int i = 0; i < 4; i++)
+      reference[i] = u_sink.report_cycles[i] - first;
+    note($sformatf("reports taken %0d, %0d, %0d and %0d cycles after the first group",
+                   reference[0], reference[1], reference[2], reference[3]));
+
+    // Hold the last report, then assert rst_n just before the edge that would take it
+    u_sink.take_limit = 3;
+    start_pass(0, 0, READY_TAKE_SOME);
+    wait_samples();
+    for (int i = 0; !(u_sink.count == 3 && res_valid); i++) begin
+      if (i > 4 * cfg[11] + 40000)
+        fail("fourth report never offered");
+      @(posedge clk);
+    end
+    wait_clk(5);
+    #0.1;
+    u_sink.set_mode(READY_HIGH);
+    @(posedge clk);
+    core_reset_before_edge(fall_time, valid_before);
+    if (!valid_before || res_ready !== 1)
+      fail($sformatf("res_valid %0d and res_ready %0d at the edge that should take the last report",
+                     valid_before, res_ready));
+    note("rst_n asserted 0.2 ns before the edge that would take the last report, res_valid 0 at once");
+    watch_core_reset(fall_time, 15, "last report offered");
+    if (u_sink.count != 3)
+      fail($sformatf("%0d reports taken, expected the first three", u_sink.count));
+    check_cut_pass("last report offered");
+    u_sink.take_limit = 4;
+
+    // Assert rst_n near the last report of a streaming pass, edges counted from the reference
+    offsets = '{1, 0, -1, -3};
+    foreach (offsets[k]) begin
+      start_pass();
+      first = u_source.first_transfer_cycle;
+      target = first + reference[3] - offsets[k];
+      expected_count = 0;
+      for (int i = 0; i < 4; i++)
+        if (first + reference[i] < target)
+          expected_count++;
+      forever begin
+        @(posedge clk);
+        #0.1;
+        if (u_sink.cycle >= target - 1)
+          break;
+      end
+      core_reset_before_edge(fall_time, valid_before);
+      if (u_sink.count != expected_count)
+        fail($sformatf("%0d reports taken before clk cycle %0d, the reference pass gives %0d",
+                       u_sink.count, target, expected_count));
+      note($sformatf("rst_n asserted 0.2 ns before clk cycle %0d, the last report's edge %0d", target, -offsets[k]));
+      watch_core_reset(fall_time, 12, $sformatf("last report's edge %0d", -offsets[k]));
+      check_cut_pass($sformatf("last report's edge %0d", -offsets[k]));
+    end
+
+    // Show that a whole pass still runs
+    start_pass();
+    finish_pass();
+  endtask
+
+  // Sample source rule
+
+  // Drop res_ready about extra groups before the source runs dry after group
+  // dry_at, then bring back res_ready and data in the order given: 0
+  // res_ready first, 1 data first, 2 dry where it stands before res_ready falls
+  task automatic dry_spell(input int dry_at, input int extra, input int order);
+    int base;
+    do begin
+      @(posedge clk);
+      #0.1;
+    end while (u_source.transfers < dry_at - extra);
+    base = u_source.transfers;
+    if (order == 2) begin
+      u_source.supply = base;
+      wait_clk(10);
+    end else begin
+      u_source.supply = dry_at;
+    end
+    u_sink.set_mode(READY_LOW);
+    wait_clk(20);
+    note($sformatf("res_ready 0 at group %0d, %0d more taken, smp_valid %0d, smp_ready %0d",
+                   base, u_source.transfers - base, smp_valid, smp_ready));
+    if (smp_ready !== 0)
+      fail($sformatf("smp_ready 1 twenty cycles after res_ready fell, %s", stamp()));
+    if (order == 1) begin
+      u_source.supply = u_source.total;
+      wait_clk(20);
+      u_sink.set_mode(READY_HIGH);
+    end else begin
+      u_sink.set_mode(READY_HIGH);
+      wait_clk(20);
+      if (smp_valid === 0 && smp_ready !== 0)
+        fail($sformatf("smp_ready 1 while the source is dry and samples are owed, %s", stamp()));
+      u_source.supply = u_source.total;
+    end
+    base = u_source.transfers;
+    wait_clk(10);
+    if (u_source.transfers == base && base < u_source.total)
+      fail($sformatf("no group taken within 10 cycles of data and res_ready back, %s", stamp()));
+  endtask
+
+  task automatic test_source_rule();
+    int total;
+    load_case("short_epochs");
+    load_code_words();
+    configure();
+    total = cfg[12];
+    dry_low_cycles = 0;
+    dry_ready_cycles = 0;
+    start_pass();
+    dry_spell(101, 1, 0);
+    dry_spell(302, 2, 0);
+    dry_spell(512, 3, 0);
+    dry_spell(804, 4, 0);
+    dry_spell(1102, 2, 1);
+    dry_spell(1400, 0, 2);
+    dry_spell(1700, 8, 0);
+    dry_spell(total - 1, 3, 0);
+    note($sformatf("source dry for %0d cycles with res_ready 0 and %0d with res_ready 1 and smp_ready 0",
+                   dry_low_cycles, dry_ready_cycles));
+    if (dry_low_cycles == 0 || dry_ready_cycles == 0)
+      fail("the source never ran dry in both states");
+    finish_pass();
+  endtask
+
   // Watchdog, scaled with the clock period
   task automatic watchdog(input real microseconds);
     fork
@@ -1163,14 +1759,15 @@ module bhola_acq_tb;
       "reset_core": watchdog(500);
       "reset_apb": watchdog(500);
       "apb": watchdog(800);
-      "epochs": watchdog(400);
+      "lengths": watchdog(800);
       "doppler": watchdog(600);
-      "tie": watchdog(300);
-      "long": watchdog(400);
-      "saturate": watchdog(300);
+      "detector": watchdog(600);
+      "stall_control": watchdog(300);
+      "reset_edge": watchdog(400);
+      "source_rule": watchdog(200);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    reset_all();
+    reset_all(test_name == "stall_control");
     bench_ready = 1;
   end
 
@@ -1223,9 +1820,11 @@ module bhola_acq_tb;
 
   initial begin
     wait (bench_ready);
-    if (test_name == "epochs") begin
+    if (test_name == "lengths") begin
       run_case("short_epochs");
       run_case("one_epoch");
+      run_case("long_code");
+      run_case("odd_segments");
       finish_run();
     end
   end
@@ -1240,27 +1839,35 @@ module bhola_acq_tb;
 
   initial begin
     wait (bench_ready);
-    if (test_name == "tie") begin
+    if (test_name == "detector") begin
       test_tie();
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (bench_ready);
-    if (test_name == "long") begin
-      run_case("long_code");
-      run_case("odd_segments");
-      finish_run();
-    end
-  end
-
-  initial begin
-    wait (bench_ready);
-    if (test_name == "saturate") begin
       run_case("saturate");
       run_case("threshold");
       run_case("high_shift");
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "stall_control") begin
+      test_stall_control();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_edge") begin
+      test_reset_edge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "source_rule") begin
+      test_source_rule();
       finish_run();
     end
   end
