@@ -29,7 +29,7 @@ named by their plusargs (``test=stalls`` is ``tb/bhola_acq_tb.sv`` run with
        before the shadow registers are overwritten.
      - serious
      - Each word is held W = max(E, ceil(4L/D)) cycles with D = ceil(L/4).
-     - ``test=epochs`` (E = 4 and E = 1) bit-exact; ``test=workload``
+     - ``test=lengths`` (E = 4 and E = 1) bit-exact; ``test=workload``
        measures 14,336 cycles.
    * - DR-3
      - ``smp_valid`` drops for one cycle and the front end takes the held
@@ -58,7 +58,7 @@ named by their plusargs (``test=stalls`` is ``tb/bhola_acq_tb.sv`` run with
        reported phase was arbitrary.
      - serious
      - The cell taken first ranks higher, and both are kept.
-     - ``test=tie``.
+     - ``test=detector`` (case ``tie``).
    * - DR-7
      - Rounds are whole, so 24 lanes take 10,240 cycles for a 100-chip code
        instead of 9,557.
@@ -97,3 +97,40 @@ named by their plusargs (``test=stalls`` is ``tb/bhola_acq_tb.sv`` run with
        asserts that no dump arrives before the last one is written.
      - ``test=apb`` (case ``min_length``, N = 1,024) bit-exact, and every
        N = 1,024 case of the other runs.
+   * - DR-12
+     - ``res_ready`` is 0 at boot, or a sink takes the last report and drops
+       it. The end of a pass waited for an unheld edge and an abort held the
+       sequencer, so the interrupt never came and the next code write or
+       start left the APB access waiting.
+     - serious
+     - The sequencer, crossings, code write and result-port control run on
+       the free clock. ``reports_done`` follows the last transfer at once,
+       and a pending abort is dropped by its own flop at the first unheld
+       edge.
+     - ``test=stall_control``: code load, start, abort, code write and
+       start with ``res_ready`` at 0, reports taken by single-cycle pulses,
+       DONE and ``irq`` with ``res_ready`` back at 0.
+   * - DR-13
+     - ``presetn`` falls just before a ``pclk`` edge and the synchronous
+       resets see the asynchronous assertion at different edges, so a start
+       request leaves with half-reset settings. A ``clk`` reset can raise a
+       false done event the same way.
+     - serious
+     - Each synchronizer drives its domain through two more flops, so the
+       assertion is timed as well as the release. The handshake outputs are
+       still gated by the raw reset.
+     - Setup and hold of the reset net in sign-off timing;
+       ``test=reset_edge`` for the port behaviour (an RTL simulation resets
+       every flop at one edge, so it can't show the original fault).
+   * - DR-14
+     - A sample source that waits for ``smp_ready`` before it raises
+       ``smp_valid`` deadlocks, because ``smp_ready`` stays 0 while samples
+       are owed and ``smp_valid`` is 0.
+     - serious
+     - The interface requires the source to raise ``smp_valid`` without
+       waiting for ``smp_ready`` and to hold it until the transfer, as a
+       FIFO's not-empty flag does. The integration notes ask you to confirm
+       this for the snapshot memory.
+     - ``test=source_rule``: a source that obeys the rule runs dry while
+       the pipeline holds and finishes bit-exact, and a bench assertion holds
+       the source to the rule.

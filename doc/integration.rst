@@ -76,12 +76,22 @@ The snapshot memory drives ``smp_valid`` and ``smp_data`` and samples
 have samples. A drop stalls the whole engine for at least three cycles, so a
 source that runs at full rate gives the shortest pass.
 
+The source must raise ``smp_valid`` as soon as it has a group, without
+waiting for ``smp_ready``, and hold it with the data until the transfer. A
+FIFO whose not-empty flag drives ``smp_valid`` does this. A source that
+reads only while ``smp_ready`` is high deadlocks the engine, because
+``smp_ready`` stays 0 while samples are owed and ``smp_valid`` is 0. Confirm
+this for the snapshot memory before you connect it.
+
 Result sink
 -----------
 
 Drive ``res_ready`` from your own state, without waiting for ``res_valid``.
 While ``res_ready`` is low the whole engine stalls, including the correlation
 of samples, so hold it high during a pass unless you must stop the engine.
+Register accesses, code loading, start, abort and the done interrupt never
+wait on the stall, so the sink may hold ``res_ready`` low from reset until
+the host has set it up, and may take the last report and then drop it.
 
 Doppler search
 --------------
