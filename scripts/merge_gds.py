@@ -18,23 +18,29 @@ lefdef = options.lefdef_config
 lefdef.lef_files = [os.path.abspath(path) for path in lefs.split() + srams.split()]
 lefdef.read_lef_with_def = False
 
-# Take cells from the kit's GDS, and the SRAMs, which have no GDS in the kit, from their LEF views
+# Take cells from the kit's GDS
 libraries = []
 for path in sorted(glob.glob(os.path.join(platform, "gds", "*.gds"))):
     library = pya.Layout()
     library.read(path)
     libraries.append(library)
     print(f"merge_gds: read {path}, {library.cells()} cells", flush=True)
-lefdef.produce_obstructions = True
+
+# Write the SRAMs, which have no GDS in the kit, as outlines without metal.
+# Their LEF abstract puts 24 nm pins 24 nm from its M4 supply straps, which the deck reads as M4.S.2 and M4.W.5 faults.
+# The sign-off takes a macro without metal as a black box, draws its LEF pins and checks the top's wires against them.
 sram_options = tech.load_layout_options
 sram_config = sram_options.lefdef_config
 sram_config.lef_files = [os.path.abspath(lefs.split()[0])]
+sram_config.produce_lef_pins = False
+sram_config.produce_lef_labels = False
+sram_config.produce_obstructions = False
 sram_options.lefdef_config = sram_config
 for path in srams.split():
     library = pya.Layout()
     library.read(os.path.abspath(path), sram_options)
     libraries.append(library)
-    print(f"merge_gds: read {path} as its LEF view", flush=True)
+    print(f"merge_gds: read {path} as its outline", flush=True)
 lefdef.macro_layouts = libraries
 options.lefdef_config = lefdef
 
