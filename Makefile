@@ -90,7 +90,7 @@ gds: stage-detail_route
 # Whole sign-off on the routed layout, then the project's own checks
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) xcheck scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases
+	$(MAKE) xcheck scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff
 
 # Checks and reports on the placed design
 checks: stage-detail_place
