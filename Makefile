@@ -76,7 +76,7 @@ $(eval $(call layout_stage,detail_route,13_detail_route,global_route,12_global_r
 clock-tree: stage-clock_tree
 route: stage-detail_route
 
-# Stream of the routed layout with the kit's cells and the SRAMs' LEF views
+# Stream of the routed layout with the kit's cells and the SRAMs as outlines
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 GDS_SRAMS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef

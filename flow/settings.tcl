@@ -65,8 +65,8 @@ set fast_corner_lib FF
 set slow_corner_lib SS
 
 # Clock tree
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
 set cts_max_skew 30
 set cts_max_slew 60
