@@ -21,7 +21,7 @@ export FLOW_SDC := constraints/$(DESIGN)_func.sdc
 STAGE = python3 scripts/run_stage.py
 FLOW_INPUTS = flow/settings.tcl flow/common.tcl tools/pnr_hooks.tcl $(SDC)
 
-.PHONY: all synth units floorplan place checks clock-tree route gds report picture equiv early floorplan-check ci-flow clean-flow \
+.PHONY: all synth units floorplan place checks clock-tree route gds report picture picture-routed equiv early floorplan-check ci-flow clean-flow \
 	function model-test xcheck xcheck-fails runs-picture signoff
 all: place
 
@@ -110,9 +110,15 @@ picture: stage-detail_place
 
 place: report picture
 
-# Small copy of the layout picture for the run records
-runs-picture: picture
+picture-routed: gds
+	@QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(STAGE) --name picture-routed --stamp $(STAMPS)/picture-routed \
+	  --log $(LOGS)/picture-routed.log --inputs flow/picture.tcl flow/settings.tcl $(FLOW_RESULTS)/final.def \
+	  --env PICTURE_STAGE --outputs $(FLOW_REPORTS)/final.png -- openroad -no_splash -exit flow/picture.tcl
+
+# Small copies of the layout pictures for the run records
+runs-picture: picture picture-routed
 	convert $(FLOW_REPORTS)/placed.png -resize 600x -colors 64 runs/placed.png
+	convert $(FLOW_REPORTS)/final.png -resize 600x -colors 64 runs/routed.png
 
 # Equivalence of the placed netlist with the RTL
 LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \

@@ -8,11 +8,16 @@ foreach flavor $vt_flavors {
 foreach master $sram_masters {
     read_lef $platform_dir/lef/$master.lef
 }
-read_def $results_dir/placed.def
+# Draw the placed layout unless another stage's DEF is named
+set picture_stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+    set picture_stage $::env(PICTURE_STAGE)
+}
+read_def $results_dir/$picture_stage.def
 
 # Hide the supply nets, which cover the cells
 set hidden {}
 foreach kind {Power Ground} {
     lappend hidden -display_option [list Nets/$kind false]
 }
-save_image -width 1200 {*}$hidden $reports_dir/placed.png
+save_image -width 1200 {*}$hidden $reports_dir/$picture_stage.png
