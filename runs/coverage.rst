@@ -128,3 +128,24 @@ followed up. The ``scan_mode`` and presetn checks therefore still have to pass
 
 The reason given for ``acq_apb_regs.sv:262`` rests on reading the sequencer
 and the crossing, and on the one scratch run above, not on a formal proof.
+
+After the control and reset changes
+-----------------------------------
+
+With the RTL of commit b81480f and the twelve bench runs of commit cd063ee,
+two lines and one branch are no longer reached::
+
+    lines     99.834 % (at least 90), 1200 of 1202 covered; not
+              rtl/acq_cdc_handshake.sv:127, rtl/acq_cdc_handshake.sv:128
+    branches  99.784 % (at least 90), 462 of 463 covered; not
+              rtl/acq_cdc_handshake.sv:127 (elsif)
+
+They are the destination's return to idle when the request falls before it
+is answered. The sequencer used to leave a request unanswered while an abort
+waited for the stall to end, and a ``presetn`` in that wait took the request
+away. It now answers every request within a few ``clk`` cycles, far sooner
+than a ``presetn`` can lower the request, so no bench run reaches the branch.
+It was kept, because a request can still fall there if the two clocks' ratio
+changes, and it was not excluded, since that reasoning is not a proof. The
+``gatesim`` check passed on the routed netlist of this RTL in the whole
+sign-off run of ``runs/signoff.rst``.

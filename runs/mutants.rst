@@ -18,23 +18,28 @@ in control logic, and the check passes::
 
     PASS  mutants      2 of 2 items passed, 320 s
 
-These survivors remain and are weaknesses of the bench:
+After the changes of commit b81480f and the bench runs of commit cd063ee
+(twelve runs), the check caught 26 of 30 mutants over all modules and 20 of
+20 in control logic (run ``function`` of that tree, 701 s)::
+
+    PASS  mutants      2 of 2 items passed, 701 s
+
+Four survivors remain. They are weaknesses of the bench, listed with what
+is known of each:
 
 =========================================================  =========================================
 mutant                                                     why no port-level test sees it yet
 =========================================================  =========================================
-``acq_front_end.sv``: the abort ignored by the front end   after an abort the next start takes
-                                                           several APB cycles, and the start
-                                                           clears the front end anyway
-``acq_carrier_nco.sv``: the abort ignored by the NCO       as above
-``acq_reset_sync.sv``: first stage of the ``clk``          the reset then lasts one edge instead
-synchronizer never reset                                   of two; a pulse inside one cycle
-                                                           during a stall did not expose it
-``acq_cdc_handshake.sv``: acknowledge of the command       not analysed
-handshake inverted
-``acq_combiner.sv``: the stop condition of the cell        not analysed
-selector inverted
-``acq_fft_stage.sv``: a stage's control gate held open     the stage's control registers then
-                                                           advance on held cycles without a
-                                                           point; not analysed further
+``acq_front_end.sv``: the abort ignored by the front end   after an abort the sample port owes no
+(``pass_abort`` stuck at 0 in ``abort_event``)             groups, so the front end gets no valid
+                                                           group to advance on, and the next start
+                                                           clears it anyway
+``acq_carrier_nco.sv``: the abort ignored by the NCO's     as above, for the NCO's valid bits
+valid bits
+``acq_reset_sync.sv``: first stage of the ``clk``          the domain then leaves the reset one
+synchronizer never reset                                   ``clk`` edge early; CORE_READY waits for
+                                                           the slower ``pclk`` copy of ``rst_n``, so
+                                                           no port shows the difference
+``acq_cdc_handshake.sv``: acknowledge register of the      not analysed
+command handshake inverted
 =========================================================  =========================================
