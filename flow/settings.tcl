@@ -74,7 +74,7 @@ set sram_clock_pin clk
 set sram_clock_lead 50
 set sram_neighbour_radius 30
 set sram_tries 9
-set hold_margin 5
+set hold_margin 10
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cts_setup_margin 5
 
