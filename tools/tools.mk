@@ -19,8 +19,9 @@ PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS)
 # Equivalence of a placed netlist with the RTL, scan held off
 EQUIV_RUN = python3 tools/equivalence.py --synthesis $(SYNTH_TOOL) --checker $(EQUIV_TOOL) --threads $(EQUIV_THREADS)
 
-# Four-state simulation of the reset check
+# Four-state simulation of the reset check, on the RTL or on a netlist with cell timing off
 XCHECK_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_reset_xcheck
+XCHECK_NETLIST_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_reset_xcheck -nospecify
 
 # Four-state scan shift of the placed netlist, cell timing off
 SCAN_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_scan_tb -nospecify
