@@ -22,7 +22,7 @@ STAGE = python3 scripts/run_stage.py
 FLOW_INPUTS = flow/settings.tcl flow/common.tcl tools/pnr_hooks.tcl $(SDC)
 
 .PHONY: all synth units floorplan place checks clock-tree route gds report picture picture-routed equiv early floorplan-check ci-flow clean-flow \
-	function model-test xcheck xcheck-fails runs-picture signoff
+	function model-test xcheck xcheck-fails xcheck-netlist runs-picture signoff
 all: place
 
 # Synthesis, from a copy of the RTL that the equivalence check reads too
@@ -90,7 +90,8 @@ gds: stage-detail_route
 # Whole sign-off on the routed layout, then the project's own checks
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8
-	$(MAKE) xcheck scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff
+	$(MAKE) xcheck xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/final.v
 
 # Checks and reports on the placed design
 checks: stage-detail_place
@@ -160,18 +161,25 @@ xcheck:
 xcheck-fails:
 	! $(XCHECK_RUN) $(RTL) $(SIM_MODELS) $(XCHECK_BENCH) +before_first_edge
 
+# The same check on the routed netlist, with the kit's cell models that the scan bench prepares
+xcheck-netlist: gds
+	$(MAKE) scan-bench SCAN_NETLIST=$(FLOW_RESULTS)/final.v
+	$(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/final.v $(XCHECK_BENCH)
+	! $(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/final.v $(XCHECK_BENCH) +before_first_edge
+
 clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # Scan shift through every chain of the placed netlist, and a run with one chain cut that must fail
 SCAN_BUILD := build/scan
-SCAN_SOURCES = $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/placed.v tests/scan/bhola_acq_scan_tb.sv
+SCAN_NETLIST ?= $(FLOW_RESULTS)/placed.v
+SCAN_SOURCES = $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/bhola_acq_scan_tb.sv
 
 .PHONY: scan-bench scan-shift scan-shift-fails vt-check clock-check check-cases
 
 scan-bench: stage-detail_place
 	@mkdir -p $(SCAN_BUILD)
-	python3 tests/scan/gen_scan_bench.py --netlist $(FLOW_RESULTS)/placed.v --chains $(FLOW_REPORTS)/scan_chains.txt \
+	python3 tests/scan/gen_scan_bench.py --netlist $(SCAN_NETLIST) --chains $(FLOW_REPORTS)/scan_chains.txt \
 	  --kit $(PLATFORM_DIR)/verilog/stdcell --own ICGx1_ASAP7_75t_L --out $(SCAN_BUILD)
 
 scan-shift: scan-bench
