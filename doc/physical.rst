@@ -41,11 +41,11 @@ pins.
 =============================== ==================
 quantity                        value
 =============================== ==================
-standard cells, synthesized     7,859 um\ :sup:`2`
+standard cells, synthesized     7,904 um\ :sup:`2`
 macros                          13,343 um\ :sup:`2`
-core area, at 53%               39,995 um\ :sup:`2`
-core                            236.63 x 169.02 um
-die                             240.95 x 173.34 um
+core area, at 53%               40,104 um\ :sup:`2`
+core                            236.90 x 169.29 um
+die                             241.22 x 173.61 um
 =============================== ==================
 
 Macro placement
@@ -61,7 +61,7 @@ channel of the same width on the west side, towards the front end. The
 macros' backs abut, so no row is cut into slivers between them.
 
 The south row is 9 x 16.72 = 150.48 um of macros, and the rest of the core
-width is shared by the five channels: (236.63 - 150.48) / 5, or 17.23 um on
+width is shared by the five channels: (236.90 - 150.48) / 5, or 17.28 um on
 the site grid. The flow refuses channels under 12 um. The code memory stands
 MY in the north-west corner of the core, facing east towards the code
 generator.
@@ -142,27 +142,30 @@ built, and joined to an earlier point afterwards. Setup on flop-to-macro
 paths loses those 50 ps, which the macro-to-flop paths gain, and the read
 data (218 ps from the clock, 240 ps with the derate) has the cycle to spare.
 
-The tree is built by ``make clock-tree`` from LVT buffers (``BUFx4`` to
+The tree is built by ``make clock-tree`` from SLVT buffers (``BUFx4`` to
 ``BUFx12f``, with ``BUFx16f`` at the roots), with the clock wires estimated
-on M5 and the skew bounded at 30 ps. After the tree the port budgets are
+on M5 and the skew bounded at 30 ps. LVT buffers of the same sizes gave an
+insertion of up to 305 ps, over the 300 ps aim, at the sample port's
+registers on the west edge. The SLVT tree adds under a thousand SLVT cells
+against the 35% limit. After the tree the port budgets are
 read again from the mean arrival, and setup and hold are repaired with the
 FF libraries loaded beside the SS ones and the shift mode timed beside the
 functional one. Each SRAM gets a buffer of its own next to its clock pin,
 fed from the ungated tree net that brings it nearest to 50 ps ahead of the
 flops within 30 um of the pin.
 
-The figures below are from run ``routed-16-lanes``, with wires estimated
+The figures below are from run ``routed-slvt-tree``, with wires estimated
 from the placement. Latencies are those of the flop clock pins.
 
 ================================== ============== ==============
 figure                             ``clk``        ``pclk``
 ================================== ============== ==============
-flops                              13,982         405
-tree buffers                       1,066          71
-insertion at SS                    262 to 294 ps  170 to 175 ps
-skew among flops at SS             32.4 ps        6.0 ps
-skew among flops at FF             19.2 ps        3.6 ps
-SRAM clock ahead of nearby flops   42 to 58 ps
+flops                              13,984         409
+tree buffers                       736            27
+insertion at SS                    221 to 254 ps  104 to 110 ps
+skew among flops at SS             33.0 ps        6.1 ps
+skew among flops at FF             23.1 ps        6.3 ps
+SRAM clock ahead of nearby flops   47 to 56 ps
 ================================== ============== ==============
 
 The scan chains are stitched by location and not by leaf net, so a shift
@@ -213,20 +216,20 @@ timing off, so shift timing is left to the static timing of the shift mode.
 With ``+break_chain`` the scan input of the flop halfway down chain 3 is
 held at 0.
 
-On the placed netlist (14,381 scan flops) every chain passed in about two
-seconds, and the cut chain 3 failed with 1,037 of 2,065 bits wrong.
+On the placed netlist of run ``routed-slvt-tree`` (14,387 scan flops)
+every chain passed in about two seconds. The table gives each chain.
 
 ===== ===== ====== ================= ======== =============
 chain clock flops  inverters on path output   bits compared
 ===== ===== ====== ================= ======== =============
-0     clk   1,997  32                inverted 2,065
-1     clk   1,997  32                inverted 2,065
-2     clk   1,997  28                inverted 2,065
-3     clk   1,997  2                 inverted 2,065
-4     clk   1,997  12                inverted 2,065
-5     clk   1,997  16                inverted 2,065
-6     clk   1,998  8                 true     2,064
-7     pclk  401    0                 inverted 3,661
+0     clk   1,997  0                 inverted 2,065
+1     clk   1,997  0                 inverted 2,065
+2     clk   1,998  0                 true     2,064
+3     clk   1,997  0                 inverted 2,065
+4     clk   1,998  0                 true     2,064
+5     clk   1,997  0                 inverted 2,065
+6     clk   1,998  0                 true     2,064
+7     pclk  405    0                 inverted 3,657
 ===== ===== ====== ================= ======== =============
 
 The testbench has not been run in Verilator.
@@ -234,25 +237,25 @@ The testbench has not been run in Verilator.
 Results at placement
 --------------------
 
-The figures below are from run ``placed-16-lanes`` in ``runs/runs.rst``, at
-the slow corner after detailed placement, with ideal clocks, 5% OCV and the
-uncertainty. Figures through the SRAMs are estimates.
+The figures below are from run ``routed-slvt-tree`` in ``runs/runs.rst``,
+at the slow corner after detailed placement, with ideal clocks, 5% OCV and
+the uncertainty. Figures through the SRAMs are estimates.
 
 ================================== ====================
 figure                             value
 ================================== ====================
-placed cells (no taps)             50,150
-core                               236.63 x 169.02 um
-utilization (cells, taps, macros)  56.7%
-SLVT cells                         8.8% (limit 35%)
-worst setup slack                  +5.5 ps
+placed cells (no taps)             50,339
+core                               236.90 x 169.29 um
+utilization (cells, taps, macros)  56.6%
+SLVT cells                         9.1% (limit 35%)
+worst setup slack                  +60.7 ps
 total negative slack               0 ps
-scan flops                         14,389 in 8 chains
+scan flops                         14,387 in 8 chains
 ================================== ====================
 
-The worst paths end at the constant twiddle products of the second FFT
-stage. ``smp_ready`` leaves its register with 121 ps to spare, and the raw
-reset reaches it with 131 ps to spare within its bound of one period.
+The worst path runs from the detector's minimum register to its magnitude
+register. The earlier run ``placed-16-lanes`` ended at +5.5 ps, at the
+constant twiddle products of the second FFT stage.
 
 Target checks
 -------------
@@ -283,14 +286,18 @@ pins are hung ahead of them on purpose, and their lead is listed. You can
 point the check at another stage with ``CLOCK_STAGE``, and
 ``CLOCK_PROPAGATE=0`` keeps the clocks ideal.
 
+The results below are from run ``routed-slvt-tree``.
+
 =================================== ===============================================================
 run                                 result
 =================================== ===============================================================
-``make vt-check``                   8.8% SLVT of 50,150 cells, pass
-``make floorplan-check``            aspect 1.400:1, utilization 53.01%, pass
-``make clock-check`` (ideal clocks) ``10_detail_place``, skew and insertion 0 ps, pass
+``make vt-check``                   9.1% SLVT of 50,339 placed cells, pass (10.6% of 55,524 routed)
+``make floorplan-check``            aspect 1.399:1, utilization 52.98%, pass
+``make clock-check``                ``11_clock_tree``, ``clk`` 221.0 to 254.0 ps, skew 33.0 ps,
+                                    ``pclk`` 104.1 to 110.3 ps, skew 6.1 ps, pass
 =================================== ===============================================================
 
-The run on ``10_detail_place`` only shows that the scripts work, since ideal
-clocks arrive together. Arrival counts from the clock port, behind the
-driving cell that the constraints give every input, at the slow corner.
+Arrival counts from the clock port, behind the driving cell that the
+constraints give every input, at the slow corner. The same check on the
+run before, with LVT tree buffers, failed at 304.8 ps on
+``u_sample_port.group_valid``.

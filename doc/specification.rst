@@ -119,7 +119,7 @@ exp(-j theta):
 
   yQ = rnd(Q x C - I x S, 3)
 
-Both lie within -9 to 9, because |C| + |S| never exceeds 9, and are carried
+Both lie within -9 to 9, because abs(C) + abs(S) never exceeds 9, and are carried
 as 5-bit two's complement.
 
 Code replica
@@ -244,7 +244,7 @@ Detection
 
 The magnitude of a cell with sums (A_I, A_Q) is
 
-  M = max(|A_I|, |A_Q|) + rnd(3 x min(|A_I|, |A_Q|), 3)
+  M = max(abs(A_I), abs(A_Q)) + rnd(3 x min(abs(A_I), abs(A_Q)), 3)
 
 an alpha-max-beta-min estimate with alpha = 1 and beta = 3/8. M fits in 16 bits
 unsigned (at most 45,056).

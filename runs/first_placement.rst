@@ -49,14 +49,14 @@ Port paths
 The port budgets count from the mean clock arrival, so with ideal clocks
 they count from the edge. From ``reports/placed_ports.txt``:
 
-=======================================  =========
-path                                     slack
-=======================================  =========
-``u_sample_port.ready_q`` to smp_ready   +121.0 ps
-smp_valid to ``u_sample_port.ready_q``   +90.6 ps
-``u_result_port.out_valid`` to res_valid +267.8 ps
-res_ready to the result port registers   +250.6 ps
-=======================================  =========
+========================================  =========
+path                                      slack
+========================================  =========
+``u_sample_port.ready_q`` to smp_ready    +121.0 ps
+smp_valid to ``u_sample_port.ready_q``    +90.6 ps
+``u_result_port.out_valid`` to res_valid  +267.8 ps
+res_ready to the result port registers    +250.6 ps
+========================================  =========
 
 This is the run that answers the plan's review item on the ``smp_ready``
 output budget: with a flop, the reset gate and a buffer, 121 ps of the 299

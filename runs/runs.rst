@@ -111,3 +111,36 @@ between commits and are kept for the decision they supported.
      - not counted
      - 39,995
      - :doc:`signoff`
+   * - ``routed-resetfix``
+     - b81480f
+     - detailed routing and GDS
+     - +41.0
+     - 0
+     - +5.0 at FF
+     - 0
+     - 0
+     - not counted
+     - 40,104
+     - :doc:`review_cases`
+   * - ``routed-slvt-tree``
+     - b81480f (layout 67db3ee)
+     - detailed routing, GDS and sign-off up to lvs (stopped)
+     - +34.0 (+42.2 at sign-off)
+     - 0
+     - +5.1 at FF (+2.7 at sign-off)
+     - 0
+     - 0
+     - 55,524 (50,339 placed)
+     - 40,104
+     - :doc:`signoff`
+   * - ``routed-hold10``
+     - b81480f (layout of the hold-margin commit)
+     - detailed routing, GDS and whole sign-off
+     - +34.3
+     - 0
+     - +10.0 at FF
+     - 0
+     - 0
+     - 58,851 (50,339 placed)
+     - 40,104
+     - :doc:`signoff`

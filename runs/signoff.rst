@@ -1,5 +1,112 @@
+Whole sign-off runs
+===================
+
+Sign-off on run routed-hold10
+-----------------------------
+
+The whole sign-off (``signoff run signoff/bhola_acq.toml -j 8 --record``)
+ran on the routed layout of run ``routed-hold10`` (RTL of commit b81480f,
+layout of commit f93c905) in both modes and at the slow, typical and fast
+corners, and ended in SIGNOFF PASS after 41 minutes. It wrote
+``runs/signoff.csv``. The lines of its report, in the order they finished::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  structure    6 of 6 items passed, 80 s
+    PASS  design       14 of 14 items passed, 98 s
+    PASS  equiv        6 of 6 items passed, 336 s
+    PASS  bench        16 of 16 items passed, 421 s
+    PASS  placement    4 of 4 items passed, 433 s
+    PASS  coverage     6 of 6 items passed, 455 s
+    PASS  crossings    10 of 10 items passed, 468 s
+    PASS  grid         7 of 7 items passed, 496 s
+    PASS  lvs          7 of 7 items passed, 530 s
+    PASS  electrical   13 of 13 items passed, 578 s
+    PASS  parasitics   3 of 3 items passed, 581 s
+    PASS  corners      11 of 11 items passed, 584 s
+    PASS  slack        42 of 42 items passed, 586 s
+    PASS  macros       11 of 11 items passed, 1111 s
+    PASS  power        4 of 4 items passed, 1305 s
+    PASS  rtl          7 of 7 items passed, 1327 s
+    PASS  constrained  19 of 19 items passed, 1527 s
+    PASS  exceptions   3 of 3 items passed, 1527 s
+    PASS  clocks       16 of 16 items passed, 1527 s
+    PASS  sdc          21 of 21 items passed, 1528 s
+    PASS  routing      5 of 5 items passed, 1569 s
+    PASS  ir           2 of 2 items passed, 1651 s
+    PASS  gatesim      24 of 24 items passed, 1915 s
+    PASS  drc          3 of 3 items passed, 2256 s
+    PASS  mutants      2 of 2 items passed, 2431 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS bhola_acq: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Worst slack of each mode and corner, from the timing reports of this run
+(extracted wires, 5% OCV, 30 ps setup and 8 ps hold uncertainty):
+
+=======  ======  ===========  ==========
+mode     corner  setup (ps)   hold (ps)
+=======  ======  ===========  ==========
+func     SS      +41.9        +20.0
+func     TT      +142.4       +14.2
+func     FF      +174.9       +8.3
+shift    SS      +495.2       +20.0
+shift    TT      +630.0       +14.2
+shift    FF      +704.4       +8.3
+=======  ======  ===========  ==========
+
+The worst setup path runs from a delay-line register to a twiddle product of
+the first FFT stage. The worst hold paths end at scan inputs of the epoch
+banks' capture registers and at the lanes' shadow registers.
+
+The project's own checks passed on the same layout (``make signoff`` runs
+them after the command): the four-state reset check on the RTL and on the
+routed netlist, the scan shift through all eight chains on the placed and on
+the routed netlist, the SLVT share (10.0% of 58,851 routed cells), the clock
+tree (``clk`` 221.0 to 254.0 ps, skew 33.0 ps), the floorplan and scan
+targets, every bad case of those checks, and the hand-off views.
+
+What changed since the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ========================  ========================
+change                            cause                     commit
+================================  ========================  ========================
+scan-output tie buffers removed   ``structure`` failed      e8988e1
+SRAMs streamed as outlines        ``drc`` M4.S.2, M4.W.5    77f2f45
+control free of the stall, reset  review cases DR-12,       b81480f
+assertion timed                   DR-13
+SLVT clock-tree buffers           own clock check failed    67db3ee
+                                  at 304.8 ps insertion
+hold repaired to 10 ps            sign-off hold +2.7 ps on  f93c905
+                                  the layout before
+================================  ========================  ========================
+
+The DRC markers came from the SRAMs' LEF abstract that the GDS merge wrote
+into the GDS, where 24 nm signal pins stand 24 nm from the abstract's own
+M4 supply shapes. The kit has no layout for these macros, so they are now
+streamed as empty outlines, and the sign-off takes them as black boxes and
+checks the top's wires against their LEF pins. With two seeds of the deck's
+windows every SRAM pin edge but one bank's was checked, with no marker.
+
+The run on the layout before the hold change (run ``routed-slvt-tree``) was
+stopped after ``lvs``. Every check that had finished passed, with setup
++42.2 ps at SS and hold +2.7 ps at FF.
+
+Notes that the run printed and that limit what it shows:
+
+* Paths through the SRAMs rest on their typical-only views, so their slack,
+  power and IR drop are estimates.
+* The deck ran on 90 of the die's 450 windows, and the SRAMs are black boxes
+  in ``drc`` and ``lvs``.
+* ``rtl`` compared 169 of 44,606 points by 20,000 random cycles and not by
+  proof.
+* ``crossings`` took the two ``rst_n`` entries of scheme ``other`` on their
+  written reason, without verifying them.
+* ``equiv`` and ``rtl`` compared the design with ``scan_en`` at 0 only.
+
 First whole sign-off
-====================
+--------------------
 
 The sign-off command ran every group (``signoff run
 signoff/bhola_acq.toml -j 8``) on the routed layout of run
@@ -8,8 +115,8 @@ both modes and at the slow, typical and fast corners. It found two failing
 checks. The layout has been changed for the first since, and the second is
 not diagnosed yet.
 
-Results
--------
+Results of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lines from the run's report, in the order they finished::
 
@@ -64,7 +171,7 @@ Notes that the run printed and that limit what it shows:
   written reason, without verifying them.
 
 Cause and fix
--------------
+~~~~~~~~~~~~~
 
 Synthesis drives each tied scan output through a buffer from one tie cell.
 The stitching stage freed each ``scan_out`` port from that net and joined it
@@ -75,13 +182,12 @@ the tie cell back to the tie. In the layout rebuilt from it, every
 ``scan_out`` net has one driver, all eight chains shift correctly
 (``make scan-shift``), and routing gives:
 
-=====================  ==================  ===================
+=====================  ===================  ===================
 figure                 ``routed-16-lanes``  after e8988e1
-=====================  ==================  ===================
-setup, SS              +44.3 ps            +31.7 ps
-hold, FF               +5.1 ps             +5.0 ps
-router violations      0                   0
-=====================  ==================  ===================
+=====================  ===================  ===================
+setup, SS              +44.3 ps             +31.7 ps
+hold, FF               +5.1 ps              +5.0 ps
+router violations      0                    0
+=====================  ===================  ===================
 
-The whole sign-off has not been run again on that layout, so the failing
-item stays in ``signoff/pending`` until it is.
+The run below, on a later layout, confirms the fix: ``structure`` passes.
