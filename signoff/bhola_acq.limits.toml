@@ -73,3 +73,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_combine_cycles"
 max = 14336
+
+# Outline fixed at RTL freeze: 1.4:1 core at 53% starting utilization,
+# die 241.218 x 173.61 um
+[[goal]]
+figure = "die_area_um2"
+max = 41878
