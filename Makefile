@@ -214,7 +214,7 @@ define expect_failure
 	    echo "check-cases: $(1) was not caught"; exit 1; fi
 endef
 
-check-cases:
+check-cases: stage-detail_place
 	@mkdir -p $(SCAN_BUILD)/cases
 	$(call expect_failure,bad_floorplan,python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/bad_floorplan_start.def --placed tests/cases/bad_floorplan_placed.def,FAIL utilization)
@@ -224,6 +224,8 @@ check-cases:
 	  --def tests/cases/bad_vt_mix.def,SLVT share 40.0% of 10 cells is over)
 	$(call expect_failure,bad_clock_arrival,python3 scripts/check_clock_tree.py \
 	  --report tests/cases/bad_clock_arrival.txt,FAIL clk skew 65.9 ps)
+	$(call expect_failure,bad_outline,python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan tests/cases/bad_outline_start.def --placed $(FLOW_RESULTS)/placed.def,FAIL outline frozen)
 	@echo "check-cases: every bad case was caught"
 
 # Hand-off views

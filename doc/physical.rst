@@ -4,10 +4,10 @@ Physical design
 Bhola-ACQ is closed flat in ASAP7 at 941 ps and delivered as a hard macro.
 It holds about 50,000 placed standard cells and ten SRAM macros: the code
 memory (``fakeram_256x64``), the corner-turn buffer and eight epoch banks
-(``fakeram_256x128``). Every size below is derived by the flow from the
-synthesized netlist, so the figures are those of the current netlist at 16
-lanes. The macros have a typical Liberty view only, so every
-timing figure that passes through them is an estimate.
+(``fakeram_256x128``). The outline was fixed at RTL freeze, and the other
+sizes below are derived by the flow from the synthesized netlist at 16
+lanes. The macros have a typical Liberty view only, so every timing figure
+that passes through them is an estimate.
 
 Running the flow
 ----------------
@@ -32,21 +32,29 @@ stage are in ``flow/settings.tcl``.
 Outline
 -------
 
-The core is a 1.4:1 rectangle (width to height) sized so that the
-synthesized standard cells and the macros fill 53% of it. The flow measures
-both areas from the netlist and snaps the core to whole sites (0.054 um)
+The outline is fixed. It was sized at RTL freeze as a 1.4:1 rectangle
+(width to height) in which the synthesized standard cells and the macros of
+the frozen netlist fill 53% of the core, snapped to whole sites (0.054 um)
 and rows (0.27 um). The die adds a margin of 2.16 um on every side for the
-pins.
+pins. The flow now takes the core and the margin as figures from
+``flow/settings.tcl`` and reports the utilization that they give the current
+netlist. The floorplan check fails when the die or the core differ from
+these figures by more than half a nanometre, or when the utilization leaves
+53% by more than one point, which would mean that the netlist has changed
+enough to review the outline.
 
-=============================== ==================
-quantity                        value
-=============================== ==================
+=============================== ========================= ======================
+quantity                        at RTL freeze             derivation
+=============================== ========================= ======================
 standard cells, synthesized     7,904 um\ :sup:`2`
 macros                          13,343 um\ :sup:`2`
-core area, at 53%               40,104 um\ :sup:`2`
-core                            236.90 x 169.29 um
-die                             241.22 x 173.61 um
-=============================== ==================
+core area                       40,104 um\ :sup:`2`       21,247 / 0.53
+core                            236.898 x 169.29 um       4,387 sites by 627
+                                                          rows, 1.399:1
+die                             241.218 x 173.61 um       core + 2 x 2.16 um
+die area                        41,878 um\ :sup:`2`       the specification's
+                                                          limit
+=============================== ========================= ======================
 
 Macro placement
 ---------------
@@ -269,8 +277,9 @@ fails if one is passed.
 target                   make target                limit                      bad case
 ======================== ========================== ========================== ===========================
 SLVT share               ``make vt-check``          35% of placed cells        ``bad_vt_mix.def``
+frozen outline           ``make floorplan-check``   die and core as set        ``bad_outline_start.def``
 outline aspect           ``make floorplan-check``   1.4:1 within 1%            ``bad_aspect_start.def``
-utilization at floorplan ``make floorplan-check``   53% within half a point    ``bad_floorplan_start.def``
+utilization at floorplan ``make floorplan-check``   53% within one point       ``bad_floorplan_start.def``
 clock skew               ``make clock-check``       50 ps among the flops      ``bad_clock_arrival.txt``
 insertion delay          ``make clock-check``       300 ps at the latest flop  ``bad_clock_arrival.txt``
 ======================== ========================== ========================== ===========================

@@ -12,10 +12,15 @@ set sram_masters {fakeram_256x64 fakeram_256x128}
 set dont_use_cells {DFFHQx4_* DFFLQx4_* DFFLQN* DFFASRHQN* DHL* DLL* SDFL* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Floorplan
-set floorplan_utilization 0.53
-set floorplan_aspect 1.4
+# The outline is fixed at RTL freeze. It was sized for a 1.4:1 core at 53%
+# utilization of the frozen netlist, and the utilization now follows the netlist.
 set site_name asap7sc7p5t
+set core_width 236.898
+set core_height 169.29
 set core_margin 2.16
+set floorplan_utilization 0.53
+set floorplan_utilization_tolerance 0.01
+set floorplan_aspect 1.4
 
 # Macro placement
 set macro_channel_min 12.0

@@ -149,19 +149,32 @@ def main():
     checker = Checker()
     check = checker.check
 
-    # Outline and utilization at the floorplan
+    # Frozen outline
     heights = sorted({r[1] for r in floorplan["rows"]})
     row_height = min(b - a for a, b in zip(heights, heights[1:]))
     core = (min(r[0] for r in floorplan["rows"]), heights[0], max(r[2] for r in floorplan["rows"]), heights[-1] + row_height)
     width, height = core[2] - core[0], core[3] - core[1]
+    margin = float(settings["core_margin"])
+    frozen_core = (margin, margin, margin + float(settings["core_width"]), margin + float(settings["core_height"]))
+    frozen_die = (0.0, 0.0, frozen_core[2] + margin, frozen_core[3] + margin)
+    moved = [abs(a - b) for a, b in zip(core + tuple(floorplan["die"]), frozen_core + frozen_die)]
+    die = floorplan["die"]
+    check(max(moved) < 0.0005, "outline frozen",
+          f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, core {width:.3f} x {height:.3f} um at "
+          f"({core[0]:.3f}, {core[1]:.3f}); frozen die {frozen_die[2]:.3f} x {frozen_die[3]:.3f} um, "
+          f"core {frozen_core[2] - margin:.3f} x {frozen_core[3] - margin:.3f} um at ({margin}, {margin})")
+
+    # Aspect and utilization that the outline gives
     aspect = float(settings["floorplan_aspect"])
     check(abs(width / height - aspect) <= 0.01 * aspect, "core aspect",
           f"{width:.2f} x {height:.2f} um is {width / height:.3f}:1, target {aspect}:1")
     area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                for c in floorplan["components"].values())
     utilization = float(settings["floorplan_utilization"])
-    check(abs(area / (width * height) - utilization) <= 0.005, "utilization at floorplan",
-          f"{100 * area / (width * height):.2f}% of the core, target {100 * utilization:.0f}%")
+    tolerance = float(settings["floorplan_utilization_tolerance"])
+    check(abs(area / (width * height) - utilization) <= tolerance, "utilization at floorplan",
+          f"{100 * area / (width * height):.2f}% of the core, target {100 * utilization:.0f}% "
+          f"within {100 * tolerance:.0f} point")
     check(floorplan["die"] == placed["die"], "outline kept", f"die {placed['die']}")
 
     # Macros: orientation, pins facing a channel, keep-outs
