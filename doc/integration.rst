@@ -1,97 +1,287 @@
 Integration notes
 =================
 
-Bhola-ACQ is delivered as a hard macro for the positioning receiver SoC,
-which carries two instances: one for L1, E1 and B1C, one for L5, E5a and
-B2a. This page tells you what the chip around it must provide. The ports and
-registers are in :doc:`interface`, the arithmetic in :doc:`specification`
-and the layout in :doc:`physical`.
+Bhola-ACQ is a GNSS acquisition engine, delivered as a flat ASAP7 hard macro
+of 241.218 x 173.61 um that is closed at 941 ps. The positioning receiver SoC
+carries two instances, one for L1, E1 and B1C and one for L5, E5a and B2a.
+This page tells you what the chip around each instance must provide and what
+it may assume. The ports and registers are specified in :doc:`interface`, the
+arithmetic in :doc:`specification` and the layout in :doc:`physical`.
 
-Hand-off views
---------------
+Unless a figure names another run, it comes from the routed layout of run
+``routed-hold10`` (RTL of commit b81480f, layout of commit f93c905), which
+passed the whole sign-off, and from the views that ``make handoff`` built
+from it. ``runs/handoff.rst`` records those views.
 
-``make handoff`` builds the views of the macro from the routed database into
-``build/flow/bhola_acq/handoff/`` and checks them. You can repeat the check
-alone with ``make handoff-check``.
+Placement and pins
+------------------
 
-=========================  ================================================
-file                       content
-=========================  ================================================
-``bhola_acq.gds``          layout, with the kit's cells and the ten SRAM
-                           macros merged
-``bhola_acq.lef``          abstract of the block
-``bhola_acq_ss.lib``       timing view at SS, 0.63 V, 100 C
-``bhola_acq_ff.lib``       timing view at FF, 0.77 V, 0 C
-``bhola_acq.v``            final netlist with the scan chains stitched, tap
-                           cells kept and fill cells left out
-``bhola_acq_ss.spef``      parasitics of the routed wires, for the SS view
-``bhola_acq_ff.spef``      parasitics of the routed wires, for the FF view
-``bhola_acq_func.sdc``     functional constraints, written after the clock
-                           tree
-``bhola_acq_shift.sdc``    scan shift constraints, written after the clock
-                           tree
-=========================  ================================================
+Every signal pin is 0.024 um wide and 0.084 um deep and touches the block's
+edge: on M5 at the north edge and on M4 at the west and east edges. Reach
+each pin from outside the block. The table gives the pins as they are placed,
+with their centres measured along the edge from the block's origin.
+``make handoff-pins`` prints it from the routed DEF.
 
-In the abstract the signal pins lie on M4 at the west edge (sample port) and
-the east edge (result port), and on M5 at the north edge (every other port).
-``VDD`` and ``VSS`` are the M8 and M9 straps of the block's grid. M1 to M9 are
-obstructed over the whole block, so no wire of the chip can cross it.
+=====  =====  ====================  =========  ====  ================
+edge   layer  port                  direction  pins  position (um)
+=====  =====  ====================  =========  ====  ================
+north  M5     ``scan_in[7:0]``      input      8     20.03 to 238.14
+north  M5     ``apb_pwdata[31:0]``  input      32    37.50 to 66.49
+north  M5     ``apb_prdata[31:0]``  output     32    40.67 to 68.32
+north  M5     ``pclk``              input      1     64.09
+north  M5     ``apb_paddr[11:0]``   input      12    69.08 to 70.24
+north  M5     ``apb_pwrite``        input      1     70.52
+north  M5     ``apb_psel``          input      1     71.10
+north  M5     ``apb_penable``       input      1     71.20
+north  M5     ``apb_pslverr``       output     1     71.58
+north  M5     ``irq``               output     1     71.96
+north  M5     ``apb_pready``        output     1     73.60
+north  M5     ``rst_n``             input      1     74.94
+north  M5     ``presetn``           input      1     75.23
+north  M5     ``scan_mode``         input      1     75.52
+north  M5     ``scan_en``           input      1     81.47
+north  M5     ``clk``               input      1     82.81
+north  M5     ``scan_out[7:0]``     output     8     117.66 to 124.57
+west   M4     ``smp_valid``         input      1     125.15
+west   M4     ``smp_ready``         output     1     125.24
+west   M4     ``smp_data[31:0]``    input      32    125.34 to 128.32
+east   M4     ``res_ready``         input      1     153.56
+east   M4     ``res_data[63:0]``    output     64    155.58 to 168.35
+east   M4     ``res_valid``         output     1     159.04
+=====  =====  ====================  =========  ====  ================
 
-Each timing view is written in a session that has only its own corner
-loaded, because with both corners loaded the fast view would take the slow
-clock-to-output and hide hold misses at the chip level. The views model the
-functional mode, in which ``scan_en``, ``scan_mode`` and ``scan_in`` are held
-by case analysis and have no arcs. Time the scan shift on the netlist with
-``bhola_acq_shift.sdc`` instead. The arcs carry no on-chip variation derate,
-and you apply your own at the chip level.
+The abstract (``bhola_acq.lef``) obstructs M1 to M7 over the whole block, so
+no wire of the chip may cross it on those layers. On M8 and M9 it obstructs
+everything but the tracks of the block's supply straps, which it leaves open
+with 1.0 um of clearance on each side. The chip therefore routes no signal
+over the block on any layer, and uses M8 and M9 over it only for the supply
+straps described below.
 
-The kit has one set of extraction rules, so both SPEF files hold the same
-resistances and capacitances. They name the nets of ``bhola_acq.v``. For flat
-timing, read them with ``read_spef -path`` once for each instance.
+Keep a placement halo of 1.08 um around the block, as the block itself keeps
+around its SRAMs, so that your rows and their M1 and M2 rails stop short of
+its obstructions. The block's own cells, rails and straps end about 2.16 um inside
+its edge, so a wider halo is not needed for spacing. Leave the M4 tracks in
+front of the west and east pin spans and the M5 tracks above the north pins
+free for the pin wires.
 
-The SDC files give times in picoseconds and capacitances in femtofarads, as
-the ASAP7 libraries do. Port budgets count from the mean clock arrival at the
-registers, so every input and output delay names a register clock pin as its
-``-reference_pin``.
+Power
+-----
 
-The SRAM macros have a typical view only. Both timing views take it at their
-own corner, derated by 10% each way, so every timing and power figure that
-rests on the SRAMs is an estimate.
+``VDD`` and ``VSS`` are the straps of the block's M8 and M9 mesh. Each strap
+is 1.6 um wide and the straps of one supply repeat every 21.6 um
+(``m8_strap`` and ``m9_strap`` in ``flow/settings.tcl``). Each ``VSS`` strap
+lies 1.0 um from the ``VDD`` strap beside it. The table gives the lower edge
+of the first and the last strap of each set, measured from the block's
+origin.
 
-Clocks and resets
------------------
+=======  =====  ==========  =====  ==================  ====================
+supply   layer  direction   count  lower edges (um)    extent (um)
+=======  =====  ==========  =====  ==================  ====================
+``VDD``  M8     horizontal  8      y = 6.66 to 157.86  x = 2.16 to 239.058
+``VSS``  M8     horizontal  8      y = 4.06 to 155.26  x = 2.16 to 239.058
+``VDD``  M9     vertical    11     x = 6.66 to 222.66  y = 2.151 to 171.459
+``VSS``  M9     vertical    11     x = 4.06 to 220.06  y = 2.151 to 171.459
+=======  =====  ==========  =====  ==================  ====================
 
-``clk`` runs at 1.0625 GHz and ``pclk`` at 100 MHz, with no phase relation.
-Drive both from the north edge. Each reset is asserted asynchronously and
-released through the macro's own synchronizer, so you can release them in any
-order. A reset of one domain leaves the other working, as :doc:`interface`
-describes.
+Connect your grid by running your own M8 and M9 straps of the same width
+exactly on these tracks, across the block edge and over the block. The
+straps stop about 2.15 um inside the edge, so a strap of yours that ends at
+the edge does not reach them. A strap that is wider than 1.6 um or off the
+track runs into the obstruction.
+
+The static IR drop limit of 2% per rail covers the block and the chip
+together, because their drops add. The block's own worst static drop will be
+stated here from the ``ir`` check of the sign-off run on the hand-off layout,
+with the SRAMs at their mission power (2.5 mW for each 256x128 macro, 1.5 mW
+for the code memory). Budget your grid and bumps for the rest of the 2%.
+
+Clocks
+------
+
+=====  ========  ===============  ===============
+clock  port      functional mode  scan shift
+=====  ========  ===============  ===============
+core   ``clk``   941 ps           10 ns (100 MHz)
+APB    ``pclk``  10 ns            10 ns (100 MHz)
+=====  ========  ===============  ===============
+
+The two clocks are asynchronous. Every crossing inside the block passes
+through its own synchronizers, so you need no phase relation between them in
+either mode.
+
+The insertion delay of the block's trees is given by the clock-tree arcs of
+the timing views. For ``clk`` the latest register is 246 ps (rising) behind
+the pin at SS and 161 ps at FF, and the earliest clock pin is 158 ps behind
+at SS and 103 ps at FF. For ``pclk`` the spread is 88 to 101 ps at SS and 55
+to 64 ps at FF. These arcs carry no on-chip variation. Balance your tree
+against them where your own registers talk to the block.
+
+Resets
+------
+
+Each clock has its own active-low reset, ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``. You can assert either one at any time, without a
+clock, and release it in any order relative to the other, because each is
+released through the block's own synchronizer. The domain's logic is in
+reset from the third edge of its clock after the reset falls until the
+fourth edge after it rises. The handshake outputs (``smp_ready``,
+``res_valid`` and ``apb_pready``) fall as soon as their reset is asserted,
+without a clock edge, and stay low until the synchronized reset ends, so no
+transfer completes while the logic behind a port is in reset.
+
+``rst_n`` alone
+  The pass in progress ends with no reports and no DONE event. The code
+  memory keeps its contents, except that a code write in flight may or may not
+  land. ``STATUS.CORE_READY`` reads 0 from at most three ``pclk`` cycles after
+  ``rst_n`` falls until at most three ``pclk`` cycles after the synchronized
+  reset ends. Meanwhile a code write or a start completes at once with
+  ``apb_pslverr`` set. The APB registers keep their values. Poll
+  ``CORE_READY`` before you start a pass after ``rst_n`` rises.
+
+``presetn`` alone
+  The registers return to their reset values and ``irq`` falls. A pass in
+  progress on ``clk`` runs to its end and sends its reports, but its DONE
+  event is lost if it arrives during the reset. A code write or a start in
+  flight may or may not have reached the ``clk`` side. An access in the first
+  cycle after ``presetn`` rises is held with wait states until the register
+  file is out of reset, and then completes normally.
+
+Port budgets
+------------
+
+The block was closed on the budgets below, and the chip must meet them. A
+budget is the time that the chip may use outside the block on a path to or
+from a port, counted from the mean clock arrival at the block's registers,
+so the block's insertion delay cancels. Every minimum is 0, which means that
+data from the chip must not change before that mean arrival, and that the
+chip must not need an output to hold past it.
+
+===============  ===============================================  ========  ======
+interface        ports                                            clock     budget
+===============  ===============================================  ========  ======
+sample           ``smp_valid``, ``smp_data``, ``smp_ready``       ``clk``   612 ps
+result           ``res_ready``, ``res_valid``, ``res_data``       ``clk``   425 ps
+APB, interrupt   ``apb_*``, ``irq``                               ``pclk``  5 ns
+scan, in shift   ``scan_in``, ``scan_out`` (chain 7 on ``pclk``)  chain's   5 ns
+===============  ===============================================  ========  ======
+
+In scan shift every other port has a budget of 5 ns on its own clock as
+well. In the functional mode each reset is bounded to one period of its
+clock (941 ps for ``rst_n``, 10 ns for ``presetn``), because it reaches its
+synchronizer and gates the handshake outputs at once.
 
 Sample source
--------------
+~~~~~~~~~~~~~
 
 The snapshot memory drives ``smp_valid`` and ``smp_data`` and samples
-``smp_ready`` combinationally, within the 612 ps budget at the west edge.
-``smp_ready`` comes straight from a flop. Keep ``smp_valid`` high while you
-have samples. A drop stalls the whole engine for at least three cycles, so a
-source that runs at full rate gives the shortest pass.
+``smp_ready`` combinationally, within the 612 ps budget. ``smp_ready`` comes
+straight from a flop. The source must raise ``smp_valid`` as soon as it has
+a group, without waiting for ``smp_ready``, and hold it with the data until
+the transfer. A FIFO whose not-empty flag drives ``smp_valid`` does this. A
+source that offers a group only while ``smp_ready`` is high deadlocks the
+engine, because ``smp_ready`` stays 0 while samples are owed and
+``smp_valid`` is 0. Confirm this for the snapshot memory before you connect
+it.
 
-The source must raise ``smp_valid`` as soon as it has a group, without
-waiting for ``smp_ready``, and hold it with the data until the transfer. A
-FIFO whose not-empty flag drives ``smp_valid`` does this. A source that
-reads only while ``smp_ready`` is high deadlocks the engine, because
-``smp_ready`` stays 0 while samples are owed and ``smp_valid`` is 0. Confirm
-this for the snapshot memory before you connect it.
+Keep ``smp_valid`` high while you have samples. A drop stalls the whole
+engine for at least three cycles, so a source that runs at full rate gives
+the shortest pass.
 
 Result sink
------------
+~~~~~~~~~~~
 
-Drive ``res_ready`` from your own state, without waiting for ``res_valid``.
-While ``res_ready`` is low the whole engine stalls, including the correlation
-of samples, so hold it high during a pass unless you must stop the engine.
-Register accesses, code loading, start, abort and the done interrupt never
-wait on the stall, so the sink may hold ``res_ready`` low from reset until
-the host has set it up, and may take the last report and then drop it.
+The sink must drive ``res_ready`` from its own state, without waiting for
+``res_valid``. While ``res_ready`` is low the whole engine stalls, including
+the correlation of samples, so hold it high during a pass unless you must
+stop the engine. Register accesses, code loading, start, abort and the done
+interrupt never wait on the stall, so the sink may hold ``res_ready`` low
+from reset until the host has set it up, and may take each report with a
+single cycle of ``res_ready``.
+
+Scan
+----
+
+In scan shift you hold ``scan_mode`` and ``scan_en`` at 1 and run both clocks
+at 100 MHz. ``scan_mode`` bypasses the reset synchronizers, so the tester
+drives both resets directly. Eight chains run from ``scan_in[i]`` to
+``scan_out[i]``. Chain 7 holds the ``pclk`` flops and chains 0 to 6 the
+``clk`` flops, so no chain crosses a domain. Every scan flop has an inverted
+output, so a chain delivers its input inverted or true as the table gives.
+The lengths come from ``reports/scan_chains.txt`` of the routed build, and the
+polarities from ``make scan-shift`` on the hand-off netlist, which passed on
+all eight chains.
+
+=====  ========  ======  ========
+chain  clock     flops   output
+=====  ========  ======  ========
+0      ``clk``   1,997   inverted
+1      ``clk``   1,997   inverted
+2      ``clk``   1,998   true
+3      ``clk``   1,997   inverted
+4      ``clk``   1,998   true
+5      ``clk``   1,997   inverted
+6      ``clk``   1,998   true
+7      ``pclk``  405     inverted
+=====  ========  ======  ========
+
+Tie ``scan_mode`` and ``scan_en`` low in mission mode. ``scan_mode`` has no
+timing arcs, so it must be settled before the first shift and held for the
+whole test. ``scan_en`` is timed against both clocks in the shift views.
+At SS and the least input slew it needs 659 ps of setup and 217 ps of hold
+at ``clk``, because it fans out to every scan flop and clock gate, so change
+it well away from the shift edges.
+
+Timing views
+------------
+
+``make handoff`` builds the views into ``build/flow/bhola_acq/handoff/``
+and checks them, and ``make handoff-check`` repeats the check alone. Each
+timing view is written in a session that has only its own corner loaded.
+
+===========================  ==========================================================
+file                         content
+===========================  ==========================================================
+``bhola_acq.gds``            layout, with the kit's cells and the SRAMs as outlines
+``bhola_acq.lef``            abstract, with the supply straps open on M8 and M9
+``bhola_acq_func_ss.lib``    functional mode at SS (0.63 V, 100 C)
+``bhola_acq_func_ff.lib``    functional mode at FF (0.77 V, 0 C)
+``bhola_acq_shift_ss.lib``   scan shift at SS
+``bhola_acq_shift_ff.lib``   scan shift at FF
+``bhola_acq.v``              final netlist, scan chains stitched, tap cells kept and
+                             fill cells left out
+``bhola_acq_ss.spef``        parasitics of the routed wires, for the SS views
+``bhola_acq_ff.spef``        parasitics of the routed wires, for the FF views
+``bhola_acq_func.sdc``       functional constraints, written after the clock tree
+``bhola_acq_shift.sdc``      scan shift constraints, written after the clock tree
+===========================  ==========================================================
+
+Use a functional view for mission timing, with ``scan_en`` and ``scan_mode``
+low. These views hold the scan ports by case analysis and give ``scan_in``
+and ``scan_en`` no arcs. Use a shift view to time the scan shift at 100 MHz.
+It has ``scan_mode`` at 1 and ``scan_en`` timed against both clocks, and
+carries every other port's arcs at the shift period too. Time setup with the
+SS views and hold with both corners.
+
+The setup and hold arcs already contain the block's own 5% on-chip variation
+(its clock tree and the paths behind each pin, derated early and late) and
+the 10% derate of the SRAMs. The clock-to-output and clock-tree arcs contain
+no derate. Apply your own 5% on-chip variation as a cell and net delay
+derate to the instance as well, which covers those arcs, and apply no check
+derate (``-cell_check``) to it. None of the arcs contains clock uncertainty,
+so apply your own. Timed this way, each view matches the block's own setup
+and hold slack within 0.5 ps on the ports that ``runs/handoff.rst`` lists.
+
+The kit has one set of extraction rules, so ``bhola_acq_ss.spef`` and
+``bhola_acq_ff.spef`` are the same extraction and hold the same resistances
+and capacitances. They name the nets of ``bhola_acq.v``. For flat timing,
+read them with ``read_spef -path`` once for each instance, with the mode's
+SDC. The SDC files give times in picoseconds and capacitances in
+femtofarads, as the ASAP7 libraries do, and every port delay names a
+register clock pin as its ``-reference_pin``.
+
+The SRAM macros have a typical view only. Every view reads it at its own
+corner, derated by 10% each way, so every timing and power figure that rests
+on the SRAMs is an estimate.
 
 Doppler search
 --------------
@@ -109,11 +299,3 @@ For a few E5 pilot codes two secondary positions share a 16-chip window (or
 its complement) and give equal magnitudes. Both appear among the four best,
 the one taken first ranked higher. Resolve them with a later pass at another
 code phase or with more epochs.
-
-Scan
-----
-
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]`` at 100 MHz with
-``scan_mode`` and ``scan_en`` high. Chain 7 holds the ``pclk`` flops and
-chains 0 to 6 the ``clk`` flops. Tie ``scan_mode`` and ``scan_en`` low in
-mission mode.
