@@ -26,6 +26,13 @@ XCHECK_NETLIST_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_reset_xcheck -n
 # Four-state scan shift of the placed netlist, cell timing off
 SCAN_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_scan_tb -nospecify
 
+# Flat elaboration of the RTL with its names kept, from which the stall check finds its regions
+STALL_ELAB_RUN = $(SYNTH_TOOL) elab --top bhola_acq --names $(addprefix --lib ,$(STALL_LIBS)) -o
+
+# Bench with the stall checker bound in, on the RTL or on a netlist with cell timing off
+STALL_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_tb
+STALL_NETLIST_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_tb -nospecify
+
 # Reports on one layout database, four threads
 REPORT_RUN = $(PNR_TOOL) -exit -no_splash -threads 4
 
