@@ -91,6 +91,7 @@ gds: stage-detail_route
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) xcheck xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff
+	$(MAKE) stall-check stall-check-netlist stall-check-fails
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/final.v
 
 # Checks and reports on the placed design
@@ -227,6 +228,63 @@ check-cases: stage-detail_place
 	$(call expect_failure,bad_outline,python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/bad_outline_start.def --placed $(FLOW_RESULTS)/placed.def,FAIL outline frozen)
 	@echo "check-cases: every bad case was caught"
+
+# Stall hold by region, in the bench's stalls runs with a checker bound into the design
+STALL_BUILD := build/stall
+STALL_SEEDS := 1 2
+STALL_NETLIST ?= $(FLOW_RESULTS)/final.v
+STALL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+STALL_MODELS := $(filter-out $(BENCH),$(SIM_MODELS))
+STALL_CHECK := tests/stall/acq_stall_check.sv tests/stall/acq_stall_bind.sv
+STALL_LATE := $(STALL_BUILD)/late
+
+.PHONY: stall-map stall-check stall-check-netlist stall-check-fails
+
+# Run each seed with the map in $(1) on the sources $(3), and require both verdicts
+define stall_runs
+	@for seed in $(STALL_SEEDS); do \
+	  echo "stall check: $(1), seed $$seed"; \
+	  { $(2) $(3) $(1)/stall_map.sv $(STALL_CHECK) $(BENCH) +test=stalls +seed=$$seed; echo $$? > $(1)/status; } 2>&1 \
+	    | tee $(1)/stalls_seed$$seed.log; \
+	  if [ "$$(cat $(1)/status)" != 0 ] || ! grep -q '^BENCH PASS' $(1)/stalls_seed$$seed.log \
+	    || ! grep -q '^STALL PASS' $(1)/stalls_seed$$seed.log; then \
+	    echo "stall check: $(1), seed $$seed failed"; exit 1; fi; \
+	done
+endef
+
+# Regions of the RTL, from its flat elaboration
+stall-map:
+	@mkdir -p $(STALL_BUILD)/rtl
+	$(STALL_ELAB_RUN) $(STALL_BUILD)/rtl/elab.sv $(RTL)
+	python3 tests/stall/gen_stall_map.py --elab $(STALL_BUILD)/rtl/elab.sv --out $(STALL_BUILD)/rtl
+
+stall-check: stall-map
+	$(call stall_runs,$(STALL_BUILD)/rtl,$(STALL_RUN),$(RTL) $(STALL_MODELS))
+
+# The same regions found by name in a netlist, which runs with the kit's cell models
+stall-check-netlist: stall-map $(STALL_NETLIST)
+	@mkdir -p $(STALL_BUILD)/netlist
+	python3 tests/scan/gen_scan_bench.py --netlist $(STALL_NETLIST) --chains $(FLOW_REPORTS)/scan_chains.txt \
+	  --kit $(PLATFORM_DIR)/verilog/stdcell --own ICGx1_ASAP7_75t_L --out $(STALL_BUILD)/netlist
+	python3 tests/stall/gen_stall_map.py --elab $(STALL_BUILD)/rtl/elab.sv --netlist $(STALL_NETLIST) \
+	  --out $(STALL_BUILD)/netlist
+	$(call stall_runs,$(STALL_BUILD)/netlist,$(STALL_NETLIST_RUN),$(STALL_BUILD)/netlist/cells.v $(STALL_MODELS) $(STALL_NETLIST))
+
+# A copy of the RTL whose FFT scaling stage takes the stall an edge late, which the checker must fail
+stall-check-fails:
+	@rm -rf $(STALL_LATE) && mkdir -p $(STALL_LATE)
+	@cp --parents $(RTL) $(STALL_LATE)
+	cd $(STALL_LATE) && patch -p1 < $(CURDIR)/tests/cases/faults/stall_late.patch
+	$(STALL_ELAB_RUN) $(STALL_LATE)/elab.sv $(addprefix $(STALL_LATE)/,$(RTL))
+	python3 tests/stall/gen_stall_map.py --elab $(STALL_LATE)/elab.sv --out $(STALL_LATE)
+	@{ $(STALL_RUN) $(addprefix $(STALL_LATE)/,$(RTL)) $(STALL_MODELS) $(STALL_LATE)/stall_map.sv $(STALL_CHECK) $(BENCH) \
+	  +test=stalls +seed=1; echo $$? > $(STALL_LATE)/status; } 2>&1 | tee $(STALL_LATE)/stalls.log
+	@if [ "$$(cat $(STALL_LATE)/status)" = 0 ] \
+	  || ! grep -q 'STALL FAIL region 3 gate u_fft.u_scale.u_step_gate open at edge 3 of a stall' $(STALL_LATE)/stalls.log; then \
+	  echo "stall-check-fails: the late hold was not caught"; exit 1; fi
+	@echo "stall-check-fails: the late hold was caught, as it must be"
 
 # Hand-off views
 include flow/handoff.mk
