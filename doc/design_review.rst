@@ -134,3 +134,19 @@ named by their plusargs (``test=stalls`` is ``tb/bhola_acq_tb.sv`` run with
      - ``test=source_rule``: a source that obeys the rule runs dry while
        the pipeline holds and finishes bit-exact, and a bench assertion holds
        the source to the rule.
+   * - DR-15
+     - ``rst_n`` falls within about 30 ns after the edge that takes the fourth
+       report. The core reset clears the done request before the ``pclk``
+       side has answered it, so whether DONE and ``irq`` are raised depends
+       on the clock phases. A report offered at the edge where ``rst_n``
+       falls was also counted as taken although ``res_valid`` was 0, and only
+       one edge of margin kept that from raising a false DONE.
+     - serious
+     - The result port counts a report as taken only when ``res_valid`` and
+       ``res_ready`` are both 1. The done crossing holds its request through
+       the core reset until the ``pclk`` side answers it, and drops it only
+       while that side is in reset too. A start waits until the crossing is
+       idle, and PASS_COUNT takes no count from a done event that crossed a
+       core reset.
+     - ``test=reset_edge``: ``rst_n`` before, at, and one and three edges after
+       the edge that takes the fourth report.

@@ -130,8 +130,10 @@ without a clock edge, and stay low until the synchronized reset ends, so no
 transfer completes while the logic behind a port is in reset.
 
 ``rst_n`` alone
-  The pass in progress ends with no reports and no DONE event. The code
-  memory keeps its contents, except that a code write in flight may or may not
+  The pass in progress ends. If the sink took the fourth report before
+  ``rst_n`` fell, the DONE event is still raised (and ``irq`` with it when
+  enabled), otherwise the pass ends with no DONE event. :doc:`interface`
+  gives the outcome edge by edge. The code memory keeps its contents, except that a code write in flight may or may not
   land. ``STATUS.CORE_READY`` reads 0 from at most three ``pclk`` cycles after
   ``rst_n`` falls until at most three ``pclk`` cycles after the synchronized
   reset ends. Meanwhile a code write or a start completes at once with
@@ -145,6 +147,10 @@ transfer completes while the logic behind a port is in reset.
   flight may or may not have reached the ``clk`` side. An access in the first
   cycle after ``presetn`` rises is held with wait states until the register
   file is out of reset, and then completes normally.
+
+In a four-state simulation of the chip, keep ``rst_n`` low at power-up until
+``presetn`` has been low for five ``pclk`` cycles, so that the done crossing
+starts from a known idle state.
 
 Port budgets
 ------------

@@ -149,8 +149,22 @@ ABORT in the cycle the pass ends           either the pass ends normally (DONE)
                                            reported
 START or code write while ``rst_n`` is     completes at once with
 low, or before CORE_READY                  ``apb_pslverr``; nothing changes
-``rst_n`` low during a pass                the pass ends with no reports; BUSY
-                                           reads 0
+``rst_n`` falls before the ``clk`` edge    no further report is offered and
+that would take the fourth report          the pass ends without DONE. STATUS
+                                           reads BUSY 0 and DONE 0, the DONE
+                                           bit of IRQ_STATUS stays 0 and
+                                           ``irq`` does not rise for the pass
+``rst_n`` low at the edge that would take  ``res_valid`` is 0 at that edge, so
+the fourth report                          the report is not taken and the
+                                           outcome is that of the row above
+``rst_n`` falls after the edge that takes  the DONE event is raised as at a
+the fourth report                          normal end, however soon after that
+                                           edge ``rst_n`` falls, as long as
+                                           ``presetn`` stays high. STATUS reads
+                                           DONE 1 and BUSY 0, the DONE bit of
+                                           IRQ_STATUS is set and ``irq`` rises
+                                           if enabled. COMBINE_CYCLES holds the
+                                           pass's figure and PASS_COUNT reads 0
 ``rst_n`` low during a code write          the APB write completes with
                                            ``apb_pslverr``; the word may or may
                                            not have been written
@@ -163,6 +177,12 @@ start                                      ``clk`` side; the handshake returns
 read of STATUS while a pass ends           BUSY and DONE change together in one
                                            ``pclk`` cycle
 =========================================  ====================================
+
+The rows for ``rst_n`` falling before or at that edge assume that it stays low
+until the third ``clk`` edge after it falls, where the core reset takes hold.
+Because ``rst_n`` is asynchronous, a fall within the setup and hold window of
+the edge that takes the fourth report is not covered by the rows, since the
+sink and the engine can see that edge differently.
 
 After ``presetn`` rises, an access in the very next cycle is held with wait
 states until the register file is out of reset, then completes normally.

@@ -308,11 +308,13 @@ front end, so a transfer accepted in the cycle before ``smp_ready`` falls is
 held, not lost. No skid buffer beyond the port register is needed, and none is
 built.
 
-The result port's output register loads when it is empty or when
-``res_ready`` is high, one gate behind the port, so a report is never offered
-twice. The result sink must drive ``res_ready`` without waiting for
-``res_valid``. The four reports of a pass wait in the detector's best list
-until the output register takes them, so the stall latency needs no queue.
+The result port's output register loads when it is empty or when its report
+is taken (``res_valid`` and ``res_ready`` both 1), one gate behind
+``res_ready``, so a report is never offered twice. A report offered while
+``rst_n`` is low is not taken, and it raises no DONE. The result sink must
+drive ``res_ready`` without waiting for ``res_valid``. The four reports of a
+pass wait in the detector's best list until the output register takes them,
+so the stall latency needs no queue.
 
 With stalls injected on both ports at any duty, the reports are bit-exact to
 this document.
@@ -344,8 +346,10 @@ not at the next edge, and stays low until the synchronized reset ends. No
 transfer completes while the logic behind a port is in reset.
 
 Reset of ``clk`` alone (``rst_n``)
-  The pass in progress ends with no reports and no DONE. The code memory
-  keeps its contents, except that a code write in flight may or may not land.
+  The pass in progress sends no further report. It ends without DONE unless
+  its fourth report was taken before ``rst_n`` fell, as :doc:`interface` gives
+  under Requests that meet. The code memory keeps its contents, except that a
+  code write in flight may or may not land.
   ``STATUS.CORE_READY`` reads 0 from at most three ``pclk`` cycles after
   ``rst_n`` falls until at most three ``pclk`` cycles after the synchronized
   reset ends. Meanwhile a code write or a start completes at once with
@@ -368,7 +372,8 @@ holds the values still. Code-memory writes travel as held address and data
 with a request. Both use a four-phase request and acknowledge handshake with
 two-flop synchronizers, and the acknowledge returns a one-bit outcome
 (accepted or refused). The busy and ready states travel back through
-synchronizers, the pass-done event as a four-phase handshake, and the
+synchronizers, the pass-done event as a four-phase handshake whose request
+is held through a core reset until the ``pclk`` side answers it, and the
 interrupt is registered in the ``pclk`` domain. Config register writes during a
 pass change only the next pass.
 

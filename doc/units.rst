@@ -164,4 +164,6 @@ BUSY, copies the configuration, pulses ``pass_start``, drives
 ``pass_groups``, waits for ``store_done``, pulses ``combine_start`` and waits
 for ``reports_done``, then returns the done event. ``acq_apb_regs`` holds the
 register file in the ``pclk`` domain, and ``acq_cdc_handshake`` carries each
-request across with its acknowledge and outcome bit.
+request across with its acknowledge. The command crossing also returns an
+outcome bit (parameter ``OUTCOME``), and the done crossing holds its request
+through a core reset until it is answered (parameter ``HOLD_REQUEST``).

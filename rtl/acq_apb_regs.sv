@@ -101,6 +101,7 @@ module acq_apb_regs #(
   logic [31:0] code_data_hi_q;
   logic [31:0] combine_cycles_q;
   logic [15:0] pass_count_q;
+  logic        core_reset_seen_q;
   logic        core_reset_sync;
   logic        busy_sync;
   logic        core_ready;
@@ -353,8 +354,22 @@ module acq_apb_regs #(
 
   assign irq = irq_q;
 
+  // Note a core reset since the last start
+  always_ff @(posedge pclk) begin
+    if (preset) begin
+      core_reset_seen_q <= 1'b0;
+    end else if (~core_ready) begin
+      core_reset_seen_q <= 1'b1;
+    end else if (start_accepted) begin
+      core_reset_seen_q <= 1'b0;
+    end
+  end
+
   // Keep the pass counters
-  // PASS_COUNT counts from rst_n, so it clears while the core is in reset.
+  // PASS_COUNT counts from rst_n, so it clears while the core is in reset. A
+  // done event held through that reset can arrive before or after CORE_READY
+  // rises, so COMBINE_CYCLES takes every done event and PASS_COUNT takes no
+  // count from one that arrives after a core reset.
   assign counts_load = preset | done_event | start_accepted | ~core_ready;
 
   acq_clock_gate u_counts_gate (
@@ -369,10 +384,13 @@ module acq_apb_regs #(
       combine_cycles_q <= '0;
       pass_count_q <= '0;
     end else if (~core_ready) begin
+      if (done_event) begin
+        combine_cycles_q <= done_payload[31:0];
+      end
       pass_count_q <= '0;
     end else if (done_event) begin
       combine_cycles_q <= done_payload[31:0];
-      pass_count_q <= done_payload[47:32];
+      pass_count_q <= done_payload[47:32] & {16{~core_reset_seen_q}};
     end else if (start_accepted) begin
       pass_count_q <= pass_count;
     end

@@ -1,7 +1,9 @@
 // Four-phase request crossing
 
 module acq_cdc_handshake #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit OUTCOME = 1'b1,
+  parameter bit HOLD_REQUEST = 1'b0
 ) (
   input  logic             scan_en,
 
@@ -30,6 +32,7 @@ module acq_cdc_handshake #(
   localparam logic [1:0] ANSWERED = 2'd3;
 
   logic             request_q;
+  logic             request_kept;
   logic             acknowledge_sync;
   logic             launch_accept;
   logic             payload_clk;
@@ -37,7 +40,6 @@ module acq_cdc_handshake #(
   logic             request_sync;
   logic [1:0]       dst_state_q;
   logic             acknowledge_q;
-  logic             outcome_q;
 
   // Raise the request and drop it on the acknowledge
   // A new request waits until the previous acknowledge has fallen, so a
@@ -47,7 +49,7 @@ module acq_cdc_handshake #(
 
   always_ff @(posedge src_clk) begin
     if (src_reset) begin
-      request_q <= 1'b0;
+      request_q <= request_kept;
     end else if (launch_accept) begin
       request_q <= 1'b1;
     end else if (acknowledge_sync | src_cancel) begin
@@ -55,16 +57,41 @@ module acq_cdc_handshake #(
     end
   end
 
-  // Return the outcome one cycle after the acknowledge arrives
+  // Keep a raised request through the source reset until it is answered
+  // The done event then survives a core reset that follows the last report.
+  // The request is dropped while the destination is in reset as well, which
+  // also clears a request left from power-up.
+  if (HOLD_REQUEST) begin : g_hold_request
+    logic dst_reset_q;
+    logic dst_reset_sync;
+
+    // Register the destination reset before it crosses
+    // Synthesis gives the scan mux ahead of it a glitch-free form when a
+    // synchronizer reads it directly, and that form carries the raw reset to
+    // every destination register.
+    always_ff @(posedge dst_clk) begin
+      dst_reset_q <= dst_reset;
+    end
+
+    acq_sync #(
+      .WIDTH (1)
+    ) u_dst_reset_sync (
+      .clk      (src_clk),
+      .async_in (dst_reset_q),
+      .sync_out (dst_reset_sync)
+    );
+
+    assign request_kept = request_q & ~acknowledge_sync & ~dst_reset_sync;
+  end else begin : g_drop_request
+    assign request_kept = 1'b0;
+  end
+
+  // Signal the acknowledge one cycle after it arrives
   always_ff @(posedge src_clk) begin
     if (src_reset) begin
       src_done <= 1'b0;
-      src_outcome <= 1'b0;
     end else begin
       src_done <= request_q & acknowledge_sync & ~src_cancel;
-      if (request_q & acknowledge_sync) begin
-        src_outcome <= outcome_q;
-      end
     end
   end
 
@@ -106,13 +133,11 @@ module acq_cdc_handshake #(
     if (dst_reset) begin
       dst_state_q <= STALE;
       acknowledge_q <= 1'b0;
-      outcome_q <= 1'b0;
     end else begin
       case (dst_state_q)
         STALE: begin
           if (request_sync) begin
             acknowledge_q <= 1'b1;
-            outcome_q <= 1'b0;
             dst_state_q <= ANSWERED;
           end else begin
             dst_state_q <= IDLE;
@@ -128,7 +153,6 @@ module acq_cdc_handshake #(
             dst_state_q <= IDLE;
           end else if (dst_respond) begin
             acknowledge_q <= 1'b1;
-            outcome_q <= dst_outcome;
             dst_state_q <= ANSWERED;
           end
         end
@@ -143,5 +167,33 @@ module acq_cdc_handshake #(
   end
 
   assign dst_request = (dst_state_q == PENDING) & request_sync;
+
+  // Return the outcome only where the source reads it
+  // A request answered from STALE is refused.
+  if (OUTCOME) begin : g_outcome
+    logic answer;
+    logic outcome_q;
+
+    assign answer = request_sync & ((dst_state_q == STALE) | ((dst_state_q == PENDING) & dst_respond));
+
+    always_ff @(posedge dst_clk) begin
+      if (dst_reset) begin
+        outcome_q <= 1'b0;
+      end else if (answer) begin
+        outcome_q <= (dst_state_q == PENDING) & dst_outcome;
+      end
+    end
+
+    // Hand the outcome over one cycle after the acknowledge arrives
+    always_ff @(posedge src_clk) begin
+      if (src_reset) begin
+        src_outcome <= 1'b0;
+      end else if (request_q & acknowledge_sync) begin
+        src_outcome <= outcome_q;
+      end
+    end
+  end else begin : g_no_outcome
+    assign src_outcome = 1'b0;
+  end
 
 endmodule

@@ -33,6 +33,7 @@ module acq_result_port (
   logic        found;
   logic [35:0] cell_fields;
   logic [63:0] report;
+  logic        taken;
   logic        final_taken;
 
   // Take the start once, at an edge that is not held
@@ -49,10 +50,16 @@ module acq_result_port (
   assign cell_fields = {best_doppler[4*rank[1:0] +: 4], best_code_bin[5*rank[1:0] +: 5], best_phase[11*rank[1:0] +: 11], best_magnitude[16*rank[1:0] +: 16]};
   assign report = {pass_number, cfg_pass_tag, rank[1:0] == 2'd3, found, rank[1:0], cell_fields & {36{found}}};
 
+  // Count a report as taken only when the sink sees the transfer
+  // res_valid already carries rst_n, so a report offered at the edge where
+  // rst_n falls stays in the register and raises no done event.
+  assign res_valid = out_valid & rst_n;
+  assign taken = res_valid & res_ready;
+
   // Load the output register when it is empty or being taken
   // The load does not wait on hold, because hold follows res_ready two
   // cycles late and a report taken in that time would be offered again.
-  assign load = res_ready | ~out_valid;
+  assign load = taken | ~out_valid;
 
   acq_clock_gate u_output_gate (
     .clk         (clk),
@@ -90,12 +97,10 @@ module acq_result_port (
     end
   end
 
-  assign res_valid = out_valid & rst_n;
-
   // Pulse reports_done once the last report is taken
   // The sequencer runs on the free clock, so the pulse does not wait for the
   // stall to end. A sink may take the last report and drop res_ready at once.
-  assign final_taken = out_valid & res_ready & out_final;
+  assign final_taken = taken & out_final;
 
   always_ff @(posedge clk) begin
     if (reset) begin

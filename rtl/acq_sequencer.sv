@@ -231,7 +231,12 @@ module acq_sequencer (
           end
         end
         CHECK: begin
-          state_q <= DECIDE;
+          // Wait until the last done event has crossed, which after a core
+          // reset can still be on its way, so that event always reaches the
+          // register file before the next start.
+          if (~done_busy) begin
+            state_q <= DECIDE;
+          end
         end
         DECIDE: begin
           // Hold a start back while an abort still waits for an unheld edge,

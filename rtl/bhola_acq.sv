@@ -245,9 +245,11 @@ module bhola_acq #(
     .dst_outcome (command_result)
   );
 
-  // Carry the done event and its counts back
+  // Carry the done event and its counts back, through a core reset as well
   acq_cdc_handshake #(
-    .WIDTH (48)
+    .WIDTH        (48),
+    .OUTCOME      (1'b0),
+    .HOLD_REQUEST (1'b1)
   ) u_done_handshake (
     .scan_en     (scan_en),
     .src_clk     (clk),

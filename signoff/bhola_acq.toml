@@ -55,8 +55,8 @@ reason = "the synchronized core reset reaches pclk through the two-flop synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_command_handshake.request_q", "u_command_handshake.acknowledge_q", "u_done_handshake.request_q", "u_done_handshake.acknowledge_q", "u_sequencer.pass_busy_q"]
-reason = "four-phase request and acknowledge of the command and done handshakes, and the busy flag, each through a two-flop synchronizer"
+from = ["u_command_handshake.request_q", "u_command_handshake.acknowledge_q", "u_done_handshake.request_q", "u_done_handshake.acknowledge_q", "u_sequencer.pass_busy_q", "u_done_handshake.g_hold_request.dst_reset_q"]
+reason = "four-phase request and acknowledge of the command and done handshakes, the busy flag, and the registered APB reset that lets the done handshake drop a request it holds through a core reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -65,7 +65,7 @@ reason = "settings and command fields are held in pclk registers while the synch
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_done_handshake.payload_q", "u_command_handshake.outcome_q", "u_sequencer.pass_count_q"]
+from = ["u_done_handshake.payload_q", "u_command_handshake.g_outcome.outcome_q", "u_sequencer.pass_count_q"]
 reason = "counts and the command outcome are held in clk registers while the synchronized request or acknowledge opens the clock gate of the pclk copies"
 
 [[crossing]]
