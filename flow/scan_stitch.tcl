@@ -42,7 +42,7 @@ proc clock_pin {inst} {
     error "no clock pin on [$inst getName]"
 }
 
-# A flop whose data comes from a register of the other clock is a synchronizer's first stage
+# A flop whose data comes from a register of the other clock, through buffers or inverters, is a synchronizer's first stage
 proc first_stage {flop domain} {
     set net [[$flop findITerm D] getNet]
     while {$net ne "NULL"} {
@@ -50,7 +50,7 @@ proc first_stage {flop domain} {
         if {$kind ne "cell"} { return 0 }
         set inst [$source getInst]
         set master [$inst getMaster]
-        if {[string match BUF* [$master getName]]} {
+        if {[string match BUF* [$master getName]] || [string match INV* [$master getName]]} {
             set net [[$inst findITerm A] getNet]
         } elseif {[$master isSequential]} {
             return [expr {[clock_port [clock_pin $inst]] ne $domain}]
