@@ -21,7 +21,7 @@ export FLOW_SDC := constraints/$(DESIGN)_func.sdc
 STAGE = python3 scripts/run_stage.py
 FLOW_INPUTS = flow/settings.tcl flow/common.tcl tools/pnr_hooks.tcl $(SDC)
 
-.PHONY: all synth units floorplan place checks clock-tree route gds report picture picture-routed equiv early floorplan-check ci-flow clean-flow \
+.PHONY: all synth units floorplan place checks clock-tree route eco-parasitics eco gds report picture picture-routed equiv early floorplan-check ci-flow clean-flow \
 	function model-test xcheck xcheck-fails xcheck-netlist runs-picture signoff
 all: place
 
@@ -76,23 +76,39 @@ $(eval $(call layout_stage,detail_route,13_detail_route,global_route,12_global_r
 clock-tree: stage-clock_tree
 route: stage-detail_route
 
-# Stream of the routed layout with the kit's cells and the SRAMs as outlines
+# Sign-off's own parasitics of the routed layout, for the ECO
+ECO_SIGNOFF := build/signoff/eco_parasitics
+export ECO_PARASITICS := $(ECO_SIGNOFF)/parasitics
+
+eco-parasitics: stage-detail_route
+	@$(STAGE) --name eco-parasitics --stamp $(STAMPS)/eco-parasitics --log $(LOGS)/eco-parasitics.log \
+	  --inputs $(FLOW_RESULTS)/final.def $(SIGNOFF_CONFIG) signoff/$(DESIGN).limits.toml \
+	  --outputs $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef -- \
+	  signoff run $(SIGNOFF_CONFIG) --only parasitics -D layout=final --out $(ECO_SIGNOFF) -j 8
+
+# Timing ECO on the routed layout, against those parasitics
+$(eval $(call layout_stage,eco,14_eco,detail_route,13_detail_route,flow/corners.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef))
+stage-eco: eco-parasitics
+
+eco: stage-eco
+
+# Stream of the layout after the ECO, with the kit's cells and the SRAMs as outlines
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 GDS_SRAMS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-gds: stage-detail_route
+gds: stage-eco
 	@$(STAGE) --name gds --stamp $(STAMPS)/gds --log $(LOGS)/gds.log \
-	  --inputs scripts/merge_gds.py $(FLOW_RESULTS)/final.def --outputs $(FLOW_RESULTS)/final.gds -- \
-	  klayout -zz -r scripts/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_RESULTS)/final.def \
-	  -rd out_file=$(FLOW_RESULTS)/final.gds -rd lefs="$(GDS_LEFS)" -rd srams="$(GDS_SRAMS)"
+	  --inputs scripts/merge_gds.py $(FLOW_RESULTS)/eco.def --outputs $(FLOW_RESULTS)/eco.gds -- \
+	  klayout -zz -r scripts/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_RESULTS)/eco.def \
+	  -rd out_file=$(FLOW_RESULTS)/eco.gds -rd lefs="$(GDS_LEFS)" -rd srams="$(GDS_SRAMS)"
 
-# Whole sign-off on the routed layout, then the project's own checks
+# Whole sign-off on the layout after the ECO, then the project's own checks
 signoff: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8
 	$(MAKE) xcheck xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff
-	$(MAKE) stall-check stall-check-netlist stall-check-fails
-	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/final.v
+	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/eco.v
 
 # Checks and reports on the placed design
 checks: stage-detail_place
@@ -113,14 +129,14 @@ picture: stage-detail_place
 place: report picture
 
 picture-routed: gds
-	@QT_QPA_PLATFORM=offscreen PICTURE_STAGE=final $(STAGE) --name picture-routed --stamp $(STAMPS)/picture-routed \
-	  --log $(LOGS)/picture-routed.log --inputs flow/picture.tcl flow/settings.tcl $(FLOW_RESULTS)/final.def \
-	  --env PICTURE_STAGE --outputs $(FLOW_REPORTS)/final.png -- openroad -no_splash -exit flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_STAGE=eco $(STAGE) --name picture-routed --stamp $(STAMPS)/picture-routed \
+	  --log $(LOGS)/picture-routed.log --inputs flow/picture.tcl flow/settings.tcl $(FLOW_RESULTS)/eco.def \
+	  --env PICTURE_STAGE --outputs $(FLOW_REPORTS)/eco.png -- openroad -no_splash -exit flow/picture.tcl
 
 # Small copies of the layout pictures for the run records
 runs-picture: picture picture-routed
 	convert $(FLOW_REPORTS)/placed.png -resize 600x -colors 64 runs/placed.png
-	convert $(FLOW_REPORTS)/final.png -resize 600x -colors 64 runs/routed.png
+	convert $(FLOW_REPORTS)/eco.png -resize 600x -colors 64 runs/routed.png
 
 # Equivalence of the placed netlist with the RTL
 LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
@@ -162,11 +178,11 @@ xcheck:
 xcheck-fails:
 	! $(XCHECK_RUN) $(RTL) $(SIM_MODELS) $(XCHECK_BENCH) +before_first_edge
 
-# The same check on the routed netlist, with the kit's cell models that the scan bench prepares
+# The same check on the netlist after the ECO, with the kit's cell models that the scan bench prepares
 xcheck-netlist: gds
-	$(MAKE) scan-bench SCAN_NETLIST=$(FLOW_RESULTS)/final.v
-	$(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/final.v $(XCHECK_BENCH)
-	! $(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/final.v $(XCHECK_BENCH) +before_first_edge
+	$(MAKE) scan-bench SCAN_NETLIST=$(FLOW_RESULTS)/eco.v
+	$(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH)
+	! $(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH) +before_first_edge
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -232,7 +248,7 @@ check-cases: stage-detail_place
 # Stall hold by region, in the bench's stalls runs with a checker bound into the design
 STALL_BUILD := build/stall
 STALL_SEEDS := 1 2
-STALL_NETLIST ?= $(FLOW_RESULTS)/final.v
+STALL_NETLIST ?= $(FLOW_RESULTS)/eco.v
 STALL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')

@@ -22,6 +22,9 @@ when the content of its inputs has changed::
     make checks       # constraints, endpoints, macros and supplies of the placed design
     make equiv        # placed netlist against the RTL, scan held off
     make ci-flow      # all of the above and the floorplan check
+    make route        # clock trees, global and detailed routing
+    make eco          # sign-off's extraction of the routed layout, then the timing ECO
+    make gds          # the GDS of the layout after the ECO
 
 The stages write their databases and DEF files to
 ``build/flow/bhola_acq/results`` and their reports, including the layout
@@ -179,6 +182,53 @@ SRAM clock ahead of nearby flops   47 to 56 ps
 The scan chains are stitched by location and not by leaf net, so a shift
 path between neighbouring flops on two leaf nets sees the whole leaf skew
 with no logic to absorb it. Most of the hold cells sit on those paths.
+
+Hold margin and timing ECO
+--------------------------
+
+Hold is closed in two steps. The clock tree, global routing and detailed
+routing stages repair hold to a margin of 0 ps on the flow's own wire
+values. The sign-off command then extracts the routed layout itself
+(``make eco-parasitics``, into ``build/signoff/eco_parasitics``), and
+``flow/eco.tcl`` repairs slew, capacitance, setup at SS and hold at FF
+against those parasitics, each scene with the file of its corner. Only the
+new and resized cells are legalized, and only the nets whose pins changed
+are routed again. The stage writes ``14_eco.odb``, ``eco.def``, ``eco.v``
+and ``eco.spef``, ``make gds`` streams ``eco.gds`` from ``eco.def``, and the
+sign-off configuration reads that layout. Its own parasitics run reads the
+routed one with ``-D layout=final``.
+
+The margin follows from how the flow's timing compares with sign-off's on
+the same routed layout. Both read the same constraints, so derates and
+uncertainty are equal, and both use one set of wire values for every
+corner. The difference is the extraction. The flow's reads 69.7 pF of
+wire capacitance where sign-off's reads 64.2 pF, about 17% more on the
+median net and 0.93 to 1.35 times as much on the clock nets. Uneven clock
+nets shift the skew between neighbouring leaf nets, and that skew is most
+of a short scan path's hold slack. Read with sign-off's parasitics, the
+flow's own timing session gives sign-off's hold slack to 0.1 ps.
+
+Over the 21,089 endpoints with less than 30 ps of hold slack at sign-off,
+the flow reads more slack at FF than sign-off does, by:
+
+=================== ===================
+endpoints           flow minus sign-off
+=================== ===================
+median              +0.5 ps
+99%                 up to +2.1 ps
+99.9%               up to +2.7 ps
+all                 up to +4.3 ps
+=================== ===================
+
+A margin of 5 ps in the stages would cover that alone, and 10 ps took 5,302
+hold cells more than 0 ps with the ECO. The ECO mends the few endpoints
+that the flow's optimism leaves short, from sign-off's own parasitics, so
+the stages need no margin. At 0 ps, 29 endpoints missed at sign-off before
+the ECO (worst -1.7 ps) and 148 were under 1 ps. The ECO repairs to 1 ps,
+because the nets that it routes again are timed on the flow's extraction,
+whose error on one path is 0.5 ps on the median. Sign-off then read
++0.9 ps where the ECO read +1.1 ps. The run record "Timing ECO on
+sign-off's parasitics" gives the figures of run ``eco-hold0``.
 
 Scan
 ----

@@ -2,8 +2,8 @@
 
 # Database that the views are built from, the name of the DEF, netlist, SPEF and GDS written with it,
 # and the target that makes them
-HANDOFF_DATABASE := 13_detail_route
-HANDOFF_FILES := final
+HANDOFF_DATABASE := 14_eco
+HANDOFF_FILES := eco
 HANDOFF_BUILT_BY := gds
 
 HANDOFF_ODB = $(FLOW_RESULTS)/$(HANDOFF_DATABASE).odb

@@ -79,7 +79,9 @@ set sram_clock_pin clk
 set sram_clock_lead 50
 set sram_neighbour_radius 30
 set sram_tries 9
-set hold_margin 10
+# Repair hold to 3 ps, because the flow's extraction reads hold up to 2.7 ps better than
+# sign-off's on 99.9% of the near-critical endpoints. The ECO mends the rest on sign-off's parasitics.
+set hold_margin 3
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set cts_setup_margin 5
 
@@ -87,3 +89,8 @@ set cts_setup_margin 5
 set route_threads 8
 set route_setup_limit -20
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO on sign-off's parasitics
+set eco_setup_margin 0
+# Keep 1 ps in hand for the nets that the ECO routes again, which it times on the flow's extraction.
+set eco_hold_margin 1

@@ -144,3 +144,36 @@ between commits and are kept for the decision they supported.
      - 58,851 (50,339 placed)
      - 40,104
      - :doc:`signoff`
+   * - ``eco-hold10``
+     - b81480f (layout of the ECO change)
+     - timing ECO on the layout of ``routed-hold10``, nothing to repair
+     - +40.7 (+41.9 at sign-off)
+     - 0
+     - +8.3 at FF, no cells added (+8.3 at sign-off)
+     - 0
+     - 0
+     - 58,851 (50,339 placed)
+     - 40,104
+     - :doc:`eco`
+   * - ``routed-hold0``
+     - b81480f (layout of the ECO change)
+     - detailed routing, hold margin 0 ps
+     - +33.6
+     - 0
+     - +0.2 at FF, 2,253 hold cells (-1.7 at sign-off)
+     - 0
+     - 0
+     - 53,389 (50,339 placed)
+     - 40,104
+     - :doc:`eco`
+   * - ``eco-hold0``
+     - b81480f (layout of the ECO change)
+     - timing ECO, GDS and sign-off slack, electrical, parasitics
+     - +40.2 (+41.6 at sign-off)
+     - 0
+     - +1.1 at FF, 2,413 hold cells (+0.9 at sign-off)
+     - 0
+     - 0
+     - 53,549 (50,339 placed)
+     - 40,104
+     - :doc:`eco`

@@ -1,10 +1,14 @@
 include = "signoff/bhola_acq.limits.toml"
 design = "design.json"
 
+# Read the layout after the ECO. The ECO's own parasitics run reads the routed layout with -D layout=final.
+[vars]
+layout = "eco"
+
 [files]
 synth = "build/flow/bhola_acq/synth/bhola_acq.v"
-def = "build/flow/bhola_acq/results/final.def"
-gds = "build/flow/bhola_acq/results/final.gds"
+def = "build/flow/bhola_acq/results/$layout.def"
+gds = "build/flow/bhola_acq/results/$layout.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,144 @@
+# Bhola-ACQ timing ECO
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+load_corner_stage 13_detail_route
+add_shift_mode
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_wire_rc -clock -layer $cts_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $route_threads
+set block [ord::get_db_block]
+
+# Time on sign-off's parasitics, each scene with the file of its corner
+# The flow's own extraction reads more wire capacitance than sign-off's and overstates hold slack by up to 4 ps.
+set signoff_parasitics $::env(ECO_PARASITICS)
+foreach {scene corner} {slow SS fast FF shift_slow SS shift_fast FF} {
+    read_spef -corner $scene $signoff_parasitics/$corner.spef
+}
+report_scenes "eco: sign-off parasitics"
+
+# Note every cell's master and every net's pins
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Repair slew, capacitance, setup and hold
+remove_fillers
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_hold_options]
+set_dont_use $hold_delay_cells
+puts "eco: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# Legalize only new and resized cells
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    } else {
+        lappend changed $inst
+    }
+}
+puts "eco: [llength $changed] new or resized cells, [llength $locked] cells locked"
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Find the nets whose pins changed or moved
+set touched {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# Route the touched nets again
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+
+# Extract the routed wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/eco.spef
+
+# Time the nets routed again on the new extraction and the others still on sign-off's, so that the figures stay comparable with sign-off's.
+if {[dict size $touched]} {
+    write_spef -nets [dict keys $touched] $reports_dir/eco_touched.spef
+    foreach scene {slow fast shift_slow shift_fast} {
+        read_spef -corner $scene $reports_dir/eco_touched.spef
+    }
+}
+report_scenes "eco: routed"
+
+# Check antennas
+set antennas [check_antennas -report_file $reports_dir/eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+# Fill the rows
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Time the filled layout
+set timing [open $reports_dir/eco_timing.txt w]
+with_output_to_variable paths {
+    report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+puts $timing $paths
+close $timing
+report_scenes eco
+
+save_stage 14_eco
+write_def $results_dir/eco.def
+write_verilog -remove_cells $filler_cells $results_dir/eco.v
+
+# Stop on a miss that the ECO left, after writing the results for a look
+set setup_slack [worst_slack -max -scene slow]
+set hold_slack [tcl::mathfunc::min {*}[lmap scene {slow fast shift_slow shift_fast} { worst_slack -min -scene $scene }]]
+if {$setup_slack < 0 || $hold_slack < 0} {
+    error [format "the ECO leaves setup at %.1f ps and hold at %.1f ps" $setup_slack $hold_slack]
+}
