@@ -149,3 +149,30 @@ It was kept, because a request can still fall there if the two clocks' ratio
 changes, and it was not excluded, since that reasoning is not a proof. The
 ``gatesim`` check passed on the routed netlist of this RTL in the whole
 sign-off run of ``runs/signoff.rst``.
+
+After the reset and crossing checks
+-----------------------------------
+
+With the RTL that holds the done request through a core reset (not yet
+committed, in a scratch copy of this repository) and the bench of this
+change, coverage moved with the RTL::
+
+    lines     99.836 % (at least 90), 1214 of 1216 covered; not
+              rtl/acq_cdc_handshake.sv:152, rtl/acq_cdc_handshake.sv:153
+    branches  99.577 % (at least 90), 471 of 473 covered; not
+              rtl/acq_cdc_handshake.sv:152 (elsif), rtl/acq_sequencer.sv:237 (else)
+
+=========  ==========================  ==========================
+figure     before (3d69a8f)            after (held done request)
+=========  ==========================  ==========================
+lines      99.834 % (1200 of 1202)     99.836 % (1214 of 1216)
+branches   99.784 % (462 of 463)       99.577 % (471 of 473)
+=========  ==========================  ==========================
+
+``acq_cdc_handshake.sv:152`` is the destination's return to idle described
+above, at its new line. ``acq_sequencer.sv:237`` is new: a START that reaches
+the ``clk`` side while the done event of the last pass is still crossing
+waits in CHECK. No run reaches it, since no run starts a pass within the few
+``pclk`` cycles after a last report. The interface gives no outcome for a
+START that meets the end of a pass, so no test was written for it yet. The
+slowed core clock of ``reset_core`` reaches neither point.

@@ -25,6 +25,7 @@ module bhola_acq_tb;
   logic rst_n = 0;
   logic presetn = 0;
   real  period_ns = 0.941;
+  real  slow_period_ns = 0.0;
   bit   clocks_running = 0;
 
   // Ports
@@ -119,12 +120,13 @@ module bhola_acq_tb;
     .res_ready(res_ready)
   );
 
-  // Core clock at +period_ns, split into whole picoseconds
+  // Core clock at +period_ns, split into whole picoseconds, or at
+  // slow_period_ns while a run sets it
   initial begin
     int period_ps;
     wait (clocks_running);
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     forever begin
+      period_ps = $rtoi((slow_period_ns > 0.0 ? slow_period_ns : period_ns) * 1000.0 + 0.5);
       #((period_ps - period_ps / 2) / 1000.0);
       clk = 1;
       #((period_ps / 2) / 1000.0);
@@ -664,6 +666,83 @@ module bhola_acq_tb;
     // Run a whole pass after the short pulse
     start_pass();
     finish_pass();
+
+    test_slow_core();
+  endtask
+
+  // Slow the core clock to 64 ns, below the APB clock
+  // The crossings and the core reset must work at any clock ratio. A command
+  // then waits several pclk cycles for its answer, and the synchronized core
+  // reset ends long after the pclk copy of rst_n, so CORE_READY shows when
+  // the clk logic leaves its reset.
+  task automatic test_slow_core();
+    logic [31:0] status;
+    realtime     edge_four;
+    realtime     sampled;
+    int          reads;
+    slow_period_ns = 64.0;
+    wait_clk(2);
+    note("core clock slowed to 64 ns");
+
+    // Write a word, start, refuse a second start and abort
+    reg_write(CODE_ADDR, 0);
+    reg_write(CODE_DATA_LO, code[0][31:0]);
+    reg_write(CODE_DATA_HI, code[0][63:32], 300);
+    reg_expect(CODE_ADDR, 1);
+    u_source.arm(cfg[12], 0, 0);
+    u_sink.expect_pass();
+    reg_write(CONTROL, 32'h1, 300);
+    passes_since_reset++;
+    expect_status(5'b10001, 5'b11111, "after a START with the core clock at 64 ns");
+    refused(1, CONTROL, 32'h1, "START while BUSY with the core clock at 64 ns", 300);
+    u_source.abort_pending = 1;
+    reg_write(CONTROL, 32'h2, 300);
+    u_source.refuse();
+    u_sink.allowed = 0;
+    expect_status(5'b11100, 5'b11111, "after an ABORT with the core clock at 64 ns");
+    reg_expect(PASS_COUNT, passes_since_reset);
+    reg_write(IRQ_STATUS, 32'h3);
+    note("code write, START, refused START and ABORT answered with the core clock at 64 ns");
+
+    // Pulse rst_n across three clk edges, release it mid-cycle and poll STATUS
+    @(posedge clk);
+    #(slow_period_ns / 2.0);
+    rst_n = 0;
+    passes_since_reset = 0;
+    wait_clk(3);
+    #(slow_period_ns / 2.0);
+    rst_n = 1;
+    edge_four = last_clk_edge + 4.0 * slow_period_ns;
+    reads = 0;
+    do begin
+      reg_read(STATUS, status);
+      reads++;
+      sampled = u_apb.last_setup_time + 10.0;
+      if (status[CORE_READY] && sampled < edge_four)
+        fail($sformatf("CORE_READY 1 in a read sampled %0.1f ns before the fourth clk edge after rst_n rose",
+                       edge_four - sampled));
+      if (!status[CORE_READY] && sampled > edge_four + 30.0)
+        fail($sformatf("CORE_READY 0 in a read sampled %0.1f ns after the fourth clk edge after rst_n rose",
+                       sampled - edge_four));
+    end while (!status[CORE_READY]);
+    note($sformatf("CORE_READY 1 in read %0d, sampled %0.1f ns after the fourth clk edge after rst_n rose",
+                   reads, sampled - edge_four));
+
+    // Start at once, abort, and run a whole pass at the usual clock
+    u_source.arm(cfg[12], 0, 0);
+    u_sink.expect_pass();
+    reg_write(CONTROL, 32'h1, 300);
+    passes_since_reset++;
+    u_source.abort_pending = 1;
+    reg_write(CONTROL, 32'h2, 300);
+    u_source.refuse();
+    u_sink.allowed = 0;
+    expect_status(5'b11000, 5'b11111, "after a START and ABORT just after CORE_READY with the core clock at 64 ns");
+    slow_period_ns = 0.0;
+    wait_clk(2);
+    note("core clock back at its period");
+    start_pass();
+    finish_pass();
   endtask
 
   task automatic test_reset_apb();
@@ -840,17 +919,23 @@ module bhola_acq_tb;
   endtask
 
   // Release presetn with scan_mode high, which bypasses the reset
-  // synchronizer, so an access in the next cycle takes no extra wait state
+  // synchronizer, so an access in the next cycle takes no extra wait state.
+  // Irq, raised by a refused start, falls at the first edge of the reset.
   task automatic test_reset_apb_scan_mode();
     logic [31:0] data;
     int          ordinary_waits;
+    realtime     rise_time;
     reg_read(ID, data);
     ordinary_waits = u_apb.last_waits;
+    reg_write(IRQ_ENABLE, 32'h2);
+    reg_write(EPOCHS, 0);
+    refused(1, CONTROL, 32'h1, "START with E = 0", 200);
+    expect_irq(1, "after a refused start with the ERROR event enabled");
     scan_mode = 1;
     wait_pclk(2);
     #3;
     presetn = 0;
-    note("presetn asserted with scan_mode high");
+    note("presetn asserted with scan_mode high and irq 1");
     wait_pclk(4);
     #3;
     presetn = 1;
@@ -863,6 +948,25 @@ module bhola_acq_tb;
                      u_apb.last_waits, ordinary_waits));
     note($sformatf("ID read in the first pclk cycle after presetn with scan_mode high: %0d wait states, as an ordinary read",
                    u_apb.last_waits));
+
+    // Pulse rst_n and read STATUS with its first access edge 37 ns after the rise
+    wait_pclk(2);
+    #3;
+    rst_n = 0;
+    passes_since_reset = 0;
+    note("rst_n asserted with scan_mode high");
+    wait_pclk(3);
+    #3;
+    rst_n = 1;
+    rise_time = $realtime;
+    wait_pclk(2);
+    #1;
+    u_apb.run(APB_ACCESS, 0, STATUS, 32'h0, 32'hFFFF_FFFF, 200, 1);
+    if (u_apb.error || !u_apb.read_data[CORE_READY])
+      fail($sformatf("STATUS 0x%02h in a read set up %0.1f ns after rst_n rose with scan_mode high, pslverr %0d",
+                     u_apb.read_data[4:0], u_apb.last_setup_time - rise_time, u_apb.error));
+    note($sformatf("STATUS read set up %0.1f ns after rst_n rose with scan_mode high: CORE_READY 1",
+                   u_apb.last_setup_time - rise_time));
     wait_pclk(2);
     scan_mode = 0;
     expect_reset_values(0);
@@ -1490,8 +1594,10 @@ module bhola_acq_tb;
   // Hold rst_n low for some pclk cycles and release it just before a clk
   // edge, reading STATUS. CORE_READY reads 0 from three pclk cycles after the
   // fall until the synchronized reset ends (fourth clk edge after the rise),
-  // and 1 from three pclk cycles after that.
-  task automatic watch_core_reset(input realtime fall_time, input int hold_cycles, input string when);
+  // and 1 from three pclk cycles after that. DONE may rise during the reset
+  // only when the fourth report was taken before it.
+  task automatic watch_core_reset(input realtime fall_time, input int hold_cycles, input string when,
+                                  input bit done_allowed = 0);
     logic [31:0] status;
     realtime     rise_time;
     realtime     ready_time;
@@ -1504,7 +1610,7 @@ module bhola_acq_tb;
     first_low = u_apb.last_setup_time - fall_time;
     do begin
       low_reads++;
-      if (status[CORE_READY] || status[BUSY] || status[DONE])
+      if (status[CORE_READY] || status[BUSY] || (status[DONE] && !done_allowed))
         fail($sformatf("STATUS 0x%02h in a read begun %0.3f ns after rst_n fell (%s)",
                        status[4:0], u_apb.last_setup_time - fall_time, when));
       if ($realtime > fall_time + 10.0 * hold_cycles - 80.0)
@@ -1550,29 +1656,85 @@ module bhola_acq_tb;
                      smp_ready, ready_before, res_valid, valid_before));
   endtask
 
-  // Check what a pass cut by rst_n leaves. DONE is allowed only once the
-  // fourth report was taken.
+  // Check what a pass cut by rst_n leaves. DONE, the DONE event and irq
+  // (DONE enabled) are raised exactly when the fourth report was taken.
   task automatic check_cut_pass(input string when);
     logic [31:0] status;
     logic [31:0] pending;
-    bit          done_allowed;
-    done_allowed = u_sink.count == 4;
+    bit          done_expected;
+    done_expected = u_sink.count == 4;
     u_sink.set_mode(READY_HIGH);
     wait_clk(1000);
     reg_read(STATUS, status);
     reg_read(IRQ_STATUS, pending);
     if (status[BUSY] || status[ABORTED] || !status[CORE_READY])
       fail($sformatf("STATUS 0x%02h after rst_n cut a pass (%s)", status[4:0], when));
-    if (!done_allowed && (status[DONE] || pending[0] || irq))
-      fail($sformatf("DONE %0d, DONE event %0d, irq %0d after rst_n cut a pass with %0d reports taken (%s)",
-                     status[DONE], pending[0], irq, u_sink.count, when));
-    if (status[DONE] != pending[0] || irq != pending[0])
-      fail($sformatf("DONE %0d, DONE event %0d and irq %0d disagree (%s)", status[DONE], pending[0], irq, when));
+    if (status[DONE] != done_expected || pending[0] != done_expected || irq !== done_expected)
+      fail($sformatf("DONE %0d, DONE event %0d and irq %0d after rst_n cut a pass with %0d reports taken, expected %0d (%s)",
+                     status[DONE], pending[0], irq, u_sink.count, done_expected, when));
+    if (done_expected)
+      reg_expect(COMBINE_CYCLES, cfg[11]);
     reg_expect(PASS_COUNT, 0);
     pass_count_known = 1;
     reg_write(IRQ_STATUS, 32'h3);
     note($sformatf("rst_n cut the pass with %0d reports taken (%s): no report after, DONE %0d", u_sink.count,
                    when, status[DONE]));
+  endtask
+
+  // Hold the fourth report with res_ready low, let res_ready rise so that
+  // edge E takes it, and assert rst_n at offset ns from E. The report is
+  // taken and DONE raised exactly when rst_n falls after E. A whole pass
+  // follows the reset.
+  task automatic cut_last_report(input real offset, input string when);
+    realtime edge_time;
+    realtime fall_time;
+    bit      taken;
+    taken = offset > 0.0;
+    u_sink.take_limit = 3;
+    start_pass(0, 0, READY_TAKE_SOME);
+    wait_samples();
+    for (int i = 0; !(u_sink.count == 3 && res_valid); i++) begin
+      if (i > 4 * cfg[11] + 40000)
+        fail("fourth report never offered");
+      @(posedge clk);
+    end
+    wait_clk(5);
+
+    // Raise res_ready at the next falling edge but one, ahead of edge E
+    #0.1;
+    u_sink.set_mode(READY_HIGH);
+    edge_time = last_clk_edge + 2.0 * period_ns;
+    #(edge_time + offset - $realtime);
+    rst_n = 0;
+    fall_time = $realtime;
+    u_sink.allowed = taken;
+    u_source.offer_only(cfg[12]);
+    #0.02;
+    if (smp_ready !== 0 || res_valid !== 0)
+      fail($sformatf("20 ps after rst_n fell smp_ready is %0d and res_valid %0d (%s)", smp_ready, res_valid, when));
+
+    // Check the transfer at E and the reports taken
+    if ($realtime < edge_time + 0.05)
+      #(edge_time + 0.05 - $realtime);
+    u_sink.allowed = 0;
+    if (u_sink.count != (taken ? 4 : 3))
+      fail($sformatf("%0d reports taken by edge E with rst_n falling %0.3f ns from it, expected %0d (%s)",
+                     u_sink.count, fall_time - edge_time, taken ? 4 : 3, when));
+    if (taken && (u_sink.last_report_time < edge_time - 0.001 || u_sink.last_report_time > edge_time + 0.001))
+      fail($sformatf("last report taken at %0.3f ns, not at edge E %0.3f ns (%s)", u_sink.last_report_time, edge_time, when));
+    for (int rank = 0; rank < u_sink.count; rank++)
+      if (!report_matches(rank, u_sink.reports[rank], cfg[9][7:0]))
+        fail($sformatf("report %0d before rst_n differs from the expected one (%s)", rank, when));
+    passes_since_reset = 0;
+    note($sformatf("rst_n asserted %0.3f ns from edge E (%s): %0d reports taken", fall_time - edge_time, when,
+                   u_sink.count));
+
+    // Check DONE, the DONE event and irq, then run a whole pass
+    watch_core_reset(fall_time, 15, when, taken);
+    check_cut_pass(when);
+    u_sink.take_limit = 4;
+    start_pass();
+    finish_pass();
   endtask
 
   task automatic test_reset_edge();
@@ -1584,6 +1746,7 @@ module bhola_acq_tb;
     realtime fall_time;
     bit      valid_before;
     int      offsets [0:3];
+    bit      done_allowed;
 
     // presetn at the edges of a START, with every setting away from its reset value
     load_case("threshold");
@@ -1614,29 +1777,12 @@ module bhola_acq_tb;
     note($sformatf("reports taken %0d, %0d, %0d and %0d cycles after the first group",
                    reference[0], reference[1], reference[2], reference[3]));
 
-    // Hold the last report, then assert rst_n just before the edge that would take it
-    u_sink.take_limit = 3;
-    start_pass(0, 0, READY_TAKE_SOME);
-    wait_samples();
-    for (int i = 0; !(u_sink.count == 3 && res_valid); i++) begin
-      if (i > 4 * cfg[11] + 40000)
-        fail("fourth report never offered");
-      @(posedge clk);
-    end
-    wait_clk(5);
-    #0.1;
-    u_sink.set_mode(READY_HIGH);
-    @(posedge clk);
-    core_reset_before_edge(fall_time, valid_before);
-    if (!valid_before || res_ready !== 1)
-      fail($sformatf("res_valid %0d and res_ready %0d at the edge that should take the last report",
-                     valid_before, res_ready));
-    note("rst_n asserted 0.2 ns before the edge that would take the last report, res_valid 0 at once");
-    watch_core_reset(fall_time, 15, "last report offered");
-    if (u_sink.count != 3)
-      fail($sformatf("%0d reports taken, expected the first three", u_sink.count));
-    check_cut_pass("last report offered");
-    u_sink.take_limit = 4;
+    // Assert rst_n around the edge that takes the held last report
+    cut_last_report(-(period_ns + 0.1), "a cycle before");
+    cut_last_report(-0.1, "100 ps before");
+    cut_last_report(0.1, "100 ps after");
+    cut_last_report(period_ns + 0.1, "a cycle after");
+    cut_last_report(10.0 * period_ns + 0.1, "ten cycles after");
 
     // Assert rst_n near the last report of a streaming pass, edges counted from the reference
     offsets = '{1, 0, -1, -3};
@@ -1659,7 +1805,8 @@ module bhola_acq_tb;
         fail($sformatf("%0d reports taken before clk cycle %0d, the reference pass gives %0d",
                        u_sink.count, target, expected_count));
       note($sformatf("rst_n asserted 0.2 ns before clk cycle %0d, the last report's edge %0d", target, -offsets[k]));
-      watch_core_reset(fall_time, 12, $sformatf("last report's edge %0d", -offsets[k]));
+      done_allowed = expected_count == 4;
+      watch_core_reset(fall_time, 12, $sformatf("last report's edge %0d", -offsets[k]), done_allowed);
       check_cut_pass($sformatf("last report's edge %0d", -offsets[k]));
     end
 
@@ -1877,5 +2024,86 @@ module bhola_acq_tb;
     if (!presetn && apb_pready)
       fail($sformatf("apb_pready high at a pclk edge while presetn was low (psel %0d, penable %0d)",
                           apb_psel, apb_penable));
+
+  // Check that rst_n gates smp_ready and res_valid at once in mission mode
+  // The check waits 1 ps after each event, so that the gates settle first.
+  // The sample source and the result sink check both at every clk edge too.
+  always @(negedge rst_n or posedge smp_ready or posedge res_valid)
+  begin : reset_gates_handshakes
+    #0.001;
+    if (!scan_mode && rst_n === 1'b0 && (smp_ready !== 1'b0 || res_valid !== 1'b0))
+      fail($sformatf("reset_gates_handshakes: smp_ready %0d and res_valid %0d while rst_n is low, %s",
+                     smp_ready, res_valid, stamp()));
+  end
+
+  // Check at the ports that scan_mode bypasses both reset synchronizers
+  // With scan_mode high the pclk logic is reset at the first edge with presetn
+  // low, so irq falls there, and a read set up at the first edge after presetn
+  // rises takes no extra wait state. The synchronized core reset ends as rst_n
+  // rises, so a read sampled more than three pclk cycles later shows
+  // CORE_READY. A read is taken as sampled at the edge after its setup edge.
+  int      scan_fewest_waits = 1000;
+  int      scan_waits = 0;
+  bit      scan_after_preset = 0;
+  bit      scan_before_low = 0;
+  bit      scan_accessing = 0;
+  realtime scan_access_edge = 0;
+  realtime scan_mode_rise = 0;
+  realtime core_reset_rise = 0;
+
+  // Note the rises at the clk edges, within a cycle
+  // A block waiting on posedge rst_n missed the later rises in the simulator,
+  // so the pins are sampled instead.
+  bit scan_mode_high = 0;
+  bit core_reset_high = 0;
+
+  always @(posedge clk) begin
+    if (scan_mode === 1'b1 && !scan_mode_high)
+      scan_mode_rise = $realtime;
+    if (rst_n === 1'b1 && !core_reset_high)
+      core_reset_rise = $realtime;
+    scan_mode_high = scan_mode === 1'b1;
+    core_reset_high = rst_n === 1'b1;
+  end
+
+  always @(posedge pclk)
+  begin : scan_reset_bypass_irq
+    #0.001;
+    if (scan_mode && !presetn && irq !== 1'b0)
+      fail($sformatf("scan_reset_bypass: irq 1 after a pclk edge with presetn low and scan_mode high, %s", stamp()));
+  end
+
+  always @(posedge pclk)
+  begin : scan_reset_bypass
+
+    // Note the setup edge and the first access edge of each access
+    if (apb_psel && !apb_penable) begin
+      scan_after_preset = scan_mode && presetn && scan_before_low && !apb_pwrite;
+      scan_accessing = 0;
+      scan_waits = 0;
+    end
+    if (apb_psel && apb_penable && !scan_accessing) begin
+      scan_accessing = 1;
+      scan_access_edge = $realtime;
+    end
+
+    // Check the access as it completes
+    if (apb_psel && apb_penable && presetn && apb_pready !== 1'b1)
+      scan_waits++;
+    if (apb_psel && apb_penable && presetn && apb_pready === 1'b1) begin
+      if (scan_after_preset && scan_waits > scan_fewest_waits)
+        fail($sformatf("scan_reset_bypass: read set up at the first pclk edge after presetn rose with scan_mode high took %0d wait states, the fewest seen %0d, %s",
+                       scan_waits, scan_fewest_waits, stamp()));
+      if (!apb_pwrite && scan_waits < scan_fewest_waits)
+        scan_fewest_waits = scan_waits;
+      if (scan_mode && scan_mode_rise < core_reset_rise && rst_n && !apb_pwrite && apb_paddr == STATUS &&
+          scan_access_edge > core_reset_rise + 30.0 && apb_prdata[CORE_READY] !== 1'b1)
+        fail($sformatf("scan_reset_bypass: CORE_READY 0 in a read sampled %0.1f ns after rst_n rose with scan_mode high, %s",
+                       scan_access_edge - core_reset_rise, stamp()));
+      scan_after_preset = 0;
+      scan_accessing = 0;
+    end
+    scan_before_low = scan_mode && !presetn;
+  end
 
 endmodule
