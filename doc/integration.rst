@@ -133,10 +133,13 @@ transfer completes while the logic behind a port is in reset.
   The pass in progress ends. If the sink took the fourth report before
   ``rst_n`` fell, the DONE event is still raised (and ``irq`` with it when
   enabled), otherwise the pass ends with no DONE event. :doc:`interface`
-  gives the outcome edge by edge. The code memory keeps its contents, except that a code write in flight may or may not
-  land. ``STATUS.CORE_READY`` reads 0 from at most three ``pclk`` cycles after
-  ``rst_n`` falls until at most three ``pclk`` cycles after the synchronized
-  reset ends. Meanwhile a code write or a start completes at once with
+  gives the outcome edge by edge. The code memory keeps its contents,
+  except that a code write in flight may or may not land.
+  ``STATUS.CORE_READY`` reads 0 from at most three ``pclk`` cycles after
+  ``rst_n`` falls until the fourth ``pclk`` edge after ``rst_n`` rises, or, if
+  the ``clk`` side is still in reset then, until at most three ``pclk``
+  cycles after its synchronized reset ends. Meanwhile a code write or a
+  start completes at once with
   ``apb_pslverr`` set. The APB registers keep their values. Poll
   ``CORE_READY`` before you start a pass after ``rst_n`` rises.
 

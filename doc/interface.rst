@@ -186,10 +186,13 @@ sink and the engine can see that edge differently.
 
 After ``presetn`` rises, an access in the very next cycle is held with wait
 states until the register file is out of reset, then completes normally.
-After ``rst_n`` rises, CORE_READY returns to 1 within three ``pclk`` cycles of
-the end of the ``clk`` synchronizer's reset, so a start in the first cycles
-after ``rst_n`` rises can still be refused with ``apb_pslverr``; you poll
-CORE_READY first.
+After ``rst_n`` rises, CORE_READY returns to 1 at the fourth ``pclk`` edge,
+because the ``pclk`` copy of ``rst_n`` passes its own four-stage
+synchronizer. If the ``clk`` side is still in reset then (only at a ``clk``
+far slower than specified), CORE_READY follows within three ``pclk`` cycles
+of the end of the ``clk`` synchronizer's reset. A start in the first cycles
+after ``rst_n`` rises can therefore still be refused with ``apb_pslverr``, so
+you poll CORE_READY first.
 
 Scan
 ----

@@ -351,8 +351,10 @@ Reset of ``clk`` alone (``rst_n``)
   under Requests that meet. The code memory keeps its contents, except that a
   code write in flight may or may not land.
   ``STATUS.CORE_READY`` reads 0 from at most three ``pclk`` cycles after
-  ``rst_n`` falls until at most three ``pclk`` cycles after the synchronized
-  reset ends. Meanwhile a code write or a start completes at once with
+  ``rst_n`` falls until the fourth ``pclk`` edge after ``rst_n`` rises, or, if
+  the ``clk`` side is still in reset then, until at most three ``pclk``
+  cycles after its synchronized reset ends. Meanwhile a code write or a
+  start completes at once with
   ``apb_pslverr`` set, and ``STATUS.BUSY`` reads 0. The ``pclk`` registers
   keep their values.
 
