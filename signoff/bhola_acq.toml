@@ -50,7 +50,7 @@ reason = "presetn is released into pclk through a two-flop reset synchronizer"
 scheme = "other"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n gates smp_ready and res_valid at once, and the port logic reads the gated signals. The flops behind them stay at 0 under the synchronized reset until four edges after rst_n rises, so only the assertion passes, and that resets the domain anyway."
+reason = "rst_n gates smp_ready and res_valid at once, and the port logic reads the gated signals. The flops behind them stay at 0 under the synchronized reset until four edges after rst_n rises, so only the assertion passes, and that resets the domain anyway. The bench check reset_gates_handshakes in tb/bhola_acq_tb.sv holds, in every run, that both outputs are 0 from 1 ps after rst_n falls for as long as it is low; it fails on tests/cases/faults/res_valid_ungated.patch."
 
 [[crossing]]
 scheme = "reset"
@@ -76,7 +76,7 @@ reason = "counts and the command outcome are held in clk registers while the syn
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in shift, so the tester drives the resets directly"
+reason = "scan_mode bypasses the reset synchronizers in shift, so the tester drives the resets directly. The bench check scan_reset_bypass in tb/bhola_acq_tb.sv holds this at the ports with scan_mode high (run test=reset_apb): irq falls at the first pclk edge with presetn low, a read set up at the first edge after presetn rises takes no extra wait state, and CORE_READY reads 1 in a read sampled more than three pclk cycles after rst_n rises; it fails on tests/cases/faults/scan_bypass_removed.patch."
 
 [[coverage.exclude]]
 module = "acq_apb_regs"
@@ -92,3 +92,48 @@ reason = "with scan_en low, u_counts_gate opens only for preset, ~core_ready, do
 module = "acq_apb_regs"
 text = ["if (settle_finished) begin"]
 reason = "no input makes APB_SETTLE wait. The clk side raises pass_busy at the edge of its acknowledge of a start and lowers it before its acknowledge of an abort, and a core reset that clears pass_busy clears the outcome too, so that start is refused. Busy and acknowledge cross through equal two-flop synchronizers, so busy_sync already matches when command_done arrives. The wait is kept for synchronizer resolution in silicon."
+
+# Deliberate test bugs of the hazards that the specification names, each of which a check must catch
+
+[[fault]]
+name = "stall_late"
+patch = "tests/cases/faults/stall_late.patch"
+command = "make stall-check"
+says = "STALL FAIL"
+
+[[fault]]
+name = "lane_no_saturation"
+patch = "tests/cases/faults/lane_no_saturation.patch"
+fails = "bench"
+
+[[fault]]
+name = "lane_no_negate"
+patch = "tests/cases/faults/lane_no_negate.patch"
+fails = "bench"
+
+[[fault]]
+name = "smp_ready_late"
+patch = "tests/cases/faults/smp_ready_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "sample_skid_short"
+patch = "tests/cases/faults/sample_skid_short.patch"
+fails = "bench"
+
+[[fault]]
+name = "res_valid_ungated"
+patch = "tests/cases/faults/res_valid_ungated.patch"
+fails = "bench"
+
+[[fault]]
+name = "scan_bypass_removed"
+patch = "tests/cases/faults/scan_bypass_removed.patch"
+fails = "bench"
+
+# The crossings check reads the routed DEF, so the flow is run again to routing and that layout takes the ECO's name.
+[[fault]]
+name = "reset_sync_one_stage"
+patch = "tests/cases/faults/reset_sync_one_stage.patch"
+build = "make stage-detail_route && cp build/flow/bhola_acq/results/final.def build/flow/bhola_acq/results/eco.def"
+fails = "crossings"
