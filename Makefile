@@ -104,8 +104,10 @@ gds: stage-eco
 	  -rd out_file=$(FLOW_RESULTS)/eco.gds -rd lefs="$(GDS_LEFS)" -rd srams="$(GDS_SRAMS)"
 
 # Whole sign-off on the layout after the ECO, then the project's own checks
+SIGNOFF_ARGS ?=
+
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) xcheck xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff
 	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/eco.v

@@ -187,7 +187,7 @@ Hold margin and timing ECO
 --------------------------
 
 Hold is closed in two steps. The clock tree, global routing and detailed
-routing stages repair hold to a margin of 0 ps on the flow's own wire
+routing stages repair hold to a margin of 3 ps on the flow's own wire
 values. The sign-off command then extracts the routed layout itself
 (``make eco-parasitics``, into ``build/signoff/eco_parasitics``), and
 ``flow/eco.tcl`` repairs slew, capacitance, setup at SS and hold at FF
@@ -220,15 +220,13 @@ median              +0.5 ps
 all                 up to +4.3 ps
 =================== ===================
 
-A margin of 5 ps in the stages would cover that alone, and 10 ps took 5,302
-hold cells more than 0 ps with the ECO. The ECO mends the few endpoints
-that the flow's optimism leaves short, from sign-off's own parasitics, so
-the stages need no margin. At 0 ps, 29 endpoints missed at sign-off before
-the ECO (worst -1.7 ps) and 148 were under 1 ps. The ECO repairs to 1 ps,
-because the nets that it routes again are timed on the flow's extraction,
-whose error on one path is 0.5 ps on the median. Sign-off then read
-+0.9 ps where the ECO read +1.1 ps. The run record "Timing ECO on
-sign-off's parasitics" gives the figures of run ``eco-hold0``.
+The stages therefore repair to 3 ps, which covers 99.9% of the endpoints,
+and the ECO mends the few that are left from sign-off's own parasitics. It
+repairs to 1 ps, because the nets that it routes again are timed on the
+flow's extraction, whose error on one path is 0.5 ps on the median. The
+10 ps margin used before took 7,715 hold cells, and 3 ps with the ECO takes
+2,704 (run ``eco-hold3``). The run record "Timing ECO on sign-off's
+parasitics" gives the figures of each margin tried.
 
 Scan
 ----
