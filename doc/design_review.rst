@@ -38,14 +38,19 @@ named by their plusargs (``test=stalls`` is ``tb/bhola_acq_tb.sv`` run with
      - A valid bit travels with each group; the NCO, code generator,
        counters and correlators advance only on valid groups.
      - ``test=stalls``: single-cycle drops at 30% duty, bit-exact, with the
-       accepted transfers counted.
+       accepted transfers counted. ``make stall-check`` holds every
+       register of the eight stall regions from the third edge after a
+       fall, on the RTL and on the routed netlist.
    * - DR-4
      - ``rst_n`` falls between edges while samples stream, and ``smp_ready``
        stays high until the next edge.
      - serious
      - Each handshake output is ANDed with its raw reset input.
      - ``test=reset_core`` and ``test=reset_apb``: outputs checked before
-       the next edge, and an access in the first cycle after each reset.
+       the next edge, and an access in the first cycle after each reset. The
+       bench check ``reset_gates_handshakes`` holds in every run that
+       ``smp_ready`` and ``res_valid`` are 0 from 1 ps after ``rst_n``
+       falls.
    * - DR-5
      - Any N under 512 chips oversubscribes the single-port corner-turn
        buffer.
@@ -148,5 +153,7 @@ named by their plusargs (``test=stalls`` is ``tb/bhola_acq_tb.sv`` run with
        while that side is in reset too. A start waits until the crossing is
        idle, and PASS_COUNT takes no count from a done event that crossed a
        core reset.
-     - ``test=reset_edge``: ``rst_n`` before, at, and one and three edges after
-       the edge that takes the fourth report.
+     - ``test=reset_edge``: ``rst_n`` falls 1.041 ns and 100 ps before, and
+       100 ps, 1.041 ns and 9.51 ns after the edge that takes the fourth
+       report, with the transfer, DONE, the IRQ_STATUS bit and ``irq``
+       checked at each, and a bit-exact pass after the reset.
