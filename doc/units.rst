@@ -86,8 +86,13 @@ copy  region
 4     epoch store
 5     combiner and lanes 0 to L/2-1
 6     lanes L/2 to L-1
-7     detector and result port
+7     detector, and the start that the result port and the
+      sequencer take at an unheld edge
 ====  ======================================================
+
+The result port's output register and handshake run on the free clock, so
+copy 7 holds no register of the result port. It only makes the port take a
+start at an edge that is not held.
 
 Front end (``acq_carrier_nco``, ``acq_code_gen``, ``acq_front_end``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
