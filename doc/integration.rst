@@ -5,13 +5,15 @@ Bhola-ACQ is a GNSS acquisition engine, delivered as a flat ASAP7 hard macro
 of 241.218 x 173.61 um that is closed at 941 ps. The positioning receiver SoC
 carries two instances, one for L1, E1 and B1C and one for L5, E5a and B2a.
 This page tells you what the chip around each instance must provide and what
-it may assume. The ports and registers are specified in :doc:`interface`, the
-arithmetic in :doc:`specification` and the layout in :doc:`physical`.
+it may assume. The ports and registers are specified in "Bhola-ACQ
+interface", the arithmetic in "Bhola-ACQ specification" and the layout in
+"Physical design".
 
-Unless a figure names another run, it comes from the routed layout of run
-``routed-hold10`` (RTL of commit b81480f, layout of commit f93c905), which
-passed the whole sign-off, and from the views that ``make handoff`` built
-from it. ``runs/handoff.rst`` records those views.
+Unless a figure names another run, it comes from the layout of run
+``eco-hold3`` (RTL of commit 3c0c5aa, with the timing ECO on sign-off's
+parasitics), which passed the whole sign-off of commit aec9ae3, and from the
+views that ``make handoff`` built from it. The run record "Hand-off views of
+run eco-hold3" describes those views.
 
 Placement and pins
 ------------------
@@ -20,34 +22,34 @@ Every signal pin is 0.024 um wide and 0.084 um deep and touches the block's
 edge: on M5 at the north edge and on M4 at the west and east edges. Reach
 each pin from outside the block. The table gives the pins as they are placed,
 with their centres measured along the edge from the block's origin.
-``make handoff-pins`` prints it from the routed DEF.
+``make handoff-pins`` prints it from the DEF of the ECO (``eco.def``).
 
 =====  =====  ====================  =========  ====  ================
 edge   layer  port                  direction  pins  position (um)
 =====  =====  ====================  =========  ====  ================
 north  M5     ``scan_in[7:0]``      input      8     20.03 to 238.14
-north  M5     ``apb_pwdata[31:0]``  input      32    37.50 to 66.49
-north  M5     ``apb_prdata[31:0]``  output     32    40.67 to 68.32
-north  M5     ``pclk``              input      1     64.09
-north  M5     ``apb_paddr[11:0]``   input      12    69.08 to 70.24
-north  M5     ``apb_pwrite``        input      1     70.52
+north  M5     ``apb_pwdata[31:0]``  input      32    36.92 to 65.34
+north  M5     ``apb_prdata[31:0]``  output     32    40.57 to 68.22
+north  M5     ``pclk``              input      1     63.52
+north  M5     ``apb_paddr[11:0]``   input      12    68.12 to 69.37
+north  M5     ``apb_pwrite``        input      1     69.18
+north  M5     ``irq``               output     1     70.72
+north  M5     ``apb_pslverr``       output     1     70.91
+north  M5     ``apb_penable``       input      1     71.00
 north  M5     ``apb_psel``          input      1     71.10
-north  M5     ``apb_penable``       input      1     71.20
-north  M5     ``apb_pslverr``       output     1     71.58
-north  M5     ``irq``               output     1     71.96
-north  M5     ``apb_pready``        output     1     73.60
-north  M5     ``rst_n``             input      1     74.94
-north  M5     ``presetn``           input      1     75.23
-north  M5     ``scan_mode``         input      1     75.52
-north  M5     ``scan_en``           input      1     81.47
-north  M5     ``clk``               input      1     82.81
+north  M5     ``rst_n``             input      1     71.29
+north  M5     ``apb_pready``        output     1     72.06
+north  M5     ``presetn``           input      1     73.40
+north  M5     ``scan_mode``         input      1     74.27
+north  M5     ``scan_en``           input      1     76.76
+north  M5     ``clk``               input      1     78.97
 north  M5     ``scan_out[7:0]``     output     8     117.66 to 124.57
 west   M4     ``smp_valid``         input      1     125.15
 west   M4     ``smp_ready``         output     1     125.24
 west   M4     ``smp_data[31:0]``    input      32    125.34 to 128.32
-east   M4     ``res_ready``         input      1     153.56
-east   M4     ``res_data[63:0]``    output     64    155.58 to 168.35
-east   M4     ``res_valid``         output     1     159.04
+east   M4     ``res_data[63:0]``    output     64    143.20 to 163.07
+east   M4     ``res_ready``         input      1     151.45
+east   M4     ``res_valid``         output     1     152.80
 =====  =====  ====================  =========  ====  ================
 
 The abstract (``bhola_acq.lef``) obstructs M1 to M7 over the whole block, so
@@ -90,10 +92,17 @@ the edge does not reach them. A strap that is wider than 1.6 um or off the
 track runs into the obstruction.
 
 The static IR drop limit of 2% per rail covers the block and the chip
-together, because their drops add. The block's own worst static drop will be
-stated here from the ``ir`` check of the sign-off run on the hand-off layout,
-with the SRAMs at their mission power (2.5 mW for each 256x128 macro, 1.5 mW
-for the code memory). Budget your grid and bumps for the rest of the 2%.
+together, because their drops add. The ``ir`` check of the sign-off on
+``eco-hold3`` found a worst static drop inside the block of 1.03% on ``VDD``
+(6.5 mV) and 1.14% on ``VSS`` (7.2 mV), both at
+``u_epoch_store.u_epoch_bank[7].u_macro``. It held each supply ideal over
+the net's 11 pin shapes on M9 and took the instances' power from the bench run
+``test=workload`` at SS (63.36 mW in all). That power loads each 256x128
+SRAM with 5.5 mW and the code memory with 4.5 mW, more than the 2.5 mW and
+1.5 mW of their mission power, and rests on the SRAMs' typical-only model,
+so both drops are estimates. Budget your grid and bumps, up to the block's
+M9 straps, for the rest of the 2%, which is 0.97% (6.1 mV) on ``VDD`` and
+0.86% (5.4 mV) on ``VSS``.
 
 Clocks
 ------
@@ -110,11 +119,12 @@ through its own synchronizers, so you need no phase relation between them in
 either mode.
 
 The insertion delay of the block's trees is given by the clock-tree arcs of
-the timing views. For ``clk`` the latest register is 246 ps (rising) behind
-the pin at SS and 161 ps at FF, and the earliest clock pin is 158 ps behind
-at SS and 103 ps at FF. For ``pclk`` the spread is 88 to 101 ps at SS and 55
-to 64 ps at FF. These arcs carry no on-chip variation. Balance your tree
-against them where your own registers talk to the block.
+the timing views. At the least slew on the clock pin, the latest register
+of ``clk`` is 207 ps (rising) behind the pin at SS and 136 ps at FF, and the
+earliest clock pin is 131 ps behind at SS and 84 ps at FF. For ``pclk`` the
+spread is 87 to 99 ps at SS and 55 to 63 ps at FF. These arcs carry no
+on-chip variation. Balance your tree against them where your own registers
+talk to the block.
 
 Resets
 ------
@@ -132,9 +142,10 @@ transfer completes while the logic behind a port is in reset.
 ``rst_n`` alone
   The pass in progress ends. If the sink took the fourth report before
   ``rst_n`` fell, the DONE event is still raised (and ``irq`` with it when
-  enabled), otherwise the pass ends with no DONE event. :doc:`interface`
-  gives the outcome edge by edge. The code memory keeps its contents,
-  except that a code write in flight may or may not land.
+  enabled), otherwise the pass ends with no DONE event. The section
+  "Requests that meet" of "Bhola-ACQ interface" gives the outcome edge by
+  edge. The code memory keeps its contents, except that a code write in
+  flight may or may not land.
   ``STATUS.CORE_READY`` reads 0 from at most three ``pclk`` cycles after
   ``rst_n`` falls until the fourth ``pclk`` edge after ``rst_n`` rises, or, if
   the ``clk`` side is still in reset then, until at most three ``pclk``
@@ -216,27 +227,27 @@ drives both resets directly. Eight chains run from ``scan_in[i]`` to
 ``scan_out[i]``. Chain 7 holds the ``pclk`` flops and chains 0 to 6 the
 ``clk`` flops, so no chain crosses a domain. Every scan flop has an inverted
 output, so a chain delivers its input inverted or true as the table gives.
-The lengths come from ``reports/scan_chains.txt`` of the routed build, and the
-polarities from ``make scan-shift`` on the hand-off netlist, which passed on
-all eight chains.
+The lengths come from ``reports/scan_chains.txt`` of the build of
+``eco-hold3``, and the polarities from ``make scan-shift`` on the hand-off
+netlist, which passed on all eight chains.
 
 =====  ========  ======  ========
 chain  clock     flops   output
 =====  ========  ======  ========
 0      ``clk``   1,997   inverted
-1      ``clk``   1,997   inverted
+1      ``clk``   1,998   true
 2      ``clk``   1,998   true
 3      ``clk``   1,997   inverted
 4      ``clk``   1,998   true
-5      ``clk``   1,997   inverted
+5      ``clk``   1,998   true
 6      ``clk``   1,998   true
-7      ``pclk``  405     inverted
+7      ``pclk``  407     inverted
 =====  ========  ======  ========
 
 Tie ``scan_mode`` and ``scan_en`` low in mission mode. ``scan_mode`` has no
 timing arcs, so it must be settled before the first shift and held for the
 whole test. ``scan_en`` is timed against both clocks in the shift views.
-At SS and the least input slew it needs 659 ps of setup and 217 ps of hold
+At SS and the least input slew it needs 667 ps of setup and 185 ps of hold
 at ``clk``, because it fans out to every scan flop and clock gate, so change
 it well away from the shift edges.
 
@@ -278,7 +289,8 @@ no derate. Apply your own 5% on-chip variation as a cell and net delay
 derate to the instance as well, which covers those arcs, and apply no check
 derate (``-cell_check``) to it. None of the arcs contains clock uncertainty,
 so apply your own. Timed this way, each view matches the block's own setup
-and hold slack within 0.5 ps on the ports that ``runs/handoff.rst`` lists.
+and hold slack within 0.5 ps on the ports that the run record "Hand-off
+views of run eco-hold3" lists.
 
 The kit has one set of extraction rules, so ``bhola_acq_ss.spef`` and
 ``bhola_acq_ff.spef`` are the same extraction and hold the same resistances

@@ -111,6 +111,26 @@ predicted +1.1 ps.
 The same ECO on the layout of ``routed-hold10`` (run ``eco-hold10``) found
 nothing to repair.
 
+Margin of 3 ps
+--------------
+
+The margin of 0 ps left 177 endpoints for the ECO to mend, and its hold
+figure rested on the 1 ps that the ECO keeps. The stages now repair to
+3 ps instead, which covers the flow's optimism on 99.9% of the
+near-critical endpoints (2.7 ps), and the ECO mends the rest. Run
+``eco-hold3`` is that flow on the RTL of commit 3c0c5aa, rebuilt from a
+clean checkout by ``make signoff``. From its ECO log::
+
+    eco: sign-off parasitics: fast       setup WNS 183.1 TNS 0.0 ps, hold WNS -0.7 TNS -1.3 ps
+    eco: repair added 4 cells
+    eco: 8 nets to route again
+    eco: fast       setup WNS 183.1 TNS 0.0 ps, hold WNS 1.6 TNS 0.0 ps
+
+The whole sign-off then read +1.6 ps of hold at FF and +36.7 ps of setup at
+SS (``runs/signoff.rst``). The margin costs 291 hold cells more than 0 ps
+with the ECO, on a netlist that differs by the RTL change, and 5,011 fewer
+than 10 ps.
+
 Results
 -------
 
@@ -126,21 +146,21 @@ Area and leakage are the Liberty figures at SS, which is also sign-off's
 power corner. The SRAMs (13,071 um2, 1,289 uW from their typical view) are
 left out.
 
-=============================  ===================  ================  ================
-figure                         ``routed-hold10``    ``routed-hold0``  ``eco-hold0``
-=============================  ===================  ================  ================
-stage hold margin              10 ps                0 ps              0 ps, ECO 1 ps
-cells (taps and fill excl.)    58,851               53,389            53,549
-hold cells                     7,715                2,253             2,413
-hold cells, scan shift         5,809                1,633             1,746
-hold cells, functional         1,906                620               667
-hold cells, crossings          0                    0                 0
-hold cell area                 483.5 um2            165.7 um2         175.0 um2
-standard cell area             9,865.5 um2          9,547.7 um2       9,557.0 um2
-hold cell leakage, SS          36.2 uW              9.7 uW            10.5 uW
-standard cell leakage, SS      1,597.9 uW           1,573.4 uW        1,574.1 uW
-SLVT share                     10.0%                11.0%             11.0%
-=============================  ===================  ================  ================
+=============================  ===================  ================  ================  ================
+figure                         ``routed-hold10``    ``routed-hold0``  ``eco-hold0``     ``eco-hold3``
+=============================  ===================  ================  ================  ================
+stage hold margin              10 ps                0 ps              0 ps, ECO 1 ps    3 ps, ECO 1 ps
+cells (taps and fill excl.)    58,851               53,389            53,549            53,341
+hold cells                     7,715                2,253             2,413             2,704
+hold cells, scan shift         5,809                1,633             1,746             1,920
+hold cells, functional         1,906                620               667               784
+hold cells, crossings          0                    0                 0                 0
+hold cell area                 483.5 um2            165.7 um2         175.0 um2         182.8 um2
+standard cell area             9,865.5 um2          9,547.7 um2       9,557.0 um2       9,508.8 um2
+hold cell leakage, SS          36.2 uW              9.7 uW            10.5 uW           12.4 uW
+standard cell leakage, SS      1,597.9 uW           1,573.4 uW        1,574.1 uW        1,577.2 uW
+SLVT share                     10.0%                11.0%             11.0%             11.5%
+=============================  ===================  ================  ================  ================
 
 Hold cells by the stage that inserted them (the clock tree's count holds
 52 from its setup repair in both runs):

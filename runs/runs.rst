@@ -177,3 +177,15 @@ between commits and are kept for the decision they supported.
      - 53,549 (50,339 placed)
      - 40,104
      - :doc:`eco`
+   * - ``eco-hold3``
+     - 3c0c5aa (layout of commit aec9ae3)
+     - stages' hold repair at 3 ps, timing ECO, GDS and whole sign-off from
+       a clean checkout
+     - +36.1 in the ECO (+36.7 at sign-off)
+     - 0
+     - +1.6 at FF, 2,704 hold cells (+1.6 at sign-off)
+     - 0
+     - 0
+     - 53,341 (49,744 placed)
+     - 40,104
+     - :doc:`signoff`, :doc:`eco`, :doc:`closure`

@@ -1,15 +1,15 @@
 name,figure,value
 bhola_acq,bench_combine_cycles,14336
-bhola_acq,cell_area_um2,9865.45
+bhola_acq,cell_area_um2,9508.83
 bhola_acq,core_area_um2,40104.5
 bhola_acq,die_area_um2,41877.9
-bhola_acq,excepted_endpoints,4248
+bhola_acq,excepted_endpoints,4198
 bhola_acq,exceptions,23
-bhola_acq,hold_slack_ns,0.00827
+bhola_acq,hold_slack_ns,0.001608
 bhola_acq,max_delays_ns,10.941
 bhola_acq,period_ns,0.941
-bhola_acq,power_mw,63.5149
-bhola_acq,setup_slack_ns,0.041913
-bhola_acq,synth_cells,48117
-bhola_acq,timed_endpoints,60277
-bhola_acq,wire_length_um,424970
+bhola_acq,power_mw,63.3584
+bhola_acq,setup_slack_ns,0.036686
+bhola_acq,synth_cells,47925
+bhola_acq,timed_endpoints,60293
+bhola_acq,wire_length_um,409326

@@ -1,6 +1,104 @@
 Whole sign-off runs
 ===================
 
+Sign-off on run eco-hold3
+-------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
+aec9ae3 with an empty build folder. It rebuilt the design from synthesis to
+the GDS in about six minutes, timing ECO included (sign-off's extraction of
+the routed layout took 207 s of that), ran the whole sign-off
+(``signoff run signoff/bhola_acq.toml -j 8 --record``) on the layout after
+the ECO, and then the project's own checks, in 41.5 minutes in all. The
+sign-off ended in SIGNOFF PASS and wrote ``runs/signoff.csv``. The lines of
+its report, in the order they finished::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 42 s
+    PASS  design       14 of 14 items passed, 63 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  crossings    10 of 10 items passed, 120 s
+    PASS  equiv        6 of 6 items passed, 191 s
+    PASS  bench        16 of 16 items passed, 282 s
+    PASS  placement    4 of 4 items passed, 283 s
+    PASS  grid         7 of 7 items passed, 317 s
+    PASS  lvs          7 of 7 items passed, 336 s
+    PASS  coverage     6 of 6 items passed, 386 s
+    PASS  electrical   13 of 13 items passed, 417 s
+    PASS  parasitics   3 of 3 items passed, 418 s
+    PASS  corners      11 of 11 items passed, 419 s
+    PASS  slack        42 of 42 items passed, 420 s
+    PASS  macros       11 of 11 items passed, 517 s
+    PASS  constrained  19 of 19 items passed, 742 s
+    PASS  clocks       16 of 16 items passed, 742 s
+    PASS  exceptions   3 of 3 items passed, 742 s
+    PASS  sdc          21 of 21 items passed, 742 s
+    PASS  gatesim      24 of 24 items passed, 1092 s
+    PASS  power        4 of 4 items passed, 1140 s
+    PASS  rtl          7 of 7 items passed, 1257 s
+    PASS  routing      5 of 5 items passed, 1384 s
+    PASS  ir           2 of 2 items passed, 1390 s
+    PASS  drc          3 of 3 items passed, 1464 s
+    PASS  mutants      2 of 2 items passed, 1640 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 292 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bhola_acq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Worst slack of each mode and corner, from the timing tables of this run
+(extracted wires, 5% OCV, 30 ps setup and 8 ps hold uncertainty):
+
+=======  ======  ===========  ==========
+mode     corner  setup (ps)   hold (ps)
+=======  ======  ===========  ==========
+func     SS      +36.7        +11.6
+func     TT      +148.9       +6.9
+func     FF      +180.6       +1.6
+shift    SS      +517.0       +11.6
+shift    TT      +641.5       +6.9
+shift    FF      +711.4       +1.6
+=======  ======  ===========  ==========
+
+The worst setup path is the NCO's phase accumulate and the worst hold path
+a scan shift path between two combiner registers behind different clock
+gates; ``runs/closure.rst`` gives both and the other classes. The ``record``
+check wrote the figures rather than comparing them, because the cell area
+moved by 3.6% from the last record (9,865.5 to 9,508.8 um2) once the hold
+margin fell from 10 ps to 3 ps.
+
+The project's own checks then passed on the same layout: the four-state
+reset check on the RTL and on ``eco.v`` (both runs before the first edge
+failed, as they must), the scan shift through all eight chains on the
+placed netlist and on ``eco.v`` (the cut chain was caught), the stall check
+by region on the RTL and on ``eco.v`` (the late stage was caught), the SLVT
+share (10.1% of 49,744 placed cells), the clock tree (``clk`` 207.4 to
+242.4 ps, skew 35.0 ps), the floorplan, outline and scan targets, every bad
+case of those checks, and the hand-off views with their bad cases.
+
+Two more runs of the ``drc`` check read other windows of the same layout:
+``--only drc --seed 4`` and ``--seed 5``, each on 90 windows with no
+marker. ``scripts/drc_windows.py`` lists the windows that each run read and
+the SRAM pin edges that they cover. The default seed covered seven of the
+ten pin edges, seed 4 seven (bank 7's among them, which no run had read
+before), and seed 5 the rest, so together they read every SRAM pin edge.
+
+Notes that the run printed and that limit what it shows:
+
+* Paths through the SRAMs rest on their typical-only views, so their slack,
+  power and IR drop are estimates.
+* ``rtl`` compared 174 of 44,618 points by 20,000 random cycles and not by
+  proof.
+* ``crossings`` took the two ``rst_n`` entries of scheme ``other`` on their
+  written reason. The bench checks named in those reasons
+  (``reset_gates_handshakes``, ``scan_reset_bypass``) back them and fail on
+  their deliberate patches.
+* ``equiv`` and ``rtl`` compared the design with ``scan_en`` at 0 only.
+* ``ir`` held each supply ideal over its eleven M9 pin shapes.
+
 Sign-off on run routed-hold10
 -----------------------------
 

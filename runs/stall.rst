@@ -34,9 +34,11 @@ lists every gate with its registers, and the free gates and registers.
 Runs
 ----
 
-The RTL is that of commit 3d69a8f063fa56d65a4c6e0f6f6a36650552f595 (``rtl/``
-as of b81480f), and the netlist is ``final.v`` of the routed layout in the
-build. Both seeds of the bench's stalls run were used. Pass 0 drops
+The figures below are those of ``make signoff`` on a clean checkout of
+commit aec9ae3: the RTL of commit 3c0c5aa, and the netlist ``eco.v`` of
+layout run ``eco-hold3`` after the timing ECO. The same runs on the RTL of
+b81480f and its routed netlist gave the same counts.
+Both seeds of the bench's stalls run were used. Pass 0 drops
 ``smp_valid`` and ``res_ready`` at random, and pass 1 holds ``res_ready`` high
 in long stretches. The duty is the share of the cycles from the first owed
 sample group to the edge that takes the last report in which a stall was
@@ -65,7 +67,7 @@ of every region was seen open at least once.
 ==========================================  =====  ===========  ==============  ===========
 region and units                            gates  register     flip-flops      latest hold
                                                    bits (RTL)   found by name   (edge after
-                                                                in final.v      the fall)
+                                                                in eco.v        the fall)
 ==========================================  =====  ===========  ==============  ===========
 0 sample port, carrier NCO                  7      236          236             3
 1 code generator, correlators 0 to 15       53     1,439        1,439           3

@@ -1,0 +1,124 @@
+Closure on the frozen outline
+=============================
+
+This record gives, for each class that the sign-off reports, the figure on
+the signed-off layout, the worst paths or items, what limits each, and what
+to try next. The layout is that of run ``eco-hold3``: RTL of commit
+3c0c5aa, the outline fixed at RTL freeze (die 241.218 x 173.61 um, core
+236.898 x 169.29 um), the stages' hold repair at 3 ps and the timing ECO on
+sign-off's own parasitics. The figures come from the whole sign-off run of
+that layout (``runs/signoff.rst``), which read the same values as the
+partial run ``--only timing,layout`` made on it first.
+
+Timing
+------
+
+===========  ======  ===========  ===========  ==========================================================
+mode         corner  setup (ps)   hold (ps)    worst path
+===========  ======  ===========  ===========  ==========================================================
+func         SS      +36.7        +11.6        setup ``u_carrier_nco.step_q[0]`` to ``phase_q[31]``
+func         TT      +148.9       +6.9         setup ``smp_valid`` to ``u_sample_port.ready_q``
+func         FF      +180.6       +1.6         hold ``u_combiner.g_lane[4].u_lane.shadow_data[122]`` to
+                                               ``g_group[0].data_copy[90]/SI``
+shift        SS      +517.0       +11.6        setup ``u_command_handshake.payload_q[0]`` to
+                                               ``acknowledge_q``
+shift        TT      +641.5       +6.9
+shift        FF      +711.4       +1.6         hold as in func FF
+===========  ======  ===========  ===========  ==========================================================
+
+Setup at SS is limited by three carry chains that the architecture keeps in
+one cycle: the NCO's 32-bit phase accumulate (+36.7 ps), the FFT's
+constant twiddle products (``u_fft.u_stage_2.g_twiddle.u_twiddle``,
++38.6 ps) and the butterfly adds between FFT stages 3 and 4 (+40.6 ps).
+The lane accumulate, which the plan named as the critical loop, comes 32nd
+among the endpoints, with +64.2 ps
+(``u_combiner.g_lane[9].u_lane.accumulator_inverted[78]``). To gain more,
+the next step would be to split the NCO phase accumulate over two cycles
+with a registered carry, checked bit-exact against the model, and to give
+the twiddle products' final adds a faster adder mapping in synthesis. Neither
+was tried, because every target is met.
+
+::
+
+    Startpoint: u_carrier_nco.step_q[0]$_DFF_P_
+    Endpoint: u_carrier_nco.phase_q[31]$_DFF_P_
+                                            0.0367   slack (MET)
+    Startpoint: u_fft.u_stage_2.line_re[13][2]$_DFF_P_
+    Endpoint: u_fft.u_stage_2.g_twiddle.u_twiddle.re_major_q[28]$_DFF_P_
+                                            0.0386   slack (MET)
+
+Hold is limited at FF by scan shift paths between flops behind different
+clock gates, whose leaf nets arrive up to 24 ps apart. The worst path
+launches at 117.8 ps and is captured at 142.0 ps, and the ECO repaired it
+to +1.6 ps. The stages repair hold to 3 ps and the ECO to 1 ps on
+sign-off's parasitics (``runs/eco.rst``), so the small positive figure is
+by design. Next, stitching chains within each clock gate's leaf net would
+remove most of that skew and of the 1,920 scan hold cells.
+
+The port budgets, counted from the mean clock arrival at the port
+registers (``scripts/port_slack.py`` on the sign-off's timing tables):
+
+=================  ======  ======  =========  ==========  =========  =========
+group              budget  corner  setup in   setup out   hold in    hold out
+=================  ======  ======  =========  ==========  =========  =========
+sample             612 ps  SS      +88.4      +124.3      +31.3      +136.6
+sample             612 ps  FF      +180.6     +201.7      +8.7       +72.7
+result             425 ps  SS      +200.2     +310.5      +20.0      +98.7
+result             425 ps  FF      +330.0     +392.5      +8.1       +50.8
+APB and interrupt  5 ns    SS      +4,185.6   +4,814.2    +12.4      +90.7
+APB and interrupt  5 ns    FF      +4,532.6   +4,890.5    +4.6       +46.2
+=================  ======  ======  =========  ==========  =========  =========
+
+The sample input is the tightest port path: ``smp_valid`` reaches the
+registered ``smp_ready`` through the owed-samples qualification with
+88.4 ps to spare. Port register skew is 13.8 ps at SS against 47.1 ps
+allowed for ``clk``.
+
+Slew, capacitance and fanout
+----------------------------
+
+No pin is over its limit in either mode at any corner. The worst slew is
+183.5 ps at SS (limit 320 ps) on the enable of bank 7's capture clock gate,
+and the worst load 5.5 fF (limit 23.04 fF) on an input buffer. Neither the
+Liberty nor the constraints limit fanout, and the sign-off notes so. The
+clock slew is at most 43.0 ps against 60 ps.
+
+DRC and LVS
+-----------
+
+The deck reads 90 of the die's 450 windows in each run. The run with the
+default seed and two runs of ``--only drc`` with seeds 4 and 5 found no
+marker. ``scripts/drc_windows.py`` lists the windows of each run and the
+SRAM pin edges they cover: seed 4 reads bank 7's pin edge, which the seeds
+tried at the last sign-off missed, and the three runs together read every
+SRAM pin edge. LVS traced every pin and port with the SRAMs as black boxes.
+
+IR drop and power
+-----------------
+
+===========  ======================  ===========================================
+item         figure                  place
+===========  ======================  ===========================================
+VDD drop     1.03% (6.5 mV), at      ``u_epoch_store.u_epoch_bank[7].u_macro``
+             most 2%                 at (230.6, 44.1) um
+VSS drop     1.14% (7.2 mV), at      the same macro
+             most 2%
+power        63.36 mW                bench run ``test=workload`` at SS, 941 ps
+===========  ======================  ===========================================
+
+The drop is worst at the south-east macro, which is farthest along the bank
+row from the middle of the M9 pins. The sign-off's power run loads each
+256x128 macro with 5.5 mW and the code memory with 4.5 mW, more than the
+specification's 2.5 mW and 1.5 mW, so the drop is on the safe side. The
+activity comes from a simulation without cell delays, so glitch power is
+left out, and the SRAM figures are estimates from their typical views. The
+sign-off feeds the grid over its eleven M9 pin shapes per net, so the chip's
+own grid and bumps add to the figure. To lower the worst point, the next
+step would be M7 straps over the bank row at half the pitch.
+
+Not checked
+-----------
+
+The typical corner is not repaired by the ECO and reads +6.9 ps of hold.
+Paths through the SRAMs rest on their typical views. The DRC runs sampled
+windows, and the three seeds together read 270 of the 450 windows at most.
