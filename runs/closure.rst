@@ -116,6 +116,83 @@ sign-off feeds the grid over its eleven M9 pin shapes per net, so the chip's
 own grid and bumps add to the figure. To lower the worst point, the next
 step would be M7 straps over the bank row at half the pitch.
 
+DRC windows read
+----------------
+
+``scripts/drc_windows.py`` wrote these maps from the window files of each
+run: the die is 25 windows wide and 18 high, north at the top, and ``#``
+marks a window that the deck read. The SRAM pin edges that each run read
+are listed below its map.
+
+Default seed (whole sign-off)::
+
+    ....#.....#...........#..
+    ........#.##..#.##.......
+    ....#.#.....#............
+    ...#...##.#.#######......
+    ..####......#.###.##.....
+    ..##.####.#..###..##.....
+    ......#...#...#..#.#.....
+    ...##.....##..#..##......
+    #..#.#.....#.......#.....
+    .#.........#.....#.......
+    #.....#.....#...##.......
+    #.....#....##........#...
+    .......#...##............
+    ...............#.........
+    .........................
+    .#.........#....##.......
+    ##.....#.................
+    ##.....#........#........
+
+Pin edges read: corner turn, bank 1, bank 3, bank 4, bank 5, bank 6, code memory.
+
+Seed 4::
+
+    .......##..#.....#.......
+    ...#.###.##......#.......
+    .......#..####.####.#....
+    ..###..#..#..............
+    ...#.###....#.#..####....
+    ..#..##....#...##........
+    ....#.#...##...##........
+    ..#..#....###.#..#.......
+    .#.#.##.#.#..##.#.##.....
+    #..........##...##.......
+    .....##..........#.......
+    .#...............#.....#.
+    ...........##...#........
+    .##.........#............
+    #.....#..................
+    .#.......................
+    .#..............##.......
+    ................#........
+
+Pin edges read: corner turn, bank 0, bank 3, bank 4, bank 5, bank 7, code memory.
+
+Seed 5::
+
+    ....#..#.#.......#.......
+    ....#.###.#.......#......
+    .......#.#...#..##.......
+    ....#..#......#..##......
+    ...##.#.##.####..#.......
+    ..#.####..#...#####......
+    .....#....###.#...#......
+    #.##....#..#..#.#.##.....
+    ...#.##...###...#.#......
+    #..#.##...#.....#........
+    ....#............#.......
+    .#.......................
+    .#..............#........
+    ....#....................
+    .#..........#............
+    .#.........###...........
+    .#...................#...
+    .#.........#..#..#.#.#...
+
+Pin edges read: corner turn, bank 0, bank 2, bank 3, bank 4, bank 5, bank 6.
+
 Not checked
 -----------
 
