@@ -1,6 +1,55 @@
 Whole sign-off runs
 ===================
 
+Release run on run eco-hold3
+----------------------------
+
+``signoff run signoff/bhola_acq.toml --release -j 8`` then ran on the same
+build, from a checkout of commit 679b04e (the record of the run below), and
+ended in SIGNOFF PASS after 32 minutes. The release bars left nothing open,
+the eight faults were caught again, and ``record`` found every figure within
+2% of ``runs/signoff.csv``::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  size         2 of 2 items passed, 41 s
+    PASS  structure    6 of 6 items passed, 49 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  placement    4 of 4 items passed, 113 s
+    PASS  crossings    10 of 10 items passed, 116 s
+    PASS  equiv        6 of 6 items passed, 217 s
+    PASS  grid         7 of 7 items passed, 248 s
+    PASS  lvs          7 of 7 items passed, 313 s
+    PASS  bench        16 of 16 items passed, 404 s
+    PASS  parasitics   3 of 3 items passed, 406 s
+    PASS  electrical   13 of 13 items passed, 407 s
+    PASS  corners      11 of 11 items passed, 408 s
+    PASS  slack        42 of 42 items passed, 408 s
+    PASS  coverage     6 of 6 items passed, 729 s
+    PASS  constrained  19 of 19 items passed, 747 s
+    PASS  clocks       16 of 16 items passed, 747 s
+    PASS  sdc          21 of 21 items passed, 748 s
+    PASS  exceptions   3 of 3 items passed, 748 s
+    PASS  macros       11 of 11 items passed, 789 s
+    PASS  routing      5 of 5 items passed, 926 s
+    PASS  rtl          7 of 7 items passed, 933 s
+    PASS  power        4 of 4 items passed, 936 s
+    PASS  gatesim      24 of 24 items passed, 1170 s
+    PASS  ir           2 of 2 items passed, 1235 s
+    PASS  drc          3 of 3 items passed, 1441 s
+    PASS  mutants      2 of 2 items passed, 1566 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 314 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bhola_acq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+It printed the same notes as the run below, and one more from ``size``:
+the design has 47,711 cells against the locked ceiling of 100,000 (twice the
+planned size).
+
 Sign-off on run eco-hold3
 -------------------------
 
