@@ -137,7 +137,10 @@ reset from the third edge of its clock after the reset falls until the
 fourth edge after it rises. The handshake outputs (``smp_ready``,
 ``res_valid`` and ``apb_pready``) fall as soon as their reset is asserted,
 without a clock edge, and stay low until the synchronized reset ends, so no
-transfer completes while the logic behind a port is in reset.
+transfer completes while the logic behind a port is in reset. Hold each reset
+low for at least three cycles of its clock (3 ns for ``rst_n``, 30 ns for
+``presetn``), because a shorter pulse can let a port complete a transfer
+before the logic behind it is reset.
 
 ``rst_n`` alone
   The pass in progress ends. If the sink took the fourth report before

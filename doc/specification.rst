@@ -343,7 +343,11 @@ the same edge.
 A handshake output (``smp_ready``, ``res_valid``, ``apb_pready``) is gated by
 its domain's raw reset input, so it falls as soon as the reset is asserted,
 not at the next edge, and stays low until the synchronized reset ends. No
-transfer completes while the logic behind a port is in reset.
+transfer completes while the logic behind a port is in reset. This holds
+for a reset that stays asserted until the third edge of its clock after it
+falls, where the synchronized reset takes hold, so each reset must be held
+low for at least three cycles of its clock. A shorter pulse can let the
+port complete a transfer before its logic is reset.
 
 Reset of ``clk`` alone (``rst_n``)
   The pass in progress sends no further report. It ends without DONE unless
