@@ -242,7 +242,7 @@ module bhola_acq_tb;
     wait_core_ready("after the first reset");
     reg_read(ID, data);
     if (data[31:16] !== 16'h4143 || data[15:8] !== 8'h01)
-      fail($sformatf("ID reads 0x%08h, expected 0x4143_01xx", data));
+      fail($sformatf("ID reads 0x%08h, expected 0x4143_02xx", data));
     lanes = int'(data[7:0]);
     if (lanes < 12 || lanes > 24 || lanes == 19 || lanes == 23 || lanes == 24)
       fail($sformatf("ID gives LANES = %0d, outside the supported set", lanes));
@@ -668,6 +668,9 @@ module bhola_acq_tb;
     finish_pass();
 
     test_slow_core();
+
+    // Hold rst_n low for the minimum pulse at five phases
+    test_core_reset_pulses();
   endtask
 
   // Slow the core clock to 64 ns, below the APB clock
@@ -743,6 +746,60 @@ module bhola_acq_tb;
     note("core clock back at its period");
     start_pass();
     finish_pass();
+  endtask
+
+  // Minimum reset pulse
+  // Each reset must stay low for three cycles of its clock. +reset_cycles=N
+  // sets the pulse of the cases below, to show what a shorter one does.
+  int reset_cycles = 3;
+
+  // Pulse rst_n for reset_cycles clk cycles while samples stream, falling and
+  // rising at phase of the period after a clk edge. The pass ends without
+  // DONE, the APB registers keep their values and a whole pass follows.
+  task automatic core_reset_pulse(input real phase);
+    logic [11:0] config_address [0:9];
+    string       when;
+    config_address = '{PRIMARY_LENGTH, SECONDARY_LENGTH, SECONDARY_BASE, EPOCHS, CODE_PHASE,
+                       CARRIER_STEP, CARRIER_PHASE, FFT_SHIFT, THRESHOLD, PASS_TAG};
+    when = $sformatf("rst_n low %0d cycles at phase %0.2f", reset_cycles, phase);
+    start_pass();
+    while (u_source.transfers < cfg[12] / 4)
+      @(posedge clk);
+
+    // Drive the pulse
+    @(posedge clk);
+    #(phase * period_ns);
+    if (smp_ready !== 1)
+      fail($sformatf("smp_ready low in mid-traffic before the pulse (%s)", when));
+
+    // Keep smp_valid high through the pulse and forbid any transfer. A gap
+    // in smp_valid would stall the port and hide a pulse that is too short.
+    rst_n = 0;
+    passes_since_reset = 0;
+    u_sink.allowed = 0;
+    u_source.refuse();
+    #(reset_cycles * period_ns);
+    rst_n = 1;
+    note($sformatf("%s: %0.3f ns, fell and rose %0.3f ns after a clk edge", when,
+                   reset_cycles * period_ns, phase * period_ns));
+
+    // Check the registers, then run a whole pass
+    wait_core_ready($sformatf("after the pulse (%s)", when));
+    check_cut_pass(when);
+    for (int i = 0; i < 10; i++)
+      reg_expect(config_address[i], cfg[i][31:0]);
+    reg_expect(IRQ_ENABLE, 32'h1);
+    reg_expect(COMBINE_CYCLES, cfg[11]);
+    start_pass();
+    finish_pass();
+    note($sformatf("registers as before and a whole pass bit-exact after the pulse (%s)", when));
+  endtask
+
+  task automatic test_core_reset_pulses();
+    real phases [0:4];
+    phases = '{0.05, 0.25, 0.45, 0.65, 0.85};
+    foreach (phases[k])
+      core_reset_pulse(phases[k]);
   endtask
 
   task automatic test_reset_apb();
@@ -828,6 +885,9 @@ module bhola_acq_tb;
     test_reset_apb_pass_end();
     test_reset_apb_held_report();
     test_reset_apb_scan_mode();
+
+    // Hold presetn low for the minimum pulse at five phases
+    test_apb_reset_pulses();
   endtask
 
   // Hold presetn from the last sample group until after the fourth report,
@@ -970,6 +1030,77 @@ module bhola_acq_tb;
     wait_pclk(2);
     scan_mode = 0;
     expect_reset_values(0);
+  endtask
+
+  // Pulse presetn for reset_cycles pclk cycles while a pass streams, falling
+  // and rising at phase of the period after a pclk edge. A read of PASS_TAG
+  // is open across the fall and reaches its first access edge at the second
+  // edge after it, the last edge before the register file is reset. The read
+  // must complete only after the synchronized reset ends, with the reset value.
+  task automatic apb_reset_pulse(input real phase);
+    realtime base;
+    realtime fall_time;
+    realtime rise_time;
+    int      taken_before;
+    int      edge_count;
+    string   when;
+    when = $sformatf("presetn low %0d cycles at phase %0.2f", reset_cycles, phase);
+    configure(1);
+    if (cfg[9] == 0)
+      fail("PASS_TAG of the case equals its reset value");
+    start_pass();
+    while (u_source.transfers < cfg[12] / 4)
+      @(posedge clk);
+    taken_before = u_source.transfers;
+
+    // Open the read 0.2 ns after edge 0 and drive the pulse from the same edge
+    @(posedge pclk);
+    base = $realtime;
+    fork
+      begin
+        #0.2;
+        u_apb.run(APB_ACCESS, 0, PASS_TAG, 32'h0, 32'hFFFF_FFFF, 200, 1);
+      end
+      begin
+        #(10.0 * phase);
+        presetn = 0;
+        fall_time = $realtime;
+        pass_count_known = 0;
+        #(10.0 * reset_cycles);
+        presetn = 1;
+        rise_time = $realtime;
+      end
+    join
+    note($sformatf("%s: %0.1f ns, fell and rose %0.1f ns after a pclk edge", when, rise_time - fall_time,
+                   fall_time - base));
+
+    // Check the read against the end of the synchronized reset
+    edge_count = int'((u_apb.last_edge_time - base) / 10.0) - reset_cycles;
+    if (edge_count <= 4)
+      fail($sformatf("read of PASS_TAG open across the pulse completed at pclk edge %0d after presetn rose, within the reset (%s)",
+                     edge_count, when));
+    if (u_apb.error || u_apb.read_data !== 32'h0)
+      fail($sformatf("read of PASS_TAG open across the pulse gave 0x%08h, pslverr %0d, expected the reset value 0 (%s)",
+                     u_apb.read_data, u_apb.error, when));
+    note($sformatf("read of PASS_TAG open across the pulse completed at pclk edge %0d after presetn rose, reading 0",
+                   edge_count));
+
+    // Check the registers while the pass goes on, then its reports
+    if (u_source.transfers <= taken_before)
+      fail($sformatf("pass not streaming across the pulse (%s)", when));
+    expect_reset_values(1);
+    finish_pass();
+    note($sformatf("reset values read and the running pass bit-exact after the pulse (%s)", when));
+  endtask
+
+  task automatic test_apb_reset_pulses();
+    real phases [0:4];
+    phases = '{0.05, 0.25, 0.45, 0.65, 0.85};
+    foreach (phases[k])
+      apb_reset_pulse(phases[k]);
+    configure();
+    start_pass();
+    finish_pass();
   endtask
 
   task automatic refused_start(input logic [11:0] address, input logic [31:0] value, input string what);
@@ -1813,6 +1944,166 @@ module bhola_acq_tb;
     // Show that a whole pass still runs
     start_pass();
     finish_pass();
+
+    // Write START around the edge that takes the last report
+    test_start_meets_end();
+  endtask
+
+  // START at the end of a pass
+
+  realtime irq_rise_time = 0;
+  bit      irq_high = 0;
+
+  // Note the pclk edge at which irq rises, sampled half a cycle later
+  always @(negedge pclk) begin
+    if (irq === 1'b1 && !irq_high)
+      irq_rise_time = $realtime - 5.0;
+    irq_high = irq === 1'b1;
+  end
+
+  // Hold the fourth report with res_ready low, then write START with its
+  // first access edge A at offset ns from the clk edge E that takes the
+  // report. The START is either refused as START while BUSY and the pass ends
+  // with DONE, or it waits for the pass's DONE event and starts a whole pass.
+  // A START taken at or after E can't reach the clk side before E, so it must
+  // start the pass. One taken 30 ns or more before E must be refused, which
+  // leaves the crossing a pclk cycle and a few clk cycles. Either outcome
+  // passes in between.
+  task automatic start_meets_end(input real offset, output bit accepted);
+    realtime base;
+    realtime planned;
+    realtime target;
+    realtime edge_time;
+    realtime access_time;
+    realtime done_time;
+    real     measured;
+    int      delay_cycles;
+    int      waits;
+    logic    error;
+    string   when;
+
+    // Run a pass up to its held fourth report
+    u_sink.take_limit = 3;
+    start_pass(0, 0, READY_TAKE_SOME);
+    wait_samples();
+    for (int i = 0; !(u_sink.count == 3 && res_valid); i++) begin
+      if (i > 4 * cfg[11] + 40000)
+        fail("fourth report never offered");
+      @(posedge clk);
+    end
+    wait_clk(5);
+    if (irq !== 0)
+      fail("irq high before the end of the pass");
+
+    // Offer the samples of a next pass, which only an accepted START may take
+    u_source.arm(cfg[12], 0, 0);
+
+    // Write START with A on a pclk edge, and raise res_ready for E at A - offset
+    @(posedge pclk);
+    base = $realtime;
+    delay_cycles = offset > 17.0 ? int'($ceil((offset - 17.0) / 10.0)) : 0;
+    planned = base + 10.0 * (delay_cycles + 2);
+    target = planned - offset;
+    fork
+      begin
+        #(10.0 * delay_cycles + 1.0);
+        u_apb.run(APB_ACCESS, 1, CONTROL, 32'h1, 32'hFFFF_FFFF, 300, 1);
+      end
+      begin
+        do
+          @(posedge clk);
+        while ($realtime + 2.0 * period_ns < target - 0.001);
+        edge_time = $realtime + 2.0 * period_ns;
+        #0.1;
+        u_sink.set_mode(READY_HIGH);
+        #(edge_time + 0.05 - $realtime);
+        u_sink.allowed = 0;
+      end
+    join
+    error = u_apb.error;
+    waits = u_apb.last_waits;
+    done_time = u_apb.last_edge_time;
+    access_time = u_apb.last_setup_time + 10.0;
+    measured = access_time - edge_time;
+    when = $sformatf("START %0.3f ns from edge E", measured);
+    if (access_time < planned - 0.001 || access_time > planned + 0.001)
+      fail($sformatf("START first access edge at %0.3f ns, planned %0.3f ns", access_time, planned));
+
+    // Check the ending pass: four reports, the last one at E
+    if (u_sink.count != 4)
+      fail($sformatf("%0d reports taken by edge E (%s)", u_sink.count, when));
+    if (u_sink.last_report_time < edge_time - 0.001 || u_sink.last_report_time > edge_time + 0.001)
+      fail($sformatf("last report taken at %0.3f ns, not at edge E %0.3f ns (%s)", u_sink.last_report_time,
+                     edge_time, when));
+    compare_reports(cfg[9][7:0]);
+    u_sink.take_limit = 4;
+    accepted = !error;
+    if (accepted)
+      note($sformatf("%s: accepted after %0d wait states", when, waits));
+    else
+      note($sformatf("%s: refused with pslverr after %0d wait states", when, waits));
+    if (measured <= -30.0 && accepted)
+      fail($sformatf("START accepted although it was taken %0.3f ns before edge E", -measured));
+    if (measured >= 0.0 && !accepted)
+      fail($sformatf("START refused although it was taken %0.3f ns after edge E", measured));
+
+    // Refused: the pass ends with DONE, START_ERROR and both events, and no pass follows
+    if (!accepted) begin
+      u_source.refuse();
+      wait_done();
+      expect_status(5'b10110, 5'b11111, $sformatf("after DONE with the START refused (%s)", when));
+      reg_expect(IRQ_STATUS, 32'h3);
+      expect_irq(1, $sformatf("after DONE with the START refused (%s)", when));
+      reg_expect(COMBINE_CYCLES, cfg[11]);
+      reg_expect(PASS_COUNT, passes_since_reset);
+      reg_write(IRQ_STATUS, 32'h3);
+      expect_irq(0, "after both events were cleared");
+      wait_clk(200);
+      u_source.disarm();
+      note($sformatf("START refused (%s): the pass ended with DONE, START_ERROR set, no pass started", when));
+      return;
+    end
+
+    // Accepted: the DONE event of the ending pass came first, then the new pass
+    if (irq_rise_time < edge_time || irq_rise_time > done_time)
+      fail($sformatf("irq rose at %0.3f ns, not between edge E %0.3f ns and the end of the START at %0.3f ns (%s)",
+                     irq_rise_time, edge_time, done_time, when));
+    passes_since_reset++;
+    expect_status(5'b10001, 5'b11111, $sformatf("after the START was accepted (%s)", when));
+    reg_expect(IRQ_STATUS, 32'h1);
+    if (irq !== 1)
+      fail($sformatf("irq fell after the START was accepted (%s)", when));
+    reg_expect(COMBINE_CYCLES, cfg[11]);
+
+    // PASS_COUNT counts starts, so it already holds the new pass
+    reg_expect(PASS_COUNT, passes_since_reset);
+    reg_write(IRQ_STATUS, 32'h1);
+    expect_irq(0, "after the DONE event of the ending pass was cleared");
+    note($sformatf("START accepted (%s): irq rose %0.1f ns before the write completed, pass %0d started",
+                   when, done_time - irq_rise_time, passes_since_reset - 1));
+    u_sink.expect_pass();
+    finish_pass();
+  endtask
+
+  task automatic test_start_meets_end();
+    real offsets [0:12];
+    bit  accepted;
+    int  accepted_count;
+    int  refused_count;
+    offsets = '{-60.0, -30.0, -20.0, -16.0, -15.0, -14.0, -13.0, -12.0, -11.0, -10.0, -5.0, 1.0, 30.0};
+    accepted_count = 0;
+    refused_count = 0;
+    foreach (offsets[k]) begin
+      start_meets_end(offsets[k], accepted);
+      if (accepted)
+        accepted_count++;
+      else
+        refused_count++;
+    end
+    if (accepted_count == 0 || refused_count == 0)
+      fail($sformatf("START at the end of a pass: %0d accepted and %0d refused, both outcomes expected",
+                     accepted_count, refused_count));
+    note($sformatf("START at the end of a pass: %0d accepted, %0d refused", accepted_count, refused_count));
   endtask
 
   // Sample source rule
@@ -1896,6 +2187,7 @@ module bhola_acq_tb;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("reset_cycles=%d", reset_cycles));
     void'($value$plusargs("cases=%s", case_dir));
     $display("test %s, seed %0d, clk %0.3f ns, pclk 10 ns, cases in %s", test_name, seed, period_ns, case_dir);
     clocks_running = 1;
