@@ -174,11 +174,13 @@ model-test:
 SIM_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_L.v
 XCHECK_BENCH := tests/xcheck/bhola_acq_reset_xcheck.sv
 
+XCHECK_RTL ?= $(RTL)
+
 xcheck:
-	$(XCHECK_RUN) $(RTL) $(SIM_MODELS) $(XCHECK_BENCH)
+	$(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH)
 
 xcheck-fails:
-	! $(XCHECK_RUN) $(RTL) $(SIM_MODELS) $(XCHECK_BENCH) +before_first_edge
+	! $(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH) +before_first_edge
 
 # The same check on the netlist after the ECO, with the kit's cell models that the scan bench prepares
 xcheck-netlist: gds
@@ -190,15 +192,16 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 # Scan shift through every chain of the placed netlist, and a run with one chain cut that must fail
-SCAN_BUILD := build/scan
+SCAN_BUILD ?= build/scan
 SCAN_NETLIST ?= $(FLOW_RESULTS)/placed.v
+SCAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
 SCAN_SOURCES = $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/bhola_acq_scan_tb.sv
 
 .PHONY: scan-bench scan-shift scan-shift-fails vt-check clock-check check-cases
 
 scan-bench: stage-detail_place
 	@mkdir -p $(SCAN_BUILD)
-	python3 tests/scan/gen_scan_bench.py --netlist $(SCAN_NETLIST) --chains $(FLOW_REPORTS)/scan_chains.txt \
+	python3 tests/scan/gen_scan_bench.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --kit $(PLATFORM_DIR)/verilog/stdcell --own ICGx1_ASAP7_75t_L --out $(SCAN_BUILD)
 
 scan-shift: scan-bench
@@ -247,62 +250,77 @@ check-cases: stage-detail_place
 	  --floorplan tests/cases/bad_outline_start.def --placed $(FLOW_RESULTS)/placed.def,FAIL outline frozen)
 	@echo "check-cases: every bad case was caught"
 
-# Stall hold by region, in the bench's stalls runs with a checker bound into the design
-STALL_BUILD := build/stall
+# Stall hold by region, in bench runs with a checker bound into the design
+# The stalls runs hold every region at random, and stall_control and
+# reset_core raise a start, an abort or the core reset under a stall.
+STALL_BUILD ?= build/stall
 STALL_SEEDS := 1 2
+STALL_RUNS := $(addprefix stalls/,$(STALL_SEEDS)) stall_control/1 reset_core/1
+STALL_SOURCE ?= .
+STALL_RTL = $(addprefix $(STALL_SOURCE)/,$(RTL))
 STALL_NETLIST ?= $(FLOW_RESULTS)/eco.v
+STALL_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
+STALL_PLUSARGS ?=
 STALL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 STALL_MODELS := $(filter-out $(BENCH),$(SIM_MODELS))
 STALL_CHECK := tests/stall/acq_stall_check.sv tests/stall/acq_stall_bind.sv
-STALL_LATE := $(STALL_BUILD)/late
+STALL_FAULTS := $(STALL_BUILD)/faults
 
 .PHONY: stall-map stall-check stall-check-netlist stall-check-fails
 
-# Run each seed with the map in $(1) on the sources $(3), and require both verdicts
+# Run each bench run (test/seed) with the map in $(1) on the sources $(3), and require both verdicts
 define stall_runs
-	@for seed in $(STALL_SEEDS); do \
-	  echo "stall check: $(1), seed $$seed"; \
-	  { $(2) $(3) $(1)/stall_map.sv $(STALL_CHECK) $(BENCH) +test=stalls +seed=$$seed; echo $$? > $(1)/status; } 2>&1 \
-	    | tee $(1)/stalls_seed$$seed.log; \
-	  if [ "$$(cat $(1)/status)" != 0 ] || ! grep -q '^BENCH PASS' $(1)/stalls_seed$$seed.log \
-	    || ! grep -q '^STALL PASS' $(1)/stalls_seed$$seed.log; then \
-	    echo "stall check: $(1), seed $$seed failed"; exit 1; fi; \
+	@for run in $(STALL_RUNS); do \
+	  test=$${run%/*}; seed=$${run#*/}; log=$(1)/$${test}_seed$$seed.log; \
+	  echo "stall check: $(1), test $$test, seed $$seed"; \
+	  { $(2) $(3) $(1)/stall_map.sv $(STALL_CHECK) $(BENCH) +test=$$test +seed=$$seed $(STALL_PLUSARGS); echo $$? > $(1)/status; } 2>&1 \
+	    | tee $$log; \
+	  if [ "$$(cat $(1)/status)" != 0 ] || ! grep -q '^BENCH PASS' $$log || ! grep -q '^STALL PASS' $$log; then \
+	    echo "stall check: $(1), test $$test, seed $$seed failed"; exit 1; fi; \
 	done
 endef
 
 # Regions of the RTL, from its flat elaboration
 stall-map:
 	@mkdir -p $(STALL_BUILD)/rtl
-	$(STALL_ELAB_RUN) $(STALL_BUILD)/rtl/elab.sv $(RTL)
+	$(STALL_ELAB_RUN) $(STALL_BUILD)/rtl/elab.sv $(STALL_RTL)
 	python3 tests/stall/gen_stall_map.py --elab $(STALL_BUILD)/rtl/elab.sv --out $(STALL_BUILD)/rtl
 
 stall-check: stall-map
-	$(call stall_runs,$(STALL_BUILD)/rtl,$(STALL_RUN),$(RTL) $(STALL_MODELS))
+	$(call stall_runs,$(STALL_BUILD)/rtl,$(STALL_RUN),$(STALL_RTL) $(STALL_MODELS))
 
 # The same regions found by name in a netlist, which runs with the kit's cell models
 stall-check-netlist: stall-map $(STALL_NETLIST)
 	@mkdir -p $(STALL_BUILD)/netlist
-	python3 tests/scan/gen_scan_bench.py --netlist $(STALL_NETLIST) --chains $(FLOW_REPORTS)/scan_chains.txt \
+	python3 tests/scan/gen_scan_bench.py --netlist $(STALL_NETLIST) --chains $(STALL_CHAINS) \
 	  --kit $(PLATFORM_DIR)/verilog/stdcell --own ICGx1_ASAP7_75t_L --out $(STALL_BUILD)/netlist
 	python3 tests/stall/gen_stall_map.py --elab $(STALL_BUILD)/rtl/elab.sv --netlist $(STALL_NETLIST) \
 	  --out $(STALL_BUILD)/netlist
 	$(call stall_runs,$(STALL_BUILD)/netlist,$(STALL_NETLIST_RUN),$(STALL_BUILD)/netlist/cells.v $(STALL_MODELS) $(STALL_NETLIST))
 
-# A copy of the RTL whose FFT scaling stage takes the stall an edge late, which the checker must fail
+# Apply fault $(1) to a copy of the RTL, run test $(2) with the checker, and require the failure $(3)
+define stall_fault
+	@rm -rf $(STALL_FAULTS)/$(1) && mkdir -p $(STALL_FAULTS)/$(1)
+	@cp --parents $(STALL_RTL) $(STALL_FAULTS)/$(1)
+	cd $(STALL_FAULTS)/$(1)/$(STALL_SOURCE) && patch -p1 < $(CURDIR)/tests/cases/faults/$(1).patch
+	$(STALL_ELAB_RUN) $(STALL_FAULTS)/$(1)/elab.sv $(addprefix $(STALL_FAULTS)/$(1)/,$(STALL_RTL))
+	python3 tests/stall/gen_stall_map.py --elab $(STALL_FAULTS)/$(1)/elab.sv --out $(STALL_FAULTS)/$(1)
+	@{ $(STALL_RUN) $(addprefix $(STALL_FAULTS)/$(1)/,$(STALL_RTL)) $(STALL_MODELS) $(STALL_FAULTS)/$(1)/stall_map.sv \
+	  $(STALL_CHECK) $(BENCH) +test=$(2) +seed=1 $(STALL_PLUSARGS); echo $$? > $(STALL_FAULTS)/$(1)/status; } 2>&1 \
+	  | tee $(STALL_FAULTS)/$(1)/$(2).log
+	@if [ "$$(cat $(STALL_FAULTS)/$(1)/status)" = 0 ] || ! grep -q '$(3)' $(STALL_FAULTS)/$(1)/$(2).log; then \
+	  echo "stall-check-fails: $(1) was not caught"; exit 1; fi
+	@echo "stall-check-fails: $(1) was caught, as it must be"
+endef
+
+# Two broken copies of the RTL that the checker must fail: the FFT scaling
+# stage takes the stall an edge late, and the carrier table gate opens on a
+# start under a stall
 stall-check-fails:
-	@rm -rf $(STALL_LATE) && mkdir -p $(STALL_LATE)
-	@cp --parents $(RTL) $(STALL_LATE)
-	cd $(STALL_LATE) && patch -p1 < $(CURDIR)/tests/cases/faults/stall_late.patch
-	$(STALL_ELAB_RUN) $(STALL_LATE)/elab.sv $(addprefix $(STALL_LATE)/,$(RTL))
-	python3 tests/stall/gen_stall_map.py --elab $(STALL_LATE)/elab.sv --out $(STALL_LATE)
-	@{ $(STALL_RUN) $(addprefix $(STALL_LATE)/,$(RTL)) $(STALL_MODELS) $(STALL_LATE)/stall_map.sv $(STALL_CHECK) $(BENCH) \
-	  +test=stalls +seed=1; echo $$? > $(STALL_LATE)/status; } 2>&1 | tee $(STALL_LATE)/stalls.log
-	@if [ "$$(cat $(STALL_LATE)/status)" = 0 ] \
-	  || ! grep -q 'STALL FAIL region 3 gate u_fft.u_scale.u_step_gate open at edge 3 of a stall' $(STALL_LATE)/stalls.log; then \
-	  echo "stall-check-fails: the late hold was not caught"; exit 1; fi
-	@echo "stall-check-fails: the late hold was caught, as it must be"
+	$(call stall_fault,stall_late,stalls,STALL FAIL region 3 gate u_fft.u_scale.u_step_gate open at edge 3 of a stall)
+	$(call stall_fault,stall_open_on_start,stall_control,STALL FAIL region 0 gate u_carrier_nco.u_table_gate open at edge [0-9]* with pass_start raised)
 
 # Hand-off views
 include flow/handoff.mk

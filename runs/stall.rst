@@ -17,67 +17,185 @@ The checker rebuilds the two stall registers from the ports (``~smp_valid``
 while samples are owed, or ``~res_ready``) and compares the model with the
 eight copies at every edge. From the third edge after a request it requires
 every stall-driven enable at 0 and every register behind one of them to keep
-its value. A start, an abort or the core reset opens the gates that clear
-control state even under a stall, as the Stall section of the specification
-says, so at such an edge only registers behind an open gate may move. For
-each stall and region the checker records the edge from which the region
-stays closed until the stall ends, counted from the first edge after the
-fall.
+its value. For each stall and region the checker records the edge from which
+the region stays closed until the stall ends, counted from the first edge
+after the fall.
+
+Clearing gates
+--------------
+
+A start, an abort or the core reset may reach a unit while it is held, and a
+few gates open then so that the unit clears its control state. The map tells
+these gates from the rest by their declarations. It evaluates every
+stall-driven enable in three-valued logic with every stall copy at 1 and
+``scan_mode`` at 0, once for each combination of the core reset
+(``u_clk_reset_sync.reset_stage4``), ``pass_start``
+(``u_sequencer.pass_start_q``) and ``pass_abort``
+(``u_sequencer.pass_abort_q``), and evaluates the next value of every
+register behind the gate in the same way. A gate is a clearing gate when its
+enable is 0 with none of the three raised, opens for at least one of them,
+and then loads every register bit with a constant, with its own value, or
+with a value computed only from registers outside the regions (the settings
+of the pass). Every other stall-driven gate is a hold gate and must stay
+closed through the whole hold. A gate that opens on a start but loads a held
+register from the datapath is a hold gate, and the map says so in a note.
+
+The RTL of releases 1.0 and 1.1 has the same eleven clearing gates:
+
+====== ===================================== ====================== =============
+region gate                                  opened under a stall   register bits
+                                             by
+====== ===================================== ====================== =============
+3      ``u_corner_turn.u_control_gate``      reset, start, abort    47
+3      ``u_fft.u_control_gate``              reset, start, abort    59
+3      ``u_fft.u_stage_1.u_control_gate``    reset, start, abort    10
+3      ``u_fft.u_stage_2.u_control_gate``    reset, start, abort    9
+3      ``u_fft.u_stage_3.u_control_gate``    reset, start, abort    2
+3      ``u_fft.u_stage_4.u_control_gate``    reset, start, abort    2
+3      ``u_fft.u_transpose.u_control_gate``  reset, start, abort    1
+4      ``u_epoch_store.u_control_gate``      reset, start, abort    14
+5      ``u_combiner.u_control_gate``         reset                  190
+5      ``u_combiner.u_cycles_gate``          reset                  32
+7      ``u_detector.u_control_gate``         reset                  49 (1.1), 29
+                                                                    (1.0)
+====== ===================================== ====================== =============
+
+The enables of regions 3 and 4 read ``clear`` (``reset | pass_start |
+pass_abort``) beside ``~hold``. The combiner and the detector clear their
+registers on ``stop`` and on a start as well, but only the reset term of
+their enables bypasses the hold, so a start or an abort waits there for an
+edge at which they are not held. Three registers take a setting at a start:
+``u_fft.round_mask`` and ``u_fft.shift`` (from ``cfg_fft_shift``) and
+``u_epoch_store.last_epoch`` (from ``cfg_epochs``). The other 180 gates are
+hold gates.
+
+At an edge that is held with one of the three raised the checker requires:
+
+* every hold gate closed, as at any held edge
+* each clearing gate open where its enable evaluates to 1, and closed where
+  it evaluates to 0
+* every register word behind an open clearing gate equal to its declared
+  value after the edge
+* no other register changed
+
+A constant bit must match and a kept bit must not change. A bit from the
+settings may change only at the first edge of a run of held edges with the
+same terms raised, because the settings stay still through a pass.
+
+The run lists the clearing gates when it starts, prints the first five runs
+of such edges as it meets them, and ends with the count of these edges by
+term. ``regions.txt`` marks each clearing gate with its terms and gives the
+value of each of its registers after each term, for example
+``u_detector.over_count_q 20 (set to 0 on reset)``.
+
+Netlist and sources
+-------------------
 
 On a netlist the same gates and register bits are found by name
 (``u_x.reg[bit]$_DFF_P_`` and ``u_x.u_gate.u_icg``), and each gate's clock is
-traced through the tree's buffers to its flip-flops. You run the check with
-``make stall-check`` on the RTL and ``make stall-check-netlist`` on the
-routed netlist (``STALL_NETLIST`` names another). ``build/stall/*/regions.txt``
-lists every gate with its registers, and the free gates and registers.
+traced through the tree's buffers to its flip-flops. Each flip-flop takes the
+declared value of its register bit, so the words compared there are single
+bits. You run the check with ``make stall-check`` on the RTL and ``make
+stall-check-netlist`` on the routed netlist (``STALL_NETLIST`` names
+another, and ``STALL_CHAINS`` its scan chain report). ``build/stall/*/regions.txt``
+lists every gate with its registers, and the free gates with theirs.
+
+The netlist form needs the map of the RTL that the netlist was built from.
+``STALL_SOURCE`` names a folder that holds another copy of ``rtl/``, and
+``STALL_BUILD`` keeps its results apart. The runs below on the 1.0 RTL and
+its netlist were made with::
+
+    mkdir -p build/rtl_1_0/rtl
+    for f in rtl/*.sv; do git show 3c0c5aa:$f > build/rtl_1_0/$f; done
+    make stall-check stall-check-netlist STALL_SOURCE=build/rtl_1_0 STALL_BUILD=build/stall_1_0 \
+      STALL_NETLIST=build/prev/eco.v STALL_CHAINS=build/prev/scan_chains.txt
+
+where ``build/prev`` holds copies of ``eco.v`` and ``scan_chains.txt`` of
+the 1.0 database.
 
 Runs
 ----
 
-The figures below are those of ``make signoff`` on a clean checkout of
-commit aec9ae3: the RTL of commit 3c0c5aa, and the netlist ``eco.v`` of
-layout run ``eco-hold3`` after the timing ECO. The same runs on the RTL of
-b81480f and its routed netlist gave the same counts.
-Both seeds of the bench's stalls run were used. Pass 0 drops
-``smp_valid`` and ``res_ready`` at random, and pass 1 holds ``res_ready`` high
-in long stretches. The duty is the share of the cycles from the first owed
-sample group to the edge that takes the last report in which a stall was
-requested.
+``STALL_RUNS`` lists the bench runs that carry the checker. Both seeds of the
+stalls run hold every region at random, but no start, abort or reset meets a
+held edge there. ``stall_control`` holds ``res_ready`` low through most of a
+pass and starts and aborts passes under it, and ``reset_core`` asserts
+``rst_n`` in mid-pass, so these two are run as well. In the stalls runs pass
+0 drops ``smp_valid`` and ``res_ready`` at random, and pass 1 holds
+``res_ready`` high in long stretches. The duty is the share of the cycles
+from the first owed sample group to the edge that takes the last report in
+which a stall was requested.
 
-===================  ======  =======================  ===========  ==========
-sources              seed    stall requested, pass    bench        checker
-                             0 and 1
-===================  ======  =======================  ===========  ==========
-RTL                  1       38.5%, 17.9%             BENCH PASS   STALL PASS
-RTL                  2       38.2%, 18.8%             BENCH PASS   STALL PASS
-routed netlist       1       38.5%, 17.9%             BENCH PASS   STALL PASS
-routed netlist       2       38.2%, 18.8%             BENCH PASS   STALL PASS
-===================  ======  =======================  ===========  ==========
+The figures below come from this change, with the RTL of release 1.1 in
+``rtl/`` and the RTL of commit 3c0c5aa (release 1.0), and with the routed
+netlist ``eco.v`` of the 1.0 database, whose flip-flop counts match those
+recorded for run ``eco-hold3``. No routed netlist of the 1.1 RTL exists yet, so the
+netlist form was not run on 1.1. Every run ended with BENCH PASS and STALL
+PASS.
 
-``make stall-check`` takes about 10 s for both seeds, elaboration included,
-and ``make stall-check-netlist`` about 60 s, 26 s a seed.
+==============  =============  ==============  =============  =====================  ===============  =============
+sources         run            stall           held edges     held with a term       clearing gates   words
+                               requested,      checked        raised (reset, start,  opened (at        compared
+                               pass 0 and 1                   abort)                 edges)
+==============  =============  ==============  =============  =====================  ===============  =============
+RTL 1.1         stalls 1       38.5%, 17.9%    20,920         0                      0                0
+RTL 1.1         stalls 2       38.2%, 18.8%    20,980         0                      0                0
+RTL 1.1         stall_control  81.8%, 0%       36,652         1,275 (0, 451, 824)    10,200 (1,275)   77,775
+RTL 1.1         reset_core     0%, 0%          21             3 (3, 0, 0)            33 (3)           369
+RTL 1.0         reset_core     0%, 0%          21             3 (3, 0, 0)            33 (3)           366
+netlist 1.0     stall_control  81.8%, 0%       36,652         1,275 (0, 451, 824)    10,200 (1,275)   183,600 bits
+netlist 1.0     reset_core     0%, 0%          21             3 (3, 0, 0)            33 (3)           1,185 bits
+==============  =============  ==============  =============  =====================  ===============  =============
+
+The RTL 1.0 runs of stalls and ``stall_control``, and the netlist runs of
+stalls, gave the same figures as the RTL 1.1 rows. The three more words on
+1.1 in ``reset_core`` are ``u_detector.over_count_q``, set to 0 at each of
+the three reset edges. A start or an abort under a stall opens the 8
+clearing gates of regions 3 and 4, and the reset opens all 11.
+
+``make stall-check`` takes about 16 s for the four runs, elaboration
+included, and ``make stall-check-netlist`` about 90 s.
 
 In pass 0 of seed 1 ``smp_valid`` was low with samples owed in 9.1% of the
 cycles and ``res_ready`` low in 31.7% (the bench's own count gives 30% and
-31%). The reports of all four runs are bit-exact. Each run checked 20,920
-(seed 1) or 20,980 (seed 2) held edges and measured 10,712 or 10,774
-stalls. No start, abort or reset met a held edge in these runs. Every gate
-of every region was seen open at least once.
+31%). The reports of all runs are bit-exact. The stalls runs measured 10,712
+(seed 1) or 10,774 (seed 2) stalls. Every gate of every region was seen
+open at least once in each stalls run.
 
-==========================================  =====  ===========  ==============  ===========
-region and units                            gates  register     flip-flops      latest hold
-                                                   bits (RTL)   found by name   (edge after
-                                                                in eco.v        the fall)
-==========================================  =====  ===========  ==============  ===========
-0 sample port, carrier NCO                  7      236          236             3
-1 code generator, correlators 0 to 15       53     1,439        1,439           3
-2 correlators 16 to 31, front-end counters  49     1,325        1,319           3
-3 corner turn, FFT                          28     3,273        3,273           3
-4 epoch store                               6      530          530             3
-5 combiner, lanes 0 to 7                    24     2,812        2,812           3
-6 lanes 8 to 15                             18     2,248        2,248           3
-7 detector                                  6      689          679             3
-==========================================  =====  ===========  ==============  ===========
+Before this change the check skipped the enable check at a held edge with a
+term raised, and let the registers behind any open gate move there:
+
+=================================  =================================  =================================
+``stall_control``, RTL             before                             after
+=================================  =================================  =================================
+held edges checked                 35,377, and 1,275 let through      36,652, with those 1,275
+gates checked at the 1,275 edges   none                               180 closed, 11 against their
+                                                                      declarations
+registers checked there            none                               all, 77,775 words against their
+                                                                      declared values
+=================================  =================================  =================================
+
+Regions
+-------
+
+==========================================  =====  ========  ===========  ==============  ===========
+region and units                            gates  clearing  register     flip-flops      latest hold
+                                                   gates     bits (RTL    found by name   (edge after
+                                                             1.1)         in 1.0 eco.v    the fall)
+==========================================  =====  ========  ===========  ==============  ===========
+0 sample port, carrier NCO                  7      0         236          236             3
+1 code generator, correlators 0 to 15       53     0         1,439        1,439           3
+2 correlators 16 to 31, front-end counters  49     0         1,325        1,319           3
+3 corner turn, FFT                          28     7         3,273        3,273           3
+4 epoch store                               6      1         530          530             3
+5 combiner, lanes 0 to 7                    24     2         2,812        2,812           3
+6 lanes 8 to 15                             18     0         2,248        2,248           3
+7 detector                                  6      1         709          679             3
+==========================================  =====  ========  ===========  ==============  ===========
+
+Region 7 has 689 register bits in the 1.0 RTL. The 20 more in 1.1 are the
+detector's ``over_count_q``, behind ``u_detector.u_control_gate`` with the
+detector's other control registers, cleared on the core reset.
 
 Every flip-flop that a region's gates clock in the netlist is named after one
 of its registers. The 16 bits not found were removed by synthesis because
@@ -92,18 +210,30 @@ seed 1, while the lanes had no word to take.
 Region 7 holds the detector alone. The result port reads copy 7 only to take
 a start, and its output register loads on ``res_ready`` through a free gate,
 as the Stall section of the specification requires. The check counts 17 free
-gates with 1,857 register bits, among them the memory wrappers' capture
-registers, the sequencer and the register file.
+gates with 1,901 register bits in 1.1 (1,861 in 1.0), among them the memory
+wrappers' capture registers, the sequencer and the register file. The 40
+more bits of 1.1 are free:
+
+=================================  ===================================  =====
+register                           gate                                 bits
+=================================  ===================================  =====
+``u_done_handshake.payload_q``     ``u_done_handshake.u_payload_gate``  68 (48
+                                   (``clk``)                            in 1.0)
+``u_apb_regs.over_count_q``        ``u_apb_regs.u_counts_gate``         20
+                                   (``pclk``)
+=================================  ===================================  =====
 
 Late hold
 ---------
 
 ``tests/cases/faults/stall_late.patch`` registers the hold of the FFT's
 scaling stage once more before its step gate. ``make stall-check-fails``
-applies it to a copy of the RTL under ``build/stall/late`` and requires the
-checker to fail there. The map notes the extra register::
+applies it to a copy of the RTL under ``build/stall/faults/stall_late`` and
+requires the checker to fail in the stalls run of seed 1. The map notes the
+extra register, and that the gate can therefore open under a hold::
 
     stall map: note: gate u_fft.u_scale.u_step_gate reads copy 3 through 1 more register(s)
+    stall map: note: gate u_fft.u_scale.u_step_gate may open under a hold with no start, abort or reset raised
 
 and the checker fails at the first stall that meets a step of the FFT::
 
@@ -117,20 +247,57 @@ first fault                      none                          35.551 us
 bench                            BENCH PASS                    BENCH FAIL, reports differ
 ===============================  ============================  =================================
 
-The run takes about 5 s.
+Gate opened by a start
+----------------------
+
+``tests/cases/faults/stall_open_on_start.patch`` lets the carrier NCO's
+table gate open on ``pass_start`` as well (``(~hold & group_valid) |
+pass_start``), so a start under a stall loads the held carrier table and
+sample registers. ``make stall-check-fails`` applies it under
+``build/stall/faults/stall_open_on_start`` and requires the checker to fail
+in ``stall_control``. The map keeps the gate among the hold gates::
+
+    stall map: note: gate u_carrier_nco.u_table_gate opens under a hold on pass_start, but loads u_carrier_nco.cos_q[0] there with pass_start raised, so it is checked as a hold gate
+
+and the checker fails at the first held edge of the first start under a
+stall::
+
+    STALL FAIL region 0 gate u_carrier_nco.u_table_gate open at edge 3606 with pass_start raised at 3.392 us
+
+That stall began before the checker was armed, so the line gives the edge
+count alone.
+
+===============================  ============================  =================================
+``stall_control`` with           checker before this change    checker of this change
+stall_open_on_start.patch
+===============================  ============================  =================================
+checker                          STALL PASS, 1,275 edges let   STALL FAIL, 452 faults
+                                 through
+first fault                      none                          3.392 us
+bench                            BENCH PASS                    BENCH PASS
+===============================  ============================  =================================
+
+The bench does not see the fault, because the next valid group overwrites
+the registers that the start loaded. Both patches are caught on the 1.0 and
+the 1.1 RTL, and ``make stall-check-fails`` takes about 8 s.
 
 Not checked
 -----------
 
-* Only the stalls runs are part of the check. By hand, the checker also
-  passed on the RTL in the bench's ``stall_control``, ``reset_core``,
-  ``reset_apb``, ``apb``, ``detector``, ``reset_edge`` and ``source_rule``
-  runs. ``stall_control`` had 1,275 held edges with a start or abort raised,
-  which is the only test of that case. None of these ran on the netlist.
-* At an edge where a start, abort or reset is raised under a stall the enable
-  check is skipped, and any gate that was open may move its registers. The
-  check does not tell a gate that clears control state from one that should
-  have stayed closed at that edge.
+* By hand, the checker also passed on the 1.1 RTL in the bench's
+  ``reset_apb`` (342 held edges with an abort raised), ``reset_edge`` (one
+  with the reset raised), ``detector`` and ``source_rule`` runs. The
+  ``apb`` run fails its bench on 1.1, because the new register OVER_COUNT
+  answers at 0x068, where the bench expects an unmapped address.
+* The testbench accepts revision 0x01 or 0x02 in ``ID[15:8]``, so that the
+  same bench runs on the 1.0 and the 1.1 RTL and netlists.
+* The three-valued evaluation reads the elaborated expressions and statements
+  of the flat module. An expression it cannot read is taken as unknown and
+  named in a note, which makes its gate a hold gate. None was met in the 1.0
+  or 1.1 RTL.
+* Only the combinations of the three terms are evaluated. A clearing gate
+  that opened on some other signal under a hold would be a hold gate, and
+  fail at run time.
 * The SRAM macros are not registers. Their access gating and contents, the
   free gates and the registers on the free clocks are listed but not held.
 * The netlist runs without cell delays, so glitches on an enable and the

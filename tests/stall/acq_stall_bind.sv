@@ -8,7 +8,7 @@ bind bhola_acq acq_stall_check u_stall_check (
   .res_last       (res_data[39]),
   .samples_owed   (`STALL_SAMPLES_OWED),
   .reset          (`STALL_RESET),
-  .override       (`STALL_OVERRIDE),
+  .sources        (`STALL_SOURCES),
   .copies         (`STALL_COPIES),
   .enables        (`STALL_ENABLES),
   .registers      (`STALL_REGISTERS),

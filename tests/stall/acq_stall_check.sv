@@ -10,7 +10,7 @@ module acq_stall_check
   input logic               res_last,
   input logic               samples_owed,
   input logic               reset,
-  input logic               override,
+  input logic [2:0]         sources,
   input logic [REGIONS-1:0] copies,
   input logic [GATES-1:0]   enables,
   input logic [BITS-1:0]    registers,
@@ -32,7 +32,9 @@ module acq_stall_check
   logic             reset_last = 1'b1;
   logic             port_model = 1'b0;
   logic             hold_last = 1'b0;
-  logic             excused_last = 1'b0;
+  logic [2:0]       sources_last = 3'b000;
+  logic             hold_before = 1'b0;
+  logic [2:0]       sources_before = 3'b000;
   logic             valid_last = 1'b0;
   logic             last_report_last = 1'b0;
   logic [GATES-1:0] enables_last;
@@ -49,7 +51,13 @@ module acq_stall_check
   // Results
   int               faults = 0;
   longint           held_edges = 0;
-  longint           excused_edges = 0;
+  longint           source_edges [3];
+  longint           raised_edges = 0;
+  longint           clearing_edges = 0;
+  longint           clearing_opened = 0;
+  longint           rule_checks = 0;
+  int               source_runs = 0;
+  int               rule_of [int];
   longint           stalls = 0;
   int               longest [REGIONS];
   longint           latencies [REGIONS][1:LONGEST];
@@ -76,6 +84,64 @@ module acq_stall_check
       $display("STALL FAIL %s at %0.3f us", message, $realtime / 1000.0);
     if (faults == 1)
       $error("stall check: %s", message);
+  endtask
+
+  function automatic string source_text(input logic [2:0] raised);
+    string text;
+    text = "";
+    if (raised[2])
+      text = "reset";
+    if (raised[1])
+      text = {text, text != "" ? " and " : "", "pass_start"};
+    if (raised[0])
+      text = {text, text != "" ? " and " : "", "pass_abort"};
+    return text;
+  endfunction
+
+  // Gates that may open at a held edge with these terms raised
+  function automatic logic [GATES-1:0] may_open(input logic [2:0] raised);
+    logic [GATES-1:0] gates;
+    for (int gate = 0; gate < GATES; gate++)
+      gates[gate] = GATE_MAY_OPEN[gate][raised];
+    return gates;
+  endfunction
+
+  // Compare a word of a clearing gate with its declared value after the edge
+  // A bit from the pass settings may change at the first edge of a run of
+  // held edges with the same terms raised only, because the settings stay
+  // still through a pass.
+  task automatic check_rule(input int rule, input bit first, input longint at);
+    int    word;
+    string value;
+    bit    wrong;
+    word = RULE_WORD[rule];
+    value = RULE_VALUE[rule];
+    wrong = 1'b0;
+    for (int bit_index = 0; bit_index < WORD_WIDTH[word]; bit_index++) begin
+      logic now;
+      logic previous;
+      byte  expected;
+      now = registers[WORD_OFFSET[word] + bit_index];
+      previous = registers_last[WORD_OFFSET[word] + bit_index];
+      expected = value[WORD_WIDTH[word] - 1 - bit_index];
+      case (expected)
+        "0": wrong |= now !== 1'b0;
+        "1": wrong |= now !== 1'b1;
+        "k": wrong |= now !== previous;
+        "s": wrong |= !first && now !== previous;
+        default: wrong = 1'b1;
+      endcase
+    end
+    rule_checks++;
+    if (wrong) begin
+      string actual;
+      actual = "";
+      for (int bit_index = WORD_WIDTH[word] - 1; bit_index >= 0; bit_index--)
+        actual = {actual, $sformatf("%b", registers[WORD_OFFSET[word] + bit_index])};
+      fault($sformatf("region %0d register %s is %s after %s with %s raised, its declaration gives %s",
+                      GATE_REGION[WORD_GATE[word]], WORD_NAME[word], actual, edge_text(at),
+                      source_text(RULE_SOURCES[rule]), value));
+    end
   endtask
 
   function automatic bit region_open(input logic [GATES-1:0] gate_enables, input int region);
@@ -116,6 +182,19 @@ module acq_stall_check
     end
     if (connected_bits != BITS)
       fault($sformatf("%0d register bits connected, the map lists %0d", connected_bits, BITS));
+
+    // List the gates that a start, an abort or the reset may open under a hold
+    $display("stall check: %0d hold gates stay closed through every hold, %0d clearing gates may open at a held edge with a start, abort or reset",
+             GATES - CLEARING, CLEARING);
+    for (int gate = 0; gate < GATES; gate++)
+      if (GATE_MAY_OPEN[gate] != '0)
+        $display("stall check: region %0d clearing gate %s opens on %s", GATE_REGION[gate], GATE_NAME[gate],
+                 GATE_SOURCES[gate]);
+    for (int rule = 0; rule < RULES; rule++)
+      if (RULE_WORD[rule] >= 0)
+        rule_of[RULE_WORD[rule] * 8 + RULE_SOURCES[rule]] = rule;
+    for (int source = 0; source < 3; source++)
+      source_edges[source] = 0;
   end
 
   always @(negedge clk) begin
@@ -146,16 +225,36 @@ module acq_stall_check
           fault($sformatf("copy %0d is %b at %s, the ports give %b", region, copies[region],
                           edge_text(edge_count), copy_now));
 
-      // Check that no register moved at a held edge
-      // A start, an abort or the reset opens some gates through a stall on
-      // purpose, so the registers behind a gate that was open may move then.
+      // Check the words of every clearing gate that a start, an abort or the reset opened
+      if (hold_last && sources_last != 3'b000) begin
+        bit first;
+        bit opened;
+        first = !(hold_before && sources_before == sources_last);
+        opened = 1'b0;
+        for (int gate = 0; gate < GATES; gate++)
+          if (GATE_MAY_OPEN[gate][sources_last] && enables_last[gate] === 1'b1) begin
+            clearing_opened++;
+            opened = 1'b1;
+          end
+        clearing_edges += longint'(opened);
+        for (int word = 0; word < WORDS; word++)
+          if (GATE_MAY_OPEN[WORD_GATE[word]][sources_last] && enables_last[WORD_GATE[word]] === 1'b1) begin
+            if (rule_of.exists(word * 8 + sources_last))
+              check_rule(rule_of[word * 8 + sources_last], first, edge_count);
+            else
+              fault($sformatf("region %0d register %s has no declared value with %s raised",
+                              GATE_REGION[WORD_GATE[word]], WORD_NAME[word], source_text(sources_last)));
+          end
+      end
+
+      // Check that no other register moved at a held edge
       if (hold_last && registers !== registers_last) begin
         for (int bit_index = 0; bit_index < BITS; bit_index++)
           moved[bit_index] = registers[bit_index] !== registers_last[bit_index];
         for (int word = 0; word < WORDS; word++) begin
           if (!word_moved(word))
             continue;
-          if (excused_last && enables_last[WORD_GATE[word]] === 1'b1)
+          if (GATE_MAY_OPEN[WORD_GATE[word]][sources_last] && enables_last[WORD_GATE[word]] === 1'b1)
             continue;
           fault($sformatf("region %0d register %s changed at %s", GATE_REGION[WORD_GATE[word]],
                           WORD_NAME[word], edge_text(edge_count)));
@@ -168,17 +267,32 @@ module acq_stall_check
         if ((registers & region_registers[region]) !== (registers_last & region_registers[region]))
           active_edges[region]++;
 
-      if (hold_last && !excused_last)
+      if (hold_last) begin
         held_edges++;
-      if (hold_last && excused_last)
-        excused_edges++;
+        raised_edges += longint'(sources_last != 3'b000);
+        for (int source = 0; source < 3; source++)
+          source_edges[source] += longint'(sources_last[2 - source]);
+      end
 
-      // Check that every gate is closed for the next edge if it is held
-      if (copy_now && !override) begin
-        for (int gate = 0; gate < GATES; gate++)
-          if (enables[gate] !== 1'b0)
-            fault($sformatf("region %0d gate %s open at %s", GATE_REGION[gate], GATE_NAME[gate],
-                            edge_text(edge_count + 1)));
+      // Check every gate for the next edge if it is held
+      // A hold gate must be closed. A clearing gate must be open where its
+      // declaration opens it and closed where it closes it.
+      if (copy_now) begin
+        if (sources != 3'b000 && !(hold_last && sources_last == sources)) begin
+          source_runs++;
+          if (source_runs <= 5)
+            $display("stall check: edge %0d is held with %s raised, %0d clearing gates may open",
+                     edge_count + 1, source_text(sources), $countones(may_open(sources)));
+        end
+        for (int gate = 0; gate < GATES; gate++) begin
+          if (!GATE_MAY_OPEN[gate][sources] && enables[gate] !== 1'b0)
+            fault($sformatf("region %0d gate %s open at %s%s", GATE_REGION[gate], GATE_NAME[gate],
+                            edge_text(edge_count + 1),
+                            sources != 3'b000 ? {" with ", source_text(sources), " raised"} : ""));
+          else if (GATE_OPENS[gate][sources] && enables[gate] !== 1'b1)
+            fault($sformatf("region %0d clearing gate %s closed at %s, where %s opens it",
+                            GATE_REGION[gate], GATE_NAME[gate], edge_text(edge_count + 1), source_text(sources)));
+        end
       end
 
       // Follow each stall from its first edge to the last edge it holds
@@ -191,9 +305,9 @@ module acq_stall_check
       end
       if (measuring && !request && request_last)
         hold_end = edge_count + 1;
-      if (measuring && !(override && copy_now))
+      if (measuring)
         for (int region = 0; region < REGIONS; region++)
-          if (region_open(enables, region))
+          if (region_open(enables & ~(copy_now ? may_open(sources) : '0), region))
             last_open[region] = edge_count + 1;
       if (measuring && hold_end == edge_count + 1) begin
         stalls++;
@@ -238,8 +352,10 @@ module acq_stall_check
     owed_last = samples_owed;
     reset_last = reset;
     port_model = port_now;
+    hold_before = hold_last;
+    sources_before = sources_last;
     hold_last = copy_now;
-    excused_last = override;
+    sources_last = sources;
     valid_last = res_valid;
     last_report_last = res_last;
     enables_last = enables;
@@ -264,8 +380,10 @@ module acq_stall_check
     for (int gate = 0; gate < GATES; gate++)
       if (!seen_open[gate])
         $display("stall check: gate %s (region %0d) never opened", GATE_NAME[gate], GATE_REGION[gate]);
-    $display("stall check: %0d held edges checked, %0d more held edges with a start, abort or reset let through",
-             held_edges, excused_edges);
+    $display("stall check: %0d held edges checked, %0d of them with a start, abort or reset raised (reset %0d, pass_start %0d, pass_abort %0d)",
+             held_edges, raised_edges, source_edges[0], source_edges[1], source_edges[2]);
+    $display("stall check: at those edges the hold gates were checked closed, the clearing gates opened %0d times at %0d edges, and %0d register words were compared with their declared values",
+             clearing_opened, clearing_edges, rule_checks);
     if (faults == 0 && armed && stalls > 0)
       $display("STALL PASS");
     else
