@@ -22,7 +22,7 @@ STAGE = python3 scripts/run_stage.py
 FLOW_INPUTS = flow/settings.tcl flow/common.tcl tools/pnr_hooks.tcl $(SDC)
 
 .PHONY: all synth units floorplan place checks clock-tree route eco-parasitics eco gds report picture picture-routed equiv early floorplan-check ci-flow clean-flow \
-	function model-test xcheck xcheck-fails xcheck-netlist runs-picture signoff
+	function model-test xcheck xcheck-fails xcheck-netlist runs-picture signoff-1.0
 all: place
 
 # Synthesis, from a copy of the RTL that the equivalence check reads too
@@ -103,10 +103,10 @@ gds: stage-eco
 	  klayout -zz -r scripts/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_RESULTS)/eco.def \
 	  -rd out_file=$(FLOW_RESULTS)/eco.gds -rd lefs="$(GDS_LEFS)" -rd srams="$(GDS_SRAMS)"
 
-# Whole sign-off on the layout after the ECO, then the project's own checks
+# Whole sign-off of release 1.0 on its layout after the timing ECO, then the project's own checks
 SIGNOFF_ARGS ?=
 
-signoff: gds
+signoff-1.0: gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) xcheck xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff
 	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
@@ -324,3 +324,6 @@ stall-check-fails:
 
 # Hand-off views
 include flow/handoff.mk
+
+# Release 1.1
+include eco/eco.mk
