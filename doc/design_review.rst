@@ -157,3 +157,81 @@ named by their plusargs (``test=stalls`` is ``tb/bhola_acq_tb.sv`` run with
        100 ps, 1.041 ns and 9.51 ns after the edge that takes the fourth
        report, with the transfer, DONE, the IRQ_STATUS bit and ``irq``
        checked at each, and a bit-exact pass after the reset.
+   * - DR-16
+     - A START written while a pass ends had no specified outcome, and the
+       sequencer's wait for the done crossing in its CHECK state was never
+       reached by a test.
+     - minor
+     - The interface states the outcome: refused as START while BUSY, or
+       held until the ending pass's DONE event has reached the register
+       file and then accepted.
+     - ``test=reset_edge``: START at 13 offsets from 60 ns before to 30 ns
+       after the edge that takes the fourth report, both outcomes seen, and
+       the wait in CHECK covered.
+
+Change 1.1
+----------
+
+The over-threshold count of release 1.1 was reviewed as a change made on
+the released 1.0 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - ECO-1
+     - The 1.0 netlist is flat, so splicing in resynthesized detector,
+       register file, done crossing and top would remove about 4,500 frozen
+       cells with their repair and tree cells, and break chain 7.
+     - serious
+     - The edit works at the level of cell instances. Every 1.0 cell is
+       kept, and only the synthesized added logic (``eco/over_count_delta.sv``)
+       is placed and joined to 1.0 nets. A fresh synthesis of the 1.1 RTL
+       is only the reference of the equivalence checks.
+     - Sign-off's ``frozen`` check of release 1.1 against the 1.0 DEF, with
+       no exception: cells_removed 0, cells_moved 0, cells_resized 0.
+       ``equiv`` and ``rtl`` on the final netlist.
+   * - ECO-2
+     - ``flow/eco.tcl`` run again would let resized cells legalize, remove
+       buffers, and overwrite the names that the 1.0 configuration reads.
+     - serious
+     - The repair of 1.1 is a script of its own (``eco/repair.tcl``). The
+       1.0 cells are kept as they are, only added cells are sized, no
+       buffer is removed, and the results go to ``build/eco/results``.
+     - The ``frozen`` check, the script's own check that no 1.0 cell moved
+       or changed, and the 1.0 DEF's checksum after the 1.1 build.
+   * - ECO-3
+     - A thirteenth bench run would break the bench's limit of twelve.
+     - serious
+     - The new cases go into the detector run.
+     - ``test=detector`` with the cases ``count_all``, ``count_cell``,
+       ``count_above`` and ``count_abort``, in the bench check of the whole
+       run.
+   * - ECO-4
+     - The compare, the popcount and a 20-bit add in one cycle, on cells
+       in scattered free sites, next to the NCO's +36.7 ps at SS.
+     - minor
+     - The count adds the registered found flags, through a registered sum
+       and a registered carry between its low and high bits.
+     - The slack of the count's paths at SS in sign-off's timing of 1.1.
+   * - ECO-5
+     - A threshold of 65,535 lies above the largest magnitude (45,056), so
+       it tests only a count of zero and the top bits never switch.
+     - minor
+     - A threshold of 0 with S = 1,800, a threshold equal to a known
+       magnitude and one above it.
+     - ``test=detector``: ``count_all`` (921,600), ``count_cell`` and
+       ``count_above`` (7,871 and 7,666), ``count_abort`` (66,560 after an
+       aborted pass). Together the figures set every bit of the count.
+   * - ECO-6
+     - A 1.0 part answers 0x068 with an error, and software can't tell the
+       parts apart.
+     - minor
+     - The ID version field is 0x02.
+     - ``test=apb`` reads ID and OVER_COUNT, and every run checks the
+       version at start.

@@ -69,7 +69,8 @@ Registers
 offset   name                type  reset         content
 =======  ==================  ====  ============  ================================
 0x000    ID                  RO    see below     bits 31:16 0x4143, 15:8 version
-                                                 0x01, 7:0 LANES
+                                                 0x02 (0x01 in release 1.0),
+                                                 7:0 LANES
 0x004    CONTROL             WO    0             bit 0 START, bit 1 ABORT (write
                                                  1 to act; reads 0)
 0x008    STATUS              RO    0             bit 0 BUSY, 1 DONE, 2
@@ -94,6 +95,10 @@ offset   name                type  reset         content
                                                  the code write
 0x060    COMBINE_CYCLES      RO    0             cycles of the last combine phase
 0x064    PASS_COUNT          RO    0             passes started since ``rst_n``
+0x068    OVER_COUNT          RO    0             bits 19:0, cells of the last pass
+                                                 that ended with DONE whose
+                                                 magnitude met THRESHOLD (from
+                                                 version 0x02)
 =======  ==================  ====  ============  ================================
 
 Unused bits read 0 and ignore writes. The PRIMARY_LENGTH reset value 1023 is
@@ -123,7 +128,15 @@ START_ERROR and ABORTED, sets BUSY and starts the pass with the register
 values of that moment.
 
 When the fourth report of a pass has been taken, BUSY falls, DONE rises and
-the DONE event is set. COMBINE_CYCLES then holds the pass's combine phase.
+the DONE event is set. COMBINE_CYCLES then holds the pass's combine phase,
+and OVER_COUNT the number of the pass's cells that set FOUND, that is whose
+magnitude M met M >= THRESHOLD. A pass has at most 32 x 16 x 1,800 = 921,600
+cells, so the count never wraps. OVER_COUNT changes only with the DONE event,
+as COMBINE_CYCLES does: an aborted pass, a refused start and a pass ended by
+``rst_n`` without DONE leave it as it was, and ``presetn`` clears it. A write
+to it is ignored and completes without error, as for the other read-only
+registers. A part of release 1.0 (ID version 0x01) answers 0x068 with
+``apb_pslverr``, so software reads ID first.
 
 A write of 1 to CONTROL.ABORT while a pass runs ends the pass. No further
 sample is accepted, reports not yet in the result port's output register are
@@ -142,6 +155,23 @@ CODE_DATA_HI write while BUSY              refused with ``apb_pslverr``; the
                                            memory and CODE_ADDR are unchanged
 START while BUSY                           refused as above; the running pass
                                            goes on
+START in the last cycles of a pass         if the request reaches the ``clk``
+                                           side before the edge that takes the
+                                           fourth report, it is refused as
+                                           START while BUSY and the pass ends
+                                           with DONE. Otherwise the write is
+                                           held with wait states until the
+                                           pass's DONE event has reached the
+                                           register file (IRQ_STATUS DONE set,
+                                           COMBINE_CYCLES, PASS_COUNT and
+                                           OVER_COUNT of the ending pass), and
+                                           the start is then accepted. Exactly
+                                           one of the two happens. A write
+                                           whose first access edge comes three
+                                           ``pclk`` cycles or more before that
+                                           edge is refused, one at or after it
+                                           is accepted, and between the two
+                                           the outcome is free
 configuration write while BUSY             takes effect at the next start only
 ABORT in the cycle the pass ends           either the pass ends normally (DONE)
                                            or it is aborted (ABORTED); the order
@@ -163,8 +193,9 @@ the fourth report                          normal end, however soon after that
                                            ``presetn`` stays high. STATUS reads
                                            DONE 1 and BUSY 0, the DONE bit of
                                            IRQ_STATUS is set and ``irq`` rises
-                                           if enabled. COMBINE_CYCLES holds the
-                                           pass's figure and PASS_COUNT reads 0
+                                           if enabled. COMBINE_CYCLES and
+                                           OVER_COUNT hold the pass's figures
+                                           and PASS_COUNT reads 0
 ``rst_n`` low during a code write          the APB write completes with
                                            ``apb_pslverr``; the word may or may
                                            not have been written

@@ -257,6 +257,17 @@ ranks higher, and both are kept. When more than four candidates tie, the
 first four in that order are kept. Because the order depends on L, the model
 takes L as a parameter.
 
+The detector also counts the candidates of the pass (release 1.1). The
+count is OVER_COUNT of the register map, at most 32 x 16 x 1,800 = 921,600,
+so it never wraps in its 20 bits. It adds the registered FOUND flags of the
+cells taken, not the compare itself. The flags of a cycle are summed into a
+3-bit register, that sum goes into the low four bits of the count, and their
+carry reaches the high sixteen bits through a register of its own. No path
+therefore holds the compare, the sum and a 20-bit add, and the count is
+complete two edges after the last cell, long before the done event carries
+it to ``pclk``. An accepted start clears the count, and the stall holds it
+with the detector's other registers.
+
 Two hypotheses whose E-chip windows are equal, or complementary, give equal
 magnitudes, unless a sum saturates (sat16 gives 32,767 where the complement
 gives -32,768). This happens for a few E5 pilot codes whose characteristic
