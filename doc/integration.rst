@@ -15,6 +15,23 @@ parasitics), which passed the whole sign-off of commit aec9ae3, and from the
 views that ``make handoff`` built from it. The run record "Hand-off views of
 run eco-hold3" describes those views.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the OVER_COUNT register (ID version 0x02) and changes
+nothing that the chip sees at the block's edge. It was made as an ECO on the
+released 1.0 layout: every 1.0 cell stayed where it was, and 231 cells were
+added in free sites. The die, the pins, their order and the abstract's pins
+and obstructions are those of 1.0, so a floorplan and a top-level route made
+for 1.0 stand. The timing views were written again from the 1.1 layout, and
+the run record "Release 1.1" compares each of them with 1.0's, port group by
+port group. Take the 1.1 views from ``build/eco/handoff/`` (``make
+eco-handoff``), and the 1.0 ones from ``build/flow/bhola_acq/handoff/``
+(``make handoff``, or a checkout of tag ``v1.0``).
+
+Software tells the releases apart by ID[15:8]. A 1.0 part answers a read of
+0x068 with ``apb_pslverr``.
+
 Placement and pins
 ------------------
 

@@ -290,6 +290,55 @@ chain clock flops  inverters on path output   bits compared
 
 The testbench has not been run in Verilator.
 
+Release 1.1 as an ECO
+---------------------
+
+Release 1.1 adds the over-threshold count to the released 1.0 layout, not by
+a new layout. ``make eco-gds`` first rebuilds 1.0 to its timing ECO and
+checks the checksum of ``eco.def`` against the released one
+(``eco-start-check``). The steps after it write only under
+``build/eco``, so the 1.0 database and the files that the 1.0 sign-off
+configuration reads stay as they are.
+
+``make eco-source`` applies ``eco/over_count.patch`` to a copy of the RTL,
+bench, model and cases in ``build/eco/source``, and ``make eco-synth``
+synthesizes that RTL as the reference of the equivalence checks. The
+layout's own change is the added logic alone. ``eco/over_count_delta.sv``
+states it in terms of the 1.0 registers, ports and nets that it reads: the
+found flags, ``new_step`` and ``pass_start_q`` in the core, the done
+crossing's state, the APB register file's state, the APB ports, the D inputs
+of ``prdata_q[19:0]`` and ``pslverr_q``, and the two reset nets behind the
+scan bypass. ``make eco-delta`` synthesizes it, for a period of 650 ps
+because its cells are spread over free sites, and ``eco/gen_edit.py`` turns
+the netlist into a script of cell instances. Each of its flops becomes a
+scan flop and takes the name that the fresh 1.1 synthesis gives the
+register.
+
+``eco/edit.tcl`` opens ``14_eco.odb``, removes the fill and adds the cells.
+The new D nets of ``prdata_q`` and ``pslverr_q`` replace their old ones, and
+the old nets feed the added gates. The three register groups are seeded
+beside the 1.0 registers that they extend: the detector's count beside the
+found flags, and the done crossing's new payload flops together with
+OVER_COUNT beside COMBINE_CYCLES, because the paths from ``clk`` to ``pclk``
+are bounded to one ``clk`` period. The gates are seeded at the middle of the
+pins that they join, and detailed placement legalizes the new cells with
+every 1.0 cell locked. Each new flop then joins the leaf net of its clock
+gate's tree and the scan enable net of the nearest 1.0 scan flop. Each group
+enters a chain of its own clock at the link where the detour is shortest,
+through the link's hold cells. The script stops if any 1.0 cell moved,
+changed or went away, and routes only the nets whose pins changed.
+
+``make eco-edit-parasitics`` has sign-off extract the edited layout, and
+``eco/repair.tcl`` repairs slew, capacitance, setup and hold on those
+parasitics, as ``flow/eco.tcl`` does for 1.0. The 1.0 cells are set
+``dont_touch`` for the repair, so only the added cells are sized, no buffer
+is removed, and new buffers are legalized with every other cell locked. It
+writes ``16_repair.odb``, ``final.def``, ``final.v`` and ``final.spef``, and
+``make eco-gds`` streams ``final.gds``. ``signoff/bhola_acq-1.1.toml`` signs
+that layout off with the same locked limits and a ``[frozen]`` table that
+holds ports, pins, pin order, outline and placement to the 1.0 DEF with no
+exception.
+
 Results at placement
 --------------------
 

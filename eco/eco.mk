@@ -98,7 +98,7 @@ ECO_STALL_VARS = STALL_SOURCE=$(ECO_SOURCE) BENCH="$(ECO_BENCH)" STALL_BUILD=$(E
 	STALL_PLUSARGS=+cases=$(ECO_SOURCE)/tests/cases
 ECO_HANDOFF_VARS = HANDOFF_ODB=$(ECO_RESULTS)/16_repair.odb HANDOFF_DEF=$(ECO_RESULTS)/final.def \
 	HANDOFF_NETLIST=$(ECO_RESULTS)/final.v HANDOFF_SPEF=$(ECO_RESULTS)/final.spef HANDOFF_GDS=$(ECO_RESULTS)/final.gds \
-	HANDOFF=$(ECO_BUILD)/handoff HANDOFF_WORK=$(ECO_BUILD)/handoff_work HANDOFF_BUILT_BY=eco-gds STAMPS=$(ECO_STAMPS)
+	HANDOFF=$(ECO_BUILD)/handoff HANDOFF_WORK=$(ECO_BUILD)/handoff_work HANDOFF_BUILT_BY=eco-gds HANDOFF_STAMPS=$(ECO_STAMPS) HANDOFF_LOGS=$(ECO_LOGS)
 
 .PHONY: eco-xcheck eco-xcheck-netlist eco-scan-shift eco-stall-check eco-stall-check-netlist eco-stall-check-fails \
 	eco-vt-check eco-clock-check eco-floorplan-check eco-handoff release-compare eco-checks signoff
@@ -149,3 +149,16 @@ eco-checks: eco-xcheck eco-xcheck-netlist eco-scan-shift eco-stall-check eco-sta
 signoff: eco-gds
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) eco-checks
+
+# Pictures of the 1.1 layout and of the cells that the change added
+.PHONY: eco-picture eco-runs-picture
+
+eco-picture: eco-gds
+	python3 eco/picture.py --start $(FLOW_RESULTS)/eco.def --final $(ECO_RESULTS)/final.def \
+	  --added $(ECO_REPORTS)/edit_cells.txt --out $(ECO_REPORTS)/eco_area.png
+	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(ECO_RESULTS) FLOW_REPORTS=$(ECO_REPORTS) PICTURE_STAGE=final \
+	  openroad -no_splash -exit flow/picture.tcl
+
+eco-runs-picture: eco-picture
+	convert $(ECO_REPORTS)/eco_area.png -resize 600x -colors 64 runs/eco_area.png
+	convert $(ECO_REPORTS)/final.png -resize 600x -colors 64 runs/routed.png

@@ -14,6 +14,8 @@ HANDOFF_GDS = $(FLOW_RESULTS)/$(HANDOFF_FILES).gds
 
 HANDOFF = $(FLOW_BUILD)/handoff
 HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
+HANDOFF_STAMPS = $(STAMPS)
+HANDOFF_LOGS = $(LOGS)
 VIEW_SDC_DIR = $(HANDOFF_WORK)/constraints
 HANDOFF_VIEWS = handoff-func-ss handoff-func-ff handoff-shift-ss handoff-shift-ff
 
@@ -48,7 +50,7 @@ handoff-spef: $(HANDOFF_BUILT_BY)
 handoff-abstract: $(HANDOFF_BUILT_BY)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  $(STAGE) --name handoff-abstract --stamp $(STAMPS)/handoff-abstract --log $(LOGS)/handoff-abstract.log \
+	  $(STAGE) --name handoff-abstract --stamp $(HANDOFF_STAMPS)/handoff-abstract --log $(HANDOFF_LOGS)/handoff-abstract.log \
 	  --inputs flow/handoff.tcl flow/corners.tcl flow/settings.tcl flow/common.tcl $(HANDOFF_ODB) $(HANDOFF_SPEF) $(SDC) \
 	  --env HANDOFF_DIR HANDOFF_WORK HANDOFF_ODB HANDOFF_SPEF \
 	  --outputs $(HANDOFF_WORK)/$(DESIGN)_blocked.lef $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc \
@@ -84,7 +86,7 @@ $(HANDOFF_VIEWS): handoff-%: $(HANDOFF_BUILT_BY) $(VIEW_SDC_DIR)/$(DESIGN)_func.
 	@mkdir -p $(HANDOFF)
 	@HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(VIEW_MODE) HANDOFF_CORNER=$(VIEW_CORNER) \
 	  HANDOFF_SDC=$(VIEW_SDC_DIR)/$(DESIGN)_$(VIEW_MODE).sdc HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	  $(STAGE) --name $@ --stamp $(STAMPS)/$@ --log $(LOGS)/$@.log \
+	  $(STAGE) --name $@ --stamp $(HANDOFF_STAMPS)/$@ --log $(HANDOFF_LOGS)/$@.log \
 	  --inputs flow/handoff_corner.tcl flow/handoff_common.tcl flow/settings.tcl $(HANDOFF_ODB) $(HANDOFF_SPEF) \
 	  $(VIEW_SDC_DIR)/$(DESIGN)_$(VIEW_MODE).sdc $(VIEW_SDC_DIR)/$(DESIGN)_common.sdc \
 	  --env HANDOFF_DIR HANDOFF_MODE HANDOFF_CORNER HANDOFF_SDC HANDOFF_ODB HANDOFF_SPEF \

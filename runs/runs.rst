@@ -189,3 +189,16 @@ between commits and are kept for the decision they supported.
      - 53,341 (49,744 placed)
      - 40,104
      - :doc:`signoff`, :doc:`eco`, :doc:`closure`
+   * - ``eco-1.1``
+     - 1.1 (``eco/over_count.patch``)
+     - the 1.0 layout of ``eco-hold3`` rebuilt, 230 cells added by the edit,
+       repair on sign-off's parasitics, GDS and whole sign-off from a clean
+       checkout
+     - +36.1 in the repair (+36.7 at sign-off, new paths +133.0)
+     - 0
+     - +1.6 at FF, 1 hold cell added (+1.6 at sign-off, new paths +5.3)
+     - 0
+     - 0
+     - 53,572 (231 added to 1.0's 53,341)
+     - 40,104
+     - :doc:`eco_1_1`, :doc:`signoff`, :doc:`closure`

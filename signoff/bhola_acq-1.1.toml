@@ -111,6 +111,12 @@ command = "make eco-stall-check"
 says = "STALL FAIL"
 
 [[fault]]
+name = "stall_open_on_start"
+patch = "tests/cases/faults/stall_open_on_start.patch"
+command = "make eco-stall-check"
+says = "STALL FAIL"
+
+[[fault]]
 name = "lane_no_saturation"
 patch = "tests/cases/faults/lane_no_saturation.patch"
 build = "make eco-source"
