@@ -29,6 +29,12 @@ port group. Take the 1.1 views from ``build/eco/handoff/`` (``make
 eco-handoff``), and the 1.0 ones from ``build/flow/bhola_acq/handoff/``
 (``make handoff``, or a checkout of tag ``v1.0``).
 
+The APB inputs are the one place where the 1.1 views differ from 1.0's by
+more than a few picoseconds. The OVER_COUNT decode reads ``apb_paddr``,
+``apb_psel``, ``apb_penable`` and ``apb_pwrite`` through fewer gates than the
+1.0 read path, so they now ask for up to 18 ps of hold after ``pclk`` at FF,
+where 1.0 asked for none. An APB master holds them for the whole access.
+
 Software tells the releases apart by ID[15:8]. A 1.0 part answers a read of
 0x068 with ``apb_pslverr``.
 

@@ -93,6 +93,67 @@ SRAM pin edges they cover: seed 4 reads bank 7's pin edge, which the seeds
 tried at the last sign-off missed, and the three runs together read every
 SRAM pin edge. LVS traced every pin and port with the SRAMs as black boxes.
 
+DRC windows of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of release 1.1 ran the deck with the default seed and
+found no marker in its 90 windows. The stock rules gave 45,822 markers there,
+which the deck counts and does not judge. Three more runs of ``--only drc``
+on the 1.1 layout, with seeds 19906, 25439 and 171837, found no marker
+either (42,695, 44,788 and 44,409 markers in stock rules). The deck draws
+its windows weighted by the signal wires in each, so the windows at the
+block's pins, where few wires run, are seldom drawn: the default seed and
+seeds 4 and 5 read 3 of the 14 windows that hold pins. These three seeds
+were chosen so that together they read all 14, and every SRAM pin edge as
+well (``scripts/drc_windows.py --pins``, one ``--drc`` for each run)::
+
+    drc windows: 10 of 10 SRAM pin edges read
+    drc windows: 14 of 14 pin windows read
+
+=====  ========  =====  ==================================================  =====================
+edge   window    pins   ports                                               read by seed
+=====  ========  =====  ==================================================  =====================
+east   (24, 16)  41     res_data[16:26] res_data[29:33] res_data[35] re...  19906
+east   (24, 15)  19     res_data[6:15] res_data[27:28] res_data[34] res...  25439
+east   (24, 14)  6      res_data[0:5]                                       171837
+north  (2, 17)   6      scan_in[2:7]                                        171837
+north  (3, 17)   9      apb_pwdata[23:31]                                   25439
+north  (4, 17)   23     apb_prdata[16:31] apb_pwdata[16:22]                 19906, 25439, 171837
+north  (5, 17)   8      apb_prdata[14:15] apb_pwdata[8] apb_pwdata[11:15]   19906, 25439, 171837
+north  (6, 17)   21     apb_prdata[1] apb_prdata[3] apb_prdata[5:9] apb...  25439, 171837
+north  (7, 17)   26     apb_paddr[0:11] apb_penable apb_prdata[0] apb_p...  19906
+north  (8, 17)   1      clk                                                 19906, 25439, 171837
+north  (12, 17)  8      scan_out[0:7]                                       171837
+north  (24, 17)  2      scan_in[0:1]                                        25439
+west   (0, 13)   31     smp_data[0:8] smp_data[10:31]                       171837
+west   (0, 12)   3      smp_data[9] smp_ready smp_valid                     19906
+=====  ========  =====  ==================================================  =====================
+
+Windows read by the three runs together, north at the top::
+
+    ..#########.#...........#
+    #.#.#####.#..#.#.##..#..#
+    ......########.#.##.....#
+    ..###...####.##.#.#.....#
+    ##.####.############..#..
+    #.###.###.##########.....
+    .#.######.####.#.#####...
+    .######.#.###.######.....
+    ##.#####.####.#####..#...
+    ##.#.......##...##.......
+    .##...#.........#........
+    .....##....##....#...#...
+    .#..#.#....#....##.......
+    ...........#.............
+    .#..........##...........
+    .#.........#....##.#...#.
+    .......#...##...#.......#
+    .#........###..###.......
+
+The windows depend on the wiring, so a seed reads other windows on another
+layout. The three seeds were found on the 1.0 layout and read the same pin
+windows on the 1.1 layout, as the maps above, made from the 1.1 runs, show.
+
 IR drop and power
 -----------------
 

@@ -249,3 +249,60 @@ What was not checked
   the opened supply tracks are checked only against their own rules.
 * The SRAMs have a typical view only, so any figure through them is an
   estimate. No port path in the comparison passes through an SRAM.
+
+Release 1.1
+-----------
+
+``make eco-handoff`` wrote the views of release 1.1 from ``16_repair.odb``
+of run ``eco-1.1`` into ``build/eco/handoff``, and ``make release-compare``
+compared them with the 1.0 views that ``make handoff`` wrote from the
+rebuilt 1.0 database (``scripts/compare_releases.py``, report in
+``build/eco/reports/release_compare.txt``). Sizes in bytes:
+
+========================== =========== ===========
+view                       1.0         1.1
+========================== =========== ===========
+``bhola_acq.gds``          107,161,662 107,521,774
+``bhola_acq.lef``          35,242      35,242
+``bhola_acq.v``            7,532,930   7,578,310
+``bhola_acq_func_ss.lib``  534,390     533,516
+``bhola_acq_func_ff.lib``  539,562     539,305
+``bhola_acq_shift_ss.lib`` 560,143     559,367
+``bhola_acq_shift_ff.lib`` 564,642     564,461
+``bhola_acq_ss.spef``      62,254,401  62,861,517
+``bhola_acq_func.sdc``     88,277      87,821
+``bhola_acq_shift.sdc``    92,380      91,936
+========================== =========== ===========
+
+The abstract is the same::
+
+    abstract: size unchanged, 241.218 by 173.61 um
+    abstract: pins unchanged (206 pins)
+    abstract: obstructions unchanged (32 rectangles on 13 layers)
+
+No view gained or lost an arc. The largest change of any table in each
+port group, in ps, with its arc:
+
+=================  ======  ======  ======  ======  =====================================================
+group              func    func    shift   shift   arc of the largest change
+                   SS      FF      SS      FF
+=================  ======  ======  ======  ======  =====================================================
+sample             +0.29   +0.15   +0.29   +0.15   ``smp_ready`` from ``rst_n``, fall
+result             +4.26   +2.34   +4.26   +2.34   ``res_valid`` from ``rst_n``, fall
+APB                +49.38  +32.91  +46.80  +30.93  hold of ``apb_paddr[8]`` to ``pclk``
+scan               +0.85   +0.47   +25.82  +12.56  setup of ``scan_en`` to ``pclk`` (shift)
+clocks and resets  +34.98  +16.15  +34.60  +20.04  ``pclk`` minimum period; setup of ``presetn``
+=================  ======  ======  ======  ======  =====================================================
+
+The changes at the APB inputs are the change itself. The OVER_COUNT and ID
+decode reads ``apb_paddr``, ``apb_psel``, ``apb_penable`` and ``apb_pwrite``
+after their input buffers and reaches ``prdata_q`` through fewer gates than
+the 1.0 read path, so these inputs now ask for hold: ``apb_paddr[8]`` needs
++8.6 to +18.1 ps after ``pclk`` at FF, where 1.0 needed -17.4 to -9.2 ps.
+An APB master holds the address and controls for the whole access, and the
+block meets its own budget (minimum input delay 0) with +5.1 ps of hold at
+FF. The ``pclk`` minimum period comes from the new OVER_COUNT paths and
+stays far below 10 ns, and the ``scan_en`` setup to ``pclk`` grew with the
+20 new scan flops on ``pclk``, within the 5 ns shift budget. Each 1.1 view
+matches the 1.1 block's own setup and hold slack within 0.4 ps on the ports
+of the table above, never optimistic (``build/eco/handoff_work/compare.rst``).
