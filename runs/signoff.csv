@@ -13,3 +13,17 @@ bhola_acq,setup_slack_ns,0.036686
 bhola_acq,synth_cells,47925
 bhola_acq,timed_endpoints,60293
 bhola_acq,wire_length_um,409326
+bhola_acq-1.1,bench_combine_cycles,14336
+bhola_acq-1.1,cell_area_um2,9546.47
+bhola_acq-1.1,core_area_um2,40104.5
+bhola_acq-1.1,die_area_um2,41877.9
+bhola_acq-1.1,excepted_endpoints,4414
+bhola_acq-1.1,exceptions,23
+bhola_acq-1.1,hold_slack_ns,0.00161
+bhola_acq-1.1,max_delays_ns,10.941
+bhola_acq-1.1,period_ns,0.941
+bhola_acq-1.1,power_mw,63.3959
+bhola_acq-1.1,setup_slack_ns,0.036668
+bhola_acq-1.1,synth_cells,48516
+bhola_acq-1.1,timed_endpoints,60549
+bhola_acq-1.1,wire_length_um,414819
