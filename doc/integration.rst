@@ -13,7 +13,9 @@ Unless a figure names another run, it comes from the layout of run
 ``eco-hold3`` (RTL of commit 3c0c5aa, with the timing ECO on sign-off's
 parasitics), which passed the whole sign-off of commit aec9ae3, and from the
 views that ``make handoff`` built from it. The run record "Hand-off views of
-run eco-hold3" describes those views.
+run eco-hold3" describes those views. Release 1.1 changes none of these
+figures at the block's edge beyond what its section below states, and its
+own figures come from run ``eco-1.1`` (the run record "Release 1.1").
 
 Release 1.1
 -----------

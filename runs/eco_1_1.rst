@@ -5,14 +5,16 @@ Release 1.1 adds the over-threshold count, OVER_COUNT at 0x068, with ID
 version 0x02. It was made as an ECO on the released 1.0 layout, so that the
 abstract, the pins and the timing that chip integration holds stay as they
 were. This record follows run ``eco-1.1``: the RTL, bench and cases of
-``eco/over_count.patch`` on commit 31ed68d's sources, the 1.0 layout of run
-``eco-hold3`` rebuilt, and the edit and repair of ``eco/``.
+``eco/over_count.patch`` on the 1.0 sources, the 1.0 layout of run
+``eco-hold3`` rebuilt, and the edit and repair of ``eco/``, all of commit
+6b3cda0.
 
 Start
 -----
 
 ``make eco-start-check`` rebuilt 1.0 to its timing ECO from an empty build
-folder and compared ``eco.def`` with the released one::
+folder, on a clean checkout of commit 6b3cda0, and compared ``eco.def`` with
+the released one::
 
     eco-start-check: build/flow/bhola_acq/results/eco.def is the released 1.0 layout
 

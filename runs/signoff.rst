@@ -1,6 +1,75 @@
 Whole sign-off runs
 ===================
 
+Sign-off of release 1.1 on run eco-1.1
+--------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
+6b3cda0 with an empty ``build/``. It rebuilt the 1.0 layout, whose
+``eco.def`` matched the released checksum (``eco-start-check``), made the
+edit and the repair of release 1.1 (final DEF SHA-256
+``165e9a0edb992a6854f941c0712242ac01b217c832aa58512ced1cafdbef4c7f``, the
+same as in the working build), ran the whole sign-off of
+``signoff/bhola_acq-1.1.toml`` and then ``make eco-checks``. It took 53
+minutes in all. The sign-off ended in SIGNOFF PASS and recorded its figures
+in ``runs/signoff.csv``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 53 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 67 s
+    PASS  design       14 of 14 items passed, 161 s
+    PASS  parasitics   3 of 3 items passed, 242 s
+    PASS  electrical   13 of 13 items passed, 243 s
+    PASS  placement    4 of 4 items passed, 251 s
+    PASS  slack        42 of 42 items passed, 257 s
+    PASS  corners      11 of 11 items passed, 260 s
+    PASS  frozen       5 of 5 items passed, 277 s
+    PASS  crossings    10 of 10 items passed, 286 s
+    PASS  grid         7 of 7 items passed, 291 s
+    PASS  lvs          7 of 7 items passed, 420 s
+    PASS  coverage     6 of 6 items passed, 496 s
+    PASS  constrained  19 of 19 items passed, 508 s
+    PASS  exceptions   3 of 3 items passed, 508 s
+    PASS  clocks       16 of 16 items passed, 508 s
+    PASS  sdc          21 of 21 items passed, 508 s
+    PASS  equiv        6 of 6 items passed, 592 s
+    PASS  macros       11 of 11 items passed, 745 s
+    PASS  bench        16 of 16 items passed, 974 s
+    PASS  rtl          7 of 7 items passed, 1060 s
+    PASS  routing      5 of 5 items passed, 1115 s
+    PASS  gatesim      24 of 24 items passed, 1429 s
+    PASS  power        4 of 4 items passed, 1464 s
+    PASS  drc          3 of 3 items passed, 1602 s
+    PASS  ir           2 of 2 items passed, 1715 s
+    PASS  mutants      2 of 2 items passed, 1792 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 320 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bhola_acq-1.1: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS bhola_acq-1.1: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The ``frozen`` check against the 1.0 DEF gave cells_added 231,
+cells_removed 0, cells_resized 0, cells_moved 0 and nets_rerouted 344. The
+worst slacks are those of 1.0, on the same 1.0 paths (table in "Release
+1.1"), and the paths of the change have +133.0 ps of setup at SS and +5.3 ps
+of hold at FF. ``drc`` found no marker in its 90 windows, and 45,822 in the
+13 rules that stock blocks break too, which it does not judge. Coverage was
+99.8% of lines and of branches, mutants 28 of 30 and 20 of 20 in control
+logic, and all nine faults were caught.
+
+The project's own checks then passed on the same build: the four-state
+reset check on the 1.1 RTL and on ``final.v`` (with their runs before the
+first edge failing, as they must), the scan shift through all eight chains
+of ``final.v`` with their 1.1 lengths (and the run with a cut chain
+failing), the stall check by region on the 1.1 RTL and on ``final.v`` (four
+runs each) with both stall faults caught, the SLVT share (11.4% of 53,572
+cells), the clock tree, the floorplan and outline, the bad cases of the own
+checks, the equivalence proof of ``final.v`` against the 1.1 RTL, and the
+comparison of the 1.1 views with 1.0's.
+
 Release run on run eco-hold3
 ----------------------------
 
