@@ -142,3 +142,118 @@ all modules               26 of 30            28 of 30
 control logic             20 of 20            20 of 20
 survivors                 7, 9, 18, 20        7, 9
 ========================  ==================  ===================================
+
+Hand-made mutants of release 1.1
+--------------------------------
+
+The draw over the 1.1 RTL took no mutant in the logic that release 1.1
+added: the count in ``acq_detector.sv``, OVER_COUNT, its read and
+``ID_VALUE`` in ``acq_apb_regs.sv``, and the 68-bit payload of the done
+handshake in ``bhola_acq.sv``. That logic was tested at commit 8262f5a with
+sixteen mutants made by hand. Each is one edit of the sources that
+``make eco-source`` writes to ``build/eco/source``, run through the twelve
+runs of the 1.1 bench::
+
+    signoff run signoff/bhola_acq-1.1.toml --only design,bench --out build/signoff/mutNN -j 2
+
+With no mutant every run passes::
+
+    PASS  bench        16 of 16 items passed, 175 s
+
+Twelve mutants were caught and four survived. The bench now catches one of
+the four, mutant 8, with a read added for it. The last column gives the first
+``BENCH FAIL`` line of the first run listed, without its prefix and mask. For
+a mutant that fails in all twelve runs it is the line of ``workload``.
+
+======  ============================================  ========  ================  ============================================
+mutant  change                                        verdict   runs that fail    first failing line
+======  ============================================  ========  ================  ============================================
+1       ``acq_detector.sv``: ``count_carry_q`` no     caught    all twelve        OVER_COUNT reads 0x00000000 after DONE,
+        longer added into ``count_high_q``                                        expected 0x0000c800
+2       ``acq_detector.sv``: ``count_carry_q`` added  caught    all twelve        OVER_COUNT reads 0x0000c000 after DONE,
+        only when ``found_count_q`` is nonzero, so a                              expected 0x0000c800
+        carry is lost before a step without
+        candidates
+3       ``acq_detector.sv``: ``count_low_q`` 3 bits   caught    ``detector``      OVER_COUNT reads 0x00061000 after DONE,
+        wide                                                                      expected 0x000e1000
+4       ``acq_detector.sv``: ``found_count_q`` loads  survived  none              unobservable
+        ``found_count`` without ``new_step``
+5       ``acq_detector.sv``: ``found_count_q``        survived  none              unobservable
+        cleared by the reset alone, not by
+        ``pass_start``
+6       ``acq_detector.sv``: the count cleared by     survived  none              unobservable
+        ``pass_abort`` as well
+7       ``bhola_acq.sv``: the count one bit up in     caught    all twelve        OVER_COUNT reads 0x00019000 after DONE,
+        the done payload, with bit 19 lost                                        expected 0x0000c800
+8       ``acq_apb_regs.sv``: OVER_COUNT loaded from   caught    ``reset_apb``     survived the first bench, see below; with
+        the payload on ``start_accepted`` as well               with the added    the added read: OVER_COUNT reads 0x00003c00
+                                                                read              after a START that followed a DONE event
+                                                                                  lost in presetn
+9       ``acq_apb_regs.sv``: OVER_COUNT not cleared   caught    ``reset_apb``,    OVER_COUNT reads 0x00003c00 after a DONE
+        by ``preset``                                           ``reset_edge``    event lost in presetn, expected 0x00000000
+10      ``acq_apb_regs.sv``: the ``~core_ready``      caught    ``detector``      OVER_COUNT reads 0x00001df2 after DONE of a
+        branch does not load OVER_COUNT                                           pass cut by rst_n (OVER_COUNT from a pass
+                                                                                  ended under rst_n), expected 0x00001ebf
+11      ``acq_apb_regs.sv``: the read of 0x068        caught    ``detector``      OVER_COUNT reads 0x00061000 after DONE,
+        returns bit 19 as 0                                                       expected 0x000e1000
+12      ``acq_apb_regs.sv``: ID version left at 0x01  caught    all twelve        ID reads 0x41430110, expected 0x4143_02xx
+13      ``acq_apb_regs.sv``: ``apb_pslverr`` set on   caught    all twelve        APB read of OVER_COUNT with pslverr returned
+        every access to 0x068                                                     0x0000c800, not zero
+14      ``acq_detector.sv``: bit 19 of                caught    ``detector``      OVER_COUNT reads 0x00061000 after DONE,
+        ``over_count`` stuck at 0                                                 expected 0x000e1000
+15      ``acq_detector.sv``: ``count_low_q`` not      caught    ``detector``,     OVER_COUNT reads 0x00002801 after DONE,
+        cleared by ``pass_start``                               ``reset_edge``    expected 0x00002800
+16      ``bhola_acq.sv``: done handshake ``WIDTH``    caught    ``detector``      OVER_COUNT reads 0x00061000 after DONE,
+        67, which drops bit 19 of the count                                       expected 0x000e1000
+======  ============================================  ========  ================  ============================================
+
+Five of the caught mutants fail in one run only. Mutants 3, 11, 14 and 16
+change bit 19, which only ``count_all`` in the ``detector`` run sets
+(OVER_COUNT 0xE1000). Mutant 3 is in effect a 19-bit counter, because the
+carry then leaves at bit 3 and ``{count_high_q, count_low_q}`` still equals
+the count below 2^19. Mutant 10 shows only in the ``count_cell`` pass that
+``detector`` cuts with ``rst_n`` just after the fourth report. The cuts of
+``reset_edge`` repeat one case, so OVER_COUNT already holds the right figure
+there.
+
+Three survivors can't change anything seen at the ports or registers:
+
+* Mutant 4. ``new_found`` is never set without ``new_step``. The combiner
+  raises ``cell_valid`` only with ``sel_active``, which also drives
+  ``cell_step``, and the detector carries the valid bits and the step bit
+  through the same register stages with the same clear. ``found_count`` is
+  therefore 0 whenever ``new_step`` is 0.
+* Mutant 5. A start reaches the detector only while its pipeline is empty
+  (``new_step`` 0), so the mutant loads 0 at that edge as well.
+  ``count_low_q``, which adds ``found_count_q``, is cleared at the same edge.
+* Mutant 6. No test should catch it. The register map asks only that an
+  aborted pass leave OVER_COUNT as it was and that a start clear the count,
+  and the mutant keeps both. The count leaves the detector only in the done
+  payload, which the handshake takes when the done event is launched. The
+  sequencer raises ``pass_abort`` only in CORRELATE and COMBINE, takes an
+  abort ahead of ``reports_done``, and launches no done event after an abort
+  until the next start has cleared the count.
+
+A scratch copy of the 1.1 RTL checked these three arguments in all twelve
+runs, with ``$error`` on a broken rule in the detector and the top (the
+design check fails on that copy for its ``$display`` lines). None fired in
+103 starts, 84 done events and 7 aborts of a running pass, and
+``found_count_q`` was already 0 at every start.
+
+Mutant 8 is a test gap. The payload register of the done handshake keeps the
+last launched count, which equals OVER_COUNT except after a done event that
+was lost in ``presetn``. The mutant then copies the lost pass's count into
+OVER_COUNT at the next accepted start, although OVER_COUNT must change only
+with the DONE event and ``presetn`` clears it. The ``reset_apb`` run has this
+sequence (``test_reset_apb_pass_end``), but it reads OVER_COUNT only before
+the next START and after the next DONE. The missing test reads OVER_COUNT
+once the START after the lost done event is accepted, before the pass ends,
+and expects 0. A scratch copy of the bench with that read passes on the 1.1
+RTL and fails in ``reset_apb`` on mutant 8::
+
+    BENCH FAIL OVER_COUNT reads 0x00003c00 after a START that followed a DONE event lost in presetn, expected 0x00000000 under mask 0xffffffff
+
+That read is now in ``eco/over_count.patch``, added after the whole
+sign-off of release 1.1. With it the bench passes on the 1.1 RTL
+(``--only lock,design,bench,coverage``), and mutant 8, applied to the 1.1
+sources by hand, fails ``reset_apb`` with the line above.
