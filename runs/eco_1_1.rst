@@ -29,18 +29,18 @@ What was added
 The added logic was synthesized alone from ``eco/over_count_delta.sv`` and
 placed as 230 cells. The repair added one hold buffer.
 
-=================================  =====  ===================================
-group                              cells  placed beside
-=================================  =====  ===================================
-detector count (``found_count_q``,   24   the found flags, east
+====================================  =====  ===============================
+group                                 cells  placed beside
+====================================  =====  ===============================
+detector count (``found_count_q``,    24     the found flags, east
 ``count_low_q``, ``count_carry_q``,
 ``count_high_q``)
-done crossing payload               20   COMBINE_CYCLES, north
+done crossing payload                 20     COMBINE_CYCLES, north
 (``payload_q[67:48]``)
-APB OVER_COUNT (``over_count_q``)    20   COMBINE_CYCLES, north
-gates                               166   the pins that they join
+APB OVER_COUNT (``over_count_q``)     20     COMBINE_CYCLES, north
+gates                                 166    the pins that they join
 hold buffer of the repair             1
-=================================  =====  ===================================
+====================================  =====  ===============================
 
 The 64 flops are scan flops, named as the fresh synthesis of the 1.1 RTL
 names them. The gates of the count sit beside the detector, those of the

@@ -1,6 +1,60 @@
 Whole sign-off runs
 ===================
 
+Release run of release 1.1
+--------------------------
+
+One read of OVER_COUNT was added to the 1.1 bench after the whole run below
+(a hand-made mutant had survived, as "Mutants" records). ``make eco-gds``
+on the clean checkout, moved on to commit 47043ed, found every stage up to
+date, so the layout is the one of the whole run. ``signoff run
+signoff/bhola_acq-1.1.toml --release -j 8`` then ran on that build, with the
+new bench, and ended in SIGNOFF PASS after 39 minutes. The release bars left
+nothing open, the nine faults were caught again, and ``record`` found all 16
+figures within 2% of ``runs/signoff.csv``::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  structure    6 of 6 items passed, 74 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 174 s
+    PASS  frozen       5 of 5 items passed, 243 s
+    PASS  equiv        6 of 6 items passed, 248 s
+    PASS  parasitics   3 of 3 items passed, 269 s
+    PASS  electrical   13 of 13 items passed, 269 s
+    PASS  corners      11 of 11 items passed, 283 s
+    PASS  slack        42 of 42 items passed, 287 s
+    PASS  crossings    10 of 10 items passed, 348 s
+    PASS  grid         7 of 7 items passed, 386 s
+    PASS  lvs          7 of 7 items passed, 422 s
+    PASS  bench        16 of 16 items passed, 477 s
+    PASS  constrained  19 of 19 items passed, 562 s
+    PASS  exceptions   3 of 3 items passed, 562 s
+    PASS  clocks       16 of 16 items passed, 562 s
+    PASS  sdc          21 of 21 items passed, 562 s
+    PASS  power        4 of 4 items passed, 744 s
+    PASS  coverage     6 of 6 items passed, 763 s
+    PASS  macros       11 of 11 items passed, 768 s
+    PASS  placement    4 of 4 items passed, 794 s
+    PASS  ir           2 of 2 items passed, 1029 s
+    PASS  rtl          7 of 7 items passed, 1209 s
+    PASS  routing      5 of 5 items passed, 1316 s
+    PASS  gatesim      24 of 24 items passed, 1340 s
+    PASS  drc          3 of 3 items passed, 1544 s
+    PASS  mutants      2 of 2 items passed, 1678 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 441 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS bhola_acq-1.1: 31 passed; not applicable: antenna, rebuilt, levels
+
+It printed the same notes as the whole run, among them that ``rtl`` rests
+on 20,000 random cycles for 176 of 44,810 compare points, that the paths
+and power through the SRAMs are estimates, and that the two surviving
+mutants of the draw are those of 1.0 (an abort ignored by the front end or
+the NCO). CI passed on the same commit: 23 passed, 0 failed, in 857 s.
+
 Sign-off of release 1.1 on run eco-1.1
 --------------------------------------
 
