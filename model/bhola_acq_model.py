@@ -344,14 +344,19 @@ def detection_order(cfg, lanes):
                     yield p, w, c
 
 
-def combine_and_detect(store, code_words, cfg, lanes=16, pass_number=0):
-    """Return (four reports, COMBINE_CYCLES)."""
-    cfg = as_config(cfg)
-    check_lanes(lanes)
+def cell_magnitudes(store, code_words, cfg):
+    """M[p][w][c] for every hypothesis p < S."""
     sums = coherent_sums(store, code_words, cfg)
     big = np.maximum(np.abs(sums[..., 0]), np.abs(sums[..., 1]))
     small = np.minimum(np.abs(sums[..., 0]), np.abs(sums[..., 1]))
-    mags = big + (3 * small + 4) // 8
+    return big + (3 * small + 4) // 8
+
+
+def combine_and_detect(store, code_words, cfg, lanes=16, pass_number=0):
+    """Return (four reports, COMBINE_CYCLES, OVER_COUNT)."""
+    cfg = as_config(cfg)
+    check_lanes(lanes)
+    mags = cell_magnitudes(store, code_words, cfg)
 
     # Lay the cells out as [round][word][lane][cell] and drop p >= S
     rounds = -(-cfg.S // lanes)
@@ -375,19 +380,22 @@ def combine_and_detect(store, code_words, cfg, lanes=16, pass_number=0):
         p = r * lanes + lane
         reports.append(pack_report(rank, True, int(flat[index]), p, w // 4,
                                    bitrev4(4 * (w % 4) + c), cfg.tag, pass_number))
-    return reports, combine_cycles(cfg, lanes)
+    return reports, combine_cycles(cfg, lanes), len(taken)
 
 
 def detect_plain(store, code_words, cfg, lanes=16, pass_number=0):
-    """Plain-integer detector, slow, for cross-checking small passes."""
+    """Plain-integer detector, slow, for cross-checking small passes.
+    Return (four reports, OVER_COUNT)."""
     cfg = as_config(cfg)
     chips = secondary_chips(code_words, cfg.B, cfg.S)
     cells = [[unpack_store_word(word) for word in epoch] for epoch in store]
     best = []
+    over_count = 0
     for p, w, c in detection_order(cfg, lanes):
         M = magnitude(*coherent_sum(store, code_words, cfg, p, w, c, chips, cells))
         if M < cfg.T:
             continue
+        over_count += 1
         position = len(best)
         while position > 0 and best[position - 1][0] < M:
             position -= 1
@@ -401,7 +409,7 @@ def detect_plain(store, code_words, cfg, lanes=16, pass_number=0):
                                        bitrev4(4 * (w % 4) + c), cfg.tag, pass_number))
         else:
             reports.append(pack_report(rank, tag=cfg.tag, pass_number=pass_number))
-    return reports
+    return reports, over_count
 
 
 # Whole pass
@@ -412,8 +420,10 @@ def run_pass_detail(cfg, code_words, samples, lanes=16, pass_number=0,
     check_config(cfg)
     P = partial_sums(code_words, cfg, samples)
     store = store_words(P, cfg.K, flip_twiddle)
-    reports, cycles = combine_and_detect(store, code_words, cfg, lanes, pass_number)
-    return dict(partial_sums=P, store=store, reports=reports, combine_cycles=cycles)
+    reports, cycles, over_count = combine_and_detect(store, code_words, cfg, lanes,
+                                                     pass_number)
+    return dict(partial_sums=P, store=store, reports=reports, combine_cycles=cycles,
+                over_count=over_count)
 
 
 def run_pass(cfg, code_words, samples, lanes=16, pass_number=0, flip_twiddle=False):

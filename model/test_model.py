@@ -3,6 +3,7 @@
 
 import argparse
 import cmath
+import dataclasses
 import math
 import os
 import random
@@ -230,11 +231,51 @@ def test_detector_plain():
     case, image, samples = small_case("short_epochs")
     detail = model.run_pass_detail(case.config, image, samples, 16)
     for lanes in (12, 16, 21):
-        for threshold in (0, 3611, 3612):
+        for threshold in (0, 61, 3611, 3612):
             case.config.T = threshold
-            fast, _ = model.combine_and_detect(detail["store"], image, case.config, lanes)
-            plain = model.detect_plain(detail["store"], image, case.config, lanes)
+            fast, _, fast_count = model.combine_and_detect(detail["store"], image,
+                                                           case.config, lanes)
+            plain, plain_count = model.detect_plain(detail["store"], image,
+                                                    case.config, lanes)
             assert fast == plain, f"LANES {lanes} T {threshold}"
+            assert fast_count == plain_count, (
+                f"LANES {lanes} T {threshold}: OVER_COUNT {fast_count}, plain {plain_count}")
+
+
+def ramp_store(S, E=1):
+    """Store whose cell c of word w holds (4w + c, 0) in every epoch."""
+    words = [model.pack_store_word([(4 * w + c, 0) for c in range(4)])
+             for w in range(model.STORE_WORDS)]
+    return [list(words) for _ in range(E)]
+
+
+def test_over_count_hand_values():
+    # With one epoch every hypothesis sees M = 4w + c, 0 to 511
+    image = [0] * 256
+    for S, T, expected in [(1, 0, 512), (3, 0, 1536), (3, 1, 1533), (3, 100, 1236),
+                           (3, 511, 3), (3, 512, 0), (17, 500, 204), (1800, 0, 921600)]:
+        cfg = model.PassConfig(N=1024, S=S, B=16, E=1, T=T)
+        reports, _, count = model.combine_and_detect(ramp_store(S), image, cfg, 16)
+        assert count == expected, f"S {S} T {T}: OVER_COUNT {count}, expected {expected}"
+        found = sum(model.unpack_report(r)["found"] for r in reports)
+        assert found == min(4, expected), f"S {S} T {T}: {found} ranks found"
+    assert 921600 < 1 << 20, "the largest count does not fit 20 bits"
+
+
+def test_over_count_lanes_and_steps():
+    case, image, samples = small_case("short_epochs")
+    detail = model.run_pass_detail(case.config, image, samples, 16)
+    magnitudes = model.cell_magnitudes(detail["store"], image, case.config)
+    assert detail["over_count"] == case.config.S * 512 == magnitudes.size
+    for threshold in (1, 61, 1000, 3611, int(magnitudes.max()), int(magnitudes.max()) + 1):
+        case.config.T = threshold
+        counts = {model.combine_and_detect(detail["store"], image, case.config, lanes)[2]
+                  for lanes in (12, 16, 21, 22)}
+        assert len(counts) == 1, f"T {threshold}: OVER_COUNT depends on LANES {counts}"
+        above_config = dataclasses.replace(case.config, T=threshold + 1)
+        above = model.combine_and_detect(detail["store"], image, above_config)[2]
+        equal = int(np.count_nonzero(magnitudes == threshold))
+        assert counts.pop() - above == equal, f"T {threshold}: drop to T + 1 is not {equal}"
 
 
 def test_saturate_case():
@@ -305,11 +346,13 @@ def test_committed_cases():
         samples = read_hex(base + ".smp.hex")
         expected = read_hex(base + ".exp.hex")
         assert len(image) == words == 256 and len(samples) == groups == cfg.groups
+        assert len(expected) == 5, f"{name}.exp.hex has {len(expected)} lines, not 5"
         detail = model.run_pass_detail(cfg, image, samples, lanes,
                                        flip_twiddle=FLIP_TWIDDLE)
-        assert detail["reports"] == expected, f"{name}: reports differ"
+        assert detail["reports"] == expected[:4], f"{name}: reports differ"
         assert detail["combine_cycles"] == cycles, f"{name}: COMBINE_CYCLES"
-        print(f"  {name} matches (LANES {lanes})")
+        assert detail["over_count"] == expected[4], f"{name}: OVER_COUNT"
+        print(f"  {name} matches (LANES {lanes}), OVER_COUNT {expected[4]} at T {T}")
 
 
 def main():

@@ -47,7 +47,7 @@ module acq_apb_regs #(
 
   // Done events from the core
   input  logic        done_request,
-  input  logic [47:0] done_payload,
+  input  logic [67:0] done_payload,
   output logic        done_respond
 );
 
@@ -71,6 +71,7 @@ module acq_apb_regs #(
   localparam logic [9:0] WORD_CODE_DATA_HI = 10'h016;
   localparam logic [9:0] WORD_COMBINE_CYCLES = 10'h018;
   localparam logic [9:0] WORD_PASS_COUNT = 10'h019;
+  localparam logic [9:0] WORD_OVER_COUNT = 10'h01A;
 
   localparam logic [1:0] COMMAND_NONE = 2'd0;
   localparam logic [1:0] COMMAND_START = 2'd1;
@@ -81,7 +82,7 @@ module acq_apb_regs #(
   localparam logic [1:0] APB_COMMAND = 2'd1;
   localparam logic [1:0] APB_SETTLE = 2'd2;
 
-  localparam logic [31:0] ID_VALUE = {16'h4143, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h4143, 8'h02, 8'(LANES)};
 
   logic [1:0]  apb_state_q;
   logic [1:0]  command_kind_q;
@@ -101,6 +102,7 @@ module acq_apb_regs #(
   logic [31:0] code_data_hi_q;
   logic [31:0] combine_cycles_q;
   logic [15:0] pass_count_q;
+  logic [19:0] over_count_q;
   logic        core_reset_seen_q;
   logic        core_reset_sync;
   logic        busy_sync;
@@ -177,6 +179,7 @@ module acq_apb_regs #(
       WORD_CODE_DATA_HI: read_value = code_data_hi_q;
       WORD_COMBINE_CYCLES: read_value = combine_cycles_q;
       WORD_PASS_COUNT: read_value = {16'd0, pass_count_q};
+      WORD_OVER_COUNT: read_value = {12'd0, over_count_q};
       default: listed = 1'b0;
     endcase
   end
@@ -383,13 +386,16 @@ module acq_apb_regs #(
     if (preset) begin
       combine_cycles_q <= '0;
       pass_count_q <= '0;
+      over_count_q <= '0;
     end else if (~core_ready) begin
       if (done_event) begin
         combine_cycles_q <= done_payload[31:0];
+        over_count_q <= done_payload[67:48];
       end
       pass_count_q <= '0;
     end else if (done_event) begin
       combine_cycles_q <= done_payload[31:0];
+      over_count_q <= done_payload[67:48];
       pass_count_q <= done_payload[47:32] & {16{~core_reset_seen_q}};
     end else if (start_accepted) begin
       pass_count_q <= pass_count;

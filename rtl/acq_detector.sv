@@ -24,7 +24,8 @@ module acq_detector #(
   output logic [63:0]          best_magnitude,
   output logic [43:0]          best_phase,
   output logic [19:0]          best_code_bin,
-  output logic [15:0]          best_doppler
+  output logic [15:0]          best_doppler,
+  output logic [19:0]          over_count
 );
 
   logic stop;
@@ -96,6 +97,12 @@ module acq_detector #(
   logic [3:0][10:0]         merged_phase;
   logic [3:0][4:0]          merged_code_bin;
   logic [3:0][3:0]          merged_doppler;
+
+  logic [2:0]               found_count;
+  logic [2:0]               found_count_q;
+  logic [3:0]               count_low_q;
+  logic                     count_carry_q;
+  logic [15:0]              count_high_q;
 
   assign stop = reset | pass_abort;
 
@@ -346,6 +353,33 @@ module acq_detector #(
     list_doppler <= merged_doppler;
   end
 
+  // Count the cells over the threshold
+  // The found flags are summed into a register of their own, and the low
+  // four bits of the count pass their carry to the high bits through a
+  // register, so no path holds both the compare and a 20-bit add. The count
+  // is complete two edges after the last cell, long before the done event
+  // takes it.
+  always_comb begin
+    found_count = 3'd0;
+    for (int i = 0; i < GROUPS; i++) begin
+      found_count = found_count + {2'd0, new_found[i]};
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (reset || pass_start) begin
+      found_count_q <= '0;
+      count_low_q <= '0;
+      count_carry_q <= 1'b0;
+      count_high_q <= '0;
+    end else begin
+      found_count_q <= new_step ? found_count : 3'd0;
+      {count_carry_q, count_low_q} <= {1'b0, count_low_q} + {2'd0, found_count_q};
+      count_high_q <= count_high_q + {15'd0, count_carry_q};
+    end
+  end
+
+  assign over_count = {count_high_q, count_low_q};
   assign best_found = list_found;
   assign best_magnitude = list_magnitude;
   assign best_phase = list_phase;

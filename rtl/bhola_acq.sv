@@ -72,7 +72,7 @@ module bhola_acq #(
   logic                 done_busy;
   logic                 done_acknowledged;
   logic                 done_request;
-  logic [47:0]          done_payload;
+  logic [67:0]          done_payload;
   logic                 done_respond;
 
   // Pass control
@@ -147,6 +147,7 @@ module bhola_acq #(
   logic [43:0]          best_phase;
   logic [19:0]          best_code_bin;
   logic [15:0]          best_doppler;
+  logic [19:0]          over_count;
 
   // Synchronize the resets
   acq_reset_sync u_clk_reset_sync (
@@ -247,7 +248,7 @@ module bhola_acq #(
 
   // Carry the done event and its counts back, through a core reset as well
   acq_cdc_handshake #(
-    .WIDTH        (48),
+    .WIDTH        (68),
     .OUTCOME      (1'b0),
     .HOLD_REQUEST (1'b1)
   ) u_done_handshake (
@@ -256,7 +257,7 @@ module bhola_acq #(
     .src_reset   (reset),
     .src_launch  (done_launch),
     .src_cancel  (1'b0),
-    .src_payload ({pass_count, combine_cycles}),
+    .src_payload ({over_count, pass_count, combine_cycles}),
     .src_busy    (done_busy),
     .src_done    (done_acknowledged),
     .src_outcome (),
@@ -501,7 +502,8 @@ module bhola_acq #(
     .best_magnitude (best_magnitude),
     .best_phase     (best_phase),
     .best_code_bin  (best_code_bin),
-    .best_doppler   (best_doppler)
+    .best_doppler   (best_doppler),
+    .over_count     (over_count)
   );
 
   acq_result_port u_result_port (

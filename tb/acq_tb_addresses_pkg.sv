@@ -24,6 +24,7 @@ package acq_tb_addresses_pkg;
   localparam logic [11:0] CODE_DATA_HI = 12'h058;
   localparam logic [11:0] COMBINE_CYCLES = 12'h060;
   localparam logic [11:0] PASS_COUNT = 12'h064;
+  localparam logic [11:0] OVER_COUNT = 12'h068;
 
   localparam int BUSY = 0;
   localparam int DONE = 1;
@@ -63,6 +64,7 @@ package acq_tb_addresses_pkg;
       CODE_DATA_HI: return "CODE_DATA_HI";
       COMBINE_CYCLES: return "COMBINE_CYCLES";
       PASS_COUNT: return "PASS_COUNT";
+      OVER_COUNT: return "OVER_COUNT";
       default: return $sformatf("0x%03h", address);
     endcase
   endfunction

@@ -50,7 +50,7 @@ module bhola_acq_tb;
   // Case data, with a top bit in the file copies that marks an entry the file did not fill
   logic [32:0] cfg_file [0:15];
   logic [64:0] code_file [0:255];
-  logic [64:0] expected_file [0:3];
+  logic [64:0] expected_file [0:4];
   logic [31:0] cfg [0:15];
   logic [63:0] code [0:255];
   logic [63:0] expected [0:3];
@@ -61,6 +61,8 @@ module bhola_acq_tb;
   int          lanes = 0;
   int          passes_since_reset = 0;
   int          combine_cycles = 0;
+  int          expected_over_count = 0;
+  int          over_count = 0;
   bit          pass_count_known = 1;
   bit          bench_ready = 0;
 
@@ -211,6 +213,7 @@ module bhola_acq_tb;
     expect_status({1'b1, 3'b000, busy}, 5'b11111, "after a reset");
     for (int i = 0; i < 16; i++)
       reg_expect(address[i], value[i]);
+    reg_expect(OVER_COUNT, 0);
     if (irq !== 0)
       fail("irq high after a reset");
   endtask
@@ -241,7 +244,7 @@ module bhola_acq_tb;
     passes_since_reset = 0;
     wait_core_ready("after the first reset");
     reg_read(ID, data);
-    if (data[31:16] !== 16'h4143 || data[15:8] !== 8'h01)
+    if (data[31:16] !== 16'h4143 || data[15:8] !== 8'h02)
       fail($sformatf("ID reads 0x%08h, expected 0x4143_02xx", data));
     lanes = int'(data[7:0]);
     if (lanes < 12 || lanes > 24 || lanes == 19 || lanes == 23 || lanes == 24)
@@ -305,7 +308,7 @@ module bhola_acq_tb;
       cfg_file[i] = {1'b1, 32'h0};
     for (int i = 0; i < 256; i++)
       code_file[i] = {1'b1, 64'h0};
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 5; i++)
       expected_file[i] = {1'b1, 64'h0};
     $readmemh({base, ".cfg.hex"}, cfg_file);
     $readmemh({base, ".code.hex"}, code_file);
@@ -325,6 +328,11 @@ module bhola_acq_tb;
         fail($sformatf("%s.exp.hex has no report %0d", name, i));
       expected[i] = expected_file[i][63:0];
     end
+    if (expected_file[4][64])
+      fail($sformatf("%s.exp.hex has no OVER_COUNT line", name));
+    if (expected_file[4][63:20] != 0)
+      fail($sformatf("%s.exp.hex gives OVER_COUNT 0x%0h, wider than 20 bits", name, expected_file[4][63:0]));
+    expected_over_count = int'(expected_file[4][19:0]);
     u_source.load({base, ".smp.hex"}, groups);
 
     // Check the case against the design and the specification
@@ -343,8 +351,9 @@ module bhola_acq_tb;
       if (expected[i][63:48] != 0)
         fail($sformatf("%s.exp.hex report %0d has a nonzero PASS field", name, i));
     case_name = name;
-    note($sformatf("case %s loaded: N=%0d S=%0d B=%0d E=%0d H=%0d K=%0d T=%0d tag=%0d, %0d groups",
-                   name, cfg[0], cfg[1], cfg[2], cfg[3], cfg[4], cfg[7], cfg[8], cfg[9], cfg[12]));
+    note($sformatf("case %s loaded: N=%0d S=%0d B=%0d E=%0d H=%0d K=%0d T=%0d tag=%0d, %0d groups, OVER_COUNT %0d",
+                   name, cfg[0], cfg[1], cfg[2], cfg[3], cfg[4], cfg[7], cfg[8], cfg[9], cfg[12],
+                   expected_over_count));
   endtask
 
   task automatic load_code();
@@ -454,6 +463,21 @@ module bhola_acq_tb;
     note($sformatf("four reports of %s match, PASS field %0d", case_name, passes_since_reset - 1));
   endtask
 
+  // Compare OVER_COUNT with the case's figure after a DONE
+  task automatic check_over_count(input string when);
+    u_apb.run(APB_EXPECT, 0, OVER_COUNT, expected_over_count, 32'hFFFF_FFFF, 1000, 0, {" ", when});
+    over_count = expected_over_count;
+  endtask
+
+  // Check that OVER_COUNT still holds the figure of the last DONE
+  task automatic expect_over_count_kept(input string when);
+    u_apb.run(APB_EXPECT, 0, OVER_COUNT, over_count, 32'hFFFF_FFFF, 1000, 0, {" ", when});
+  endtask
+
+  // Follow presetn, which clears OVER_COUNT
+  always @(negedge presetn)
+    over_count = 0;
+
   // Finish a started pass: samples, reports, DONE, interrupt and counters
   task automatic finish_pass(input int ready_mode_after_samples = -1, input bit start_error = 0,
                              input bit print_figure = 0);
@@ -485,7 +509,8 @@ module bhola_acq_tb;
       fail($sformatf("COMBINE_CYCLES reads %0d, expected %0d", combine_cycles, cfg[11]));
     if (pass_count_known)
       reg_expect(PASS_COUNT, passes_since_reset);
-    note($sformatf("pass done, COMBINE_CYCLES %0d", combine_cycles));
+    check_over_count("after DONE");
+    note($sformatf("pass done, COMBINE_CYCLES %0d, OVER_COUNT %0d", combine_cycles, over_count));
 
     // Give a fifth report the time to show
     wait_clk(200);
@@ -578,6 +603,7 @@ module bhola_acq_tb;
     wait_pclk(4);
     expect_status(5'b00000, 5'b10001, "during rst_n");
     refused(1, CONTROL, 32'h1, "START during rst_n", 4);
+    expect_over_count_kept("after START was refused during rst_n");
     note("START during rst_n refused at once");
     reg_read(CODE_ADDR, address_before);
     reg_write(CODE_DATA_LO, 32'hFFFF_FFFF);
@@ -599,6 +625,7 @@ module bhola_acq_tb;
     error = u_apb.error;
     if (error) begin
       note("START in the first pclk cycle after rst_n refused, polling CORE_READY");
+      expect_over_count_kept("after START was refused before CORE_READY");
       wait_core_ready("after rst_n rose");
       reg_write(CONTROL, 1, 200);
     end else begin
@@ -635,6 +662,7 @@ module bhola_acq_tb;
     wait_clk(3000);
     expect_status(5'b10000, 5'b11111, "after rst_n ended a pass");
     reg_expect(PASS_COUNT, 0);
+    expect_over_count_kept("after rst_n ended a pass");
     note("pass ended by rst_n sent no further report, no DONE");
 
     // Run a whole pass again
@@ -661,6 +689,7 @@ module bhola_acq_tb;
     wait_clk(3000);
     expect_status(5'b10000, 5'b11111, "after a short rst_n pulse ended a pass");
     reg_expect(PASS_COUNT, 0);
+    expect_over_count_kept("after a short rst_n pulse ended a pass");
     note("short rst_n pulse ended the pass, no report, no DONE");
 
     // Run a whole pass after the short pulse
@@ -698,11 +727,13 @@ module bhola_acq_tb;
     passes_since_reset++;
     expect_status(5'b10001, 5'b11111, "after a START with the core clock at 64 ns");
     refused(1, CONTROL, 32'h1, "START while BUSY with the core clock at 64 ns", 300);
+    expect_over_count_kept("after START was refused with the core clock at 64 ns");
     u_source.abort_pending = 1;
     reg_write(CONTROL, 32'h2, 300);
     u_source.refuse();
     u_sink.allowed = 0;
     expect_status(5'b11100, 5'b11111, "after an ABORT with the core clock at 64 ns");
+    expect_over_count_kept("after an ABORT with the core clock at 64 ns");
     reg_expect(PASS_COUNT, passes_since_reset);
     reg_write(IRQ_STATUS, 32'h3);
     note("code write, START, refused START and ABORT answered with the core clock at 64 ns");
@@ -741,6 +772,7 @@ module bhola_acq_tb;
     u_source.refuse();
     u_sink.allowed = 0;
     expect_status(5'b11000, 5'b11111, "after a START and ABORT just after CORE_READY with the core clock at 64 ns");
+    expect_over_count_kept("after a START and ABORT with the core clock at 64 ns");
     slow_period_ns = 0.0;
     wait_clk(2);
     note("core clock back at its period");
@@ -813,6 +845,7 @@ module bhola_acq_tb;
     start_pass();
     refused(1, CONTROL, 32'h1, "START while BUSY");
     expect_irq(1, "after a refused start with the ERROR event enabled");
+    expect_over_count_kept("after START was refused while BUSY");
     while (u_source.transfers < cfg[12] / 4)
       @(posedge clk);
 
@@ -916,11 +949,13 @@ module bhola_acq_tb;
     wait_pclk(20);
     expect_status(5'b10000, 5'b11111, "after presetn held across the end of a pass");
     reg_expect(IRQ_STATUS, 32'h0);
+    expect_over_count_kept("after a DONE event lost in presetn");
     if (irq !== 0)
       fail("irq high after a DONE event lost in presetn");
     note("DONE event lost in presetn, BUSY clear");
     configure();
     start_pass();
+    expect_over_count_kept("after a START that followed a DONE event lost in presetn");
     finish_pass();
   endtask
 
@@ -937,6 +972,7 @@ module bhola_acq_tb;
     wait_clk(10);
     reg_write(CONTROL, 32'h2, 300);
     expect_status(5'b11000, 5'b11111, "after ABORT with a report offered");
+    expect_over_count_kept("after ABORT with a report offered");
     note("ABORT completed with a report offered and res_ready low");
     reg_write(CODE_ADDR, 0);
     reg_write(CODE_DATA_LO, code[0][31:0]);
@@ -991,6 +1027,7 @@ module bhola_acq_tb;
     reg_write(EPOCHS, 0);
     refused(1, CONTROL, 32'h1, "START with E = 0", 200);
     expect_irq(1, "after a refused start with the ERROR event enabled");
+    expect_over_count_kept("after START with E = 0 was refused");
     scan_mode = 1;
     wait_pclk(2);
     #3;
@@ -1110,6 +1147,7 @@ module bhola_acq_tb;
     refused(1, CONTROL, 32'h1, $sformatf("START with %s", what), 200);
     expect_status(5'b10100, 5'b11111, $sformatf("after the start with %s", what));
     reg_expect(IRQ_STATUS, 32'h2);
+    expect_over_count_kept($sformatf("after the start with %s", what));
     reg_write(IRQ_STATUS, 32'h2);
     reg_write(address, saved);
     note($sformatf("start with %s refused", what));
@@ -1119,15 +1157,17 @@ module bhola_acq_tb;
     logic [31:0] data;
     logic [11:0] read_only [0:3];
     logic [11:0] unmapped [0:10];
-    logic [11:0] unaligned [0:4];
+    logic [11:0] unaligned [0:5];
     logic [11:0] rw_address [0:12];
     logic [31:0] rw_mask [0:12];
 
     // Reset values
     expect_reset_values(0);
+    reg_expect(ID, {16'h4143, 8'h02, 8'(lanes)});
     reg_expect(COMBINE_CYCLES, 0);
     reg_expect(PASS_COUNT, 0);
-    note("reset values checked");
+    reg_expect(OVER_COUNT, 0);
+    note("reset values checked, ID version 0x02");
 
     // Read-only registers ignore writes
     // The outcome of a write to a read-only register is not specified, only
@@ -1140,6 +1180,11 @@ module bhola_acq_tb;
     expect_status(5'b10000, 5'b11111, "after writes to read-only registers");
     reg_expect(COMBINE_CYCLES, 0);
     reg_expect(PASS_COUNT, 0);
+
+    // Write OVER_COUNT, which must complete without pslverr and change nothing
+    reg_write(OVER_COUNT, 32'hFFFF_FFFF);
+    reg_expect(OVER_COUNT, 0);
+    note("write to OVER_COUNT ignored without pslverr");
 
     // Unused bits read 0 and ignore writes
     rw_address = '{IRQ_ENABLE, PRIMARY_LENGTH, SECONDARY_LENGTH, SECONDARY_BASE, EPOCHS, CODE_PHASE,
@@ -1161,9 +1206,9 @@ module bhola_acq_tb;
     note("register widths checked");
 
     // Unmapped and unaligned addresses
-    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h048, 12'h04C, 12'h05C, 12'h068, 12'h06C,
+    unmapped = '{12'h014, 12'h018, 12'h01C, 12'h048, 12'h04C, 12'h05C, 12'h06C, 12'h070,
                  12'h100, 12'h800, 12'hFFC};
-    unaligned = '{12'h001, 12'h005, 12'h021, 12'h022, 12'h067};
+    unaligned = '{12'h001, 12'h005, 12'h021, 12'h022, 12'h067, 12'h06A};
     reg_write(PRIMARY_LENGTH, 1023);
     foreach (unmapped[i]) begin
       refused(0, unmapped[i], 32'h0, $sformatf("read of unmapped 0x%03h", unmapped[i]));
@@ -1181,6 +1226,7 @@ module bhola_acq_tb;
     // Raise the ERROR event with a refused start and clear it by writing 1
     refused(1, CONTROL, 32'h1, "START with the reset configuration (odd N)", 200);
     expect_status(5'b10100, 5'b11111, "after a refused start");
+    expect_over_count_kept("after a refused start");
     reg_expect(IRQ_STATUS, 32'h2);
     expect_irq(0, "with IRQ_ENABLE clear");
     reg_write(IRQ_ENABLE, 32'h2);
@@ -1242,6 +1288,7 @@ module bhola_acq_tb;
     expect_status(5'b10001, 5'b11111, "after the start at the upper limits");
     refused(1, CONTROL, 32'h1, "START while BUSY", 200);
     expect_status(5'b10101, 5'b11111, "after START while BUSY");
+    expect_over_count_kept("after START while BUSY");
     reg_read(CODE_ADDR, data);
     reg_write(CODE_DATA_LO, 32'hFFFF_FFFF);
     refused(1, CODE_DATA_HI, 32'hFFFF_FFFF, "code write while BUSY", 200);
@@ -1256,6 +1303,7 @@ module bhola_acq_tb;
     expect_status(5'b11100, 5'b11111, "after ABORT");
     reg_expect(IRQ_STATUS, 32'h0, 32'h1);
     reg_expect(PASS_COUNT, 1);
+    expect_over_count_kept("after ABORT at the upper limits");
     wait_clk(3000);
     if (u_sink.count != 0)
       fail("an aborted pass sent a report");
@@ -1267,6 +1315,7 @@ module bhola_acq_tb;
     configure(1);
     start_pass();
     refused(1, CONTROL, 32'h1, "START while BUSY", 200);
+    expect_over_count_kept("after START while BUSY");
     reg_write(CONTROL, 32'h0);
     reg_write(CONTROL, 32'hFFFF_FFFC);
     expect_status(5'b10101, 5'b11111, "after CONTROL writes without START or ABORT while BUSY");
@@ -1311,12 +1360,20 @@ module bhola_acq_tb;
     wait_clk(3000);
     reg_expect(IRQ_STATUS, 32'h0, 32'h1);
     reg_expect(PASS_COUNT, 3);
+    expect_over_count_kept("after ABORT with a report offered");
     note("the offered report was taken and no other followed");
 
     // Run the case again, the code unchanged since the refused write
     reg_write(PASS_TAG, cfg[9]);
     start_pass();
     finish_pass();
+
+    // Write OVER_COUNT while it holds a count
+    reg_write(OVER_COUNT, 32'h0);
+    expect_over_count_kept("after a write of 0 to it");
+    reg_write(OVER_COUNT, ~over_count);
+    expect_over_count_kept("after a write of its inverse to it");
+    note($sformatf("writes to OVER_COUNT ignored, it holds %0d", over_count));
   endtask
 
   task automatic test_doppler();
@@ -1375,6 +1432,73 @@ module bhola_acq_tb;
       fail("first report not offered while res_ready was low");
     note("first report offered while res_ready was low");
     u_sink.set_mode(READY_HIGH);
+  endtask
+
+  // Count the cells over the threshold
+  // count_cell and count_above share their samples and code, with THRESHOLD
+  // at the median magnitude and one above it. The figures of all cases
+  // together set every bit of OVER_COUNT.
+  task automatic test_over_count();
+    int cell_threshold;
+    int cell_count;
+
+    // Count every cell of 1,800 hypotheses, the largest count of a pass
+    load_case("count_all");
+    load_code_words();
+    configure();
+    start_pass();
+    finish_pass();
+    if (over_count != 32 * 16 * 1800)
+      fail($sformatf("count_all gives OVER_COUNT %0d, not the 921,600 cells of a pass with S = 1,800", over_count));
+
+    // Move THRESHOLD from the median magnitude to one above it
+    load_case("count_cell");
+    load_code_words();
+    configure();
+    start_pass();
+    finish_pass();
+    cell_threshold = cfg[8];
+    cell_count = over_count;
+    load_case("count_above");
+    if (cfg[8] != cell_threshold + 1)
+      fail($sformatf("count_above has THRESHOLD %0d, not one above the %0d of count_cell", cfg[8], cell_threshold));
+    load_code_words();
+    configure();
+    start_pass();
+    finish_pass();
+    if (over_count >= cell_count)
+      fail($sformatf("OVER_COUNT %0d at THRESHOLD %0d, not below the %0d at THRESHOLD %0d",
+                     over_count, cfg[8], cell_count, cell_threshold));
+    note($sformatf("THRESHOLD %0d counts %0d cells and %0d counts %0d, so %0d cells have magnitude %0d",
+                   cell_threshold, cell_count, cfg[8], over_count, cell_count - over_count, cell_threshold));
+
+    // Raise DONE while the core is in reset, with another count in OVER_COUNT
+    // rst_n falls 100 ps after the edge that takes the fourth report, so the
+    // DONE event reaches the registers after CORE_READY has fallen.
+    load_case("count_cell");
+    load_code_words();
+    configure();
+    cut_last_report(0.1, "OVER_COUNT from a pass ended under rst_n");
+
+    // Abort in the combine phase, with part of a count in the detector
+    load_case("count_abort");
+    load_code_words();
+    configure();
+    start_pass();
+    wait_samples();
+    wait_clk(cfg[11] / 2);
+    reg_write(CONTROL, 32'h2, 300);
+    expect_status(5'b11000, 5'b11111, "after ABORT in the combine phase");
+    if (u_sink.count != 0)
+      fail($sformatf("%0d reports sent before ABORT in the combine phase", u_sink.count));
+    u_sink.allowed = 0;
+    reg_expect(IRQ_STATUS, 32'h0, 32'h1);
+    expect_over_count_kept("after ABORT in the combine phase");
+    note($sformatf("ABORT in the combine phase left OVER_COUNT at %0d", over_count));
+
+    // Run the whole pass, which must count from zero again
+    start_pass();
+    finish_pass();
   endtask
 
   // Time and clk cycle for messages
@@ -1493,6 +1617,7 @@ module bhola_acq_tb;
     compare_reports(cfg[9][7:0]);
     reg_expect(COMBINE_CYCLES, cfg[11]);
     reg_expect(PASS_COUNT, passes_since_reset);
+    check_over_count($sformatf("after DONE with res_ready 0 (%s)", what));
     reg_write(IRQ_STATUS, 32'h1);
     expect_irq(0, "after the DONE event was cleared");
     if (res_ready !== 0)
@@ -1533,6 +1658,7 @@ module bhola_acq_tb;
     bounded_write(CONTROL, 32'h2, "ABORT");
     u_source.refuse();
     expect_status(5'b11000, 5'b11111, "after ABORT with res_ready 0");
+    expect_over_count_kept("after ABORT with res_ready 0");
     reg_expect(IRQ_STATUS, 32'h0);
     u_sink.allowed = 0;
 
@@ -1659,6 +1785,7 @@ module bhola_acq_tb;
     start_pass();
     refused(1, CONTROL, 32'h1, "START while BUSY");
     expect_irq(1, "after a refused start with the ERROR event enabled");
+    expect_over_count_kept("after START was refused while BUSY");
     while (u_source.transfers < cfg[12] / 5)
       @(posedge clk);
 
@@ -1706,6 +1833,7 @@ module bhola_acq_tb;
     reg_expect(IRQ_STATUS, 32'h1, 32'h1);
     reg_write(IRQ_STATUS, 32'h3);
     reg_expect(COMBINE_CYCLES, cfg[11]);
+    check_over_count("after DONE of the pass that ran across presetn");
     note("the pass ran on across three presetn pulses and reported as configured");
     wait_clk(200);
   endtask
@@ -1803,8 +1931,12 @@ module bhola_acq_tb;
     if (status[DONE] != done_expected || pending[0] != done_expected || irq !== done_expected)
       fail($sformatf("DONE %0d, DONE event %0d and irq %0d after rst_n cut a pass with %0d reports taken, expected %0d (%s)",
                      status[DONE], pending[0], irq, u_sink.count, done_expected, when));
-    if (done_expected)
+    if (done_expected) begin
       reg_expect(COMBINE_CYCLES, cfg[11]);
+      check_over_count($sformatf("after DONE of a pass cut by rst_n (%s)", when));
+    end else begin
+      expect_over_count_kept($sformatf("after rst_n cut a pass (%s)", when));
+    end
     reg_expect(PASS_COUNT, 0);
     pass_count_known = 1;
     reg_write(IRQ_STATUS, 32'h3);
@@ -2200,7 +2332,7 @@ module bhola_acq_tb;
       "apb": watchdog(800);
       "lengths": watchdog(800);
       "doppler": watchdog(600);
-      "detector": watchdog(600);
+      "detector": watchdog(900);
       "stall_control": watchdog(300);
       "reset_edge": watchdog(400);
       "source_rule": watchdog(200);
@@ -2283,6 +2415,7 @@ module bhola_acq_tb;
       run_case("saturate");
       run_case("threshold");
       run_case("high_shift");
+      test_over_count();
       finish_run();
     end
   end
