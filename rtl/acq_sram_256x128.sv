@@ -14,6 +14,7 @@ module acq_sram_256x128 #(
 );
 
   logic            access;
+  logic            macro_clk;
   logic            fetched;
   logic            capture_clk;
   logic [127:0]    macro_wdata;
@@ -26,12 +27,20 @@ module acq_sram_256x128 #(
   // Tie the unused top bits to zero
   assign macro_wdata = 128'(wdata);
 
+  // Clock the macro only in its access cycles
+  acq_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (access),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (access)
   );
 

@@ -12,6 +12,7 @@ module acq_sram_256x64 (
 );
 
   logic        macro_ce;
+  logic        macro_clk;
   logic [63:0] macro_rdata;
   logic        read_fresh;
   logic        save_clk;
@@ -20,12 +21,22 @@ module acq_sram_256x64 (
   // Block accesses while held
   assign macro_ce = ce & ~hold;
 
+  // Clock the macro only in its access cycles
+  // The hold input already lets code writes through a stall, so this gate
+  // opens for them under a stall too.
+  acq_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (macro_rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce)
   );
 
