@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow/$(DESIGN)
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)-1.2.toml
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -22,7 +22,7 @@ STAGE = python3 scripts/run_stage.py
 FLOW_INPUTS = flow/settings.tcl flow/common.tcl tools/pnr_hooks.tcl $(SDC)
 
 .PHONY: all synth units floorplan place checks clock-tree route eco-parasitics eco gds report picture picture-routed equiv early floorplan-check ci-flow clean-flow \
-	function model-test xcheck xcheck-fails xcheck-netlist runs-picture signoff-1.0
+	function model-test xcheck xcheck-fails xcheck-netlist runs-picture signoff
 all: place
 
 # Synthesis, from a copy of the RTL that the equivalence check reads too
@@ -103,12 +103,14 @@ gds: stage-eco
 	  klayout -zz -r scripts/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_RESULTS)/eco.def \
 	  -rd out_file=$(FLOW_RESULTS)/eco.gds -rd lefs="$(GDS_LEFS)" -rd srams="$(GDS_SRAMS)"
 
-# Whole sign-off of release 1.0 on its layout after the timing ECO, then the project's own checks
+# Whole sign-off on the layout after the timing ECO, from the 1.1 layout that it keeps the abstract of, then the
+# project's own checks
 SIGNOFF_ARGS ?=
 
-signoff-1.0: gds
+signoff: release-1.1 gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
-	$(MAKE) xcheck xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff
+	$(MAKE) xcheck xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff \
+	  release-compare
 	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/eco.v
 
@@ -325,5 +327,13 @@ stall-check-fails:
 # Hand-off views
 include flow/handoff.mk
 
-# Release 1.1
-include eco/eco.mk
+# The views of this layout against those of release 1.1: abstract pins and obstructions, and arcs by port group
+.PHONY: release-compare
+
+release-compare: release-1.1 handoff
+	python3 scripts/compare_releases.py --design $(DESIGN) --before $(RELEASE_BUILD)/1.1/build/eco/handoff \
+	  --after $(FLOW_BUILD)/handoff --out $(FLOW_REPORTS)/release_compare.txt
+
+# Earlier releases, each checked out from its own commit into a folder of its own and built there by that
+# commit's make, so that its RTL and scripts are exactly those released
+include releases.mk

@@ -1,22 +1,31 @@
 include = "signoff/bhola_acq.limits.toml"
-name = "bhola_acq-1.1"
-design = "eco/design.json"
+name = "bhola_acq-1.2"
+design = "design.json"
 
-# Release 1.1, the over-threshold count, made as an ECO on the released 1.0 layout (eco/).
-# The repair's own parasitics run reads the edited layout with -D layout=edit.
+# Read the layout after the ECO. The ECO's own parasitics run reads the routed layout with -D layout=final.
 [vars]
-layout = "final"
+layout = "eco"
 
 [files]
-synth = "build/eco/synth/bhola_acq.v"
-def = "build/eco/results/$layout.def"
-gds = "build/eco/results/$layout.gds"
+synth = "build/flow/bhola_acq/synth/bhola_acq.v"
+def = "build/flow/bhola_acq/results/$layout.def"
+gds = "build/flow/bhola_acq/results/$layout.gds"
 
-# Every 1.0 cell stays where it was, with its pins, ports and outline.
+# Chip integration keeps the abstract of release 1.1, which is rebuilt from its own commit (make release-1.1).
 [frozen]
-start = "build/flow/bhola_acq/results/eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the 1.1 change adds cells to the released 1.0 layout and moves, removes and resizes none, so that the abstract and the pins that chip integration holds stay as they are"
+start = "build/release/1.1/build/eco/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "release 1.2 is a new layout of the same function, and chip integration keeps the ports, pin places and order, outline and supply straps (M8 and M9) of release 1.1"
+
+# Power of release 1.2, on the whole workload run as at 1.1
+[[goal]]
+figure = "power_mw"
+max = 36.0
+
+[[goal]]
+figure = "power_mw - macro_power_mw"
+max = 8.5
 
 [[mode]]
 name = "func"
@@ -101,60 +110,53 @@ module = "acq_apb_regs"
 text = ["if (settle_finished) begin"]
 reason = "no input makes APB_SETTLE wait. The clk side raises pass_busy at the edge of its acknowledge of a start and lowers it before its acknowledge of an abort, and a core reset that clears pass_busy clears the outcome too, so that start is refused. Busy and acknowledge cross through equal two-flop synchronizers, so busy_sync already matches when command_done arrives. The wait is kept for synchronizer resolution in silicon."
 
-# Deliberate test bugs of the hazards that the specification names, each of which a check must catch.
-# The bench faults patch the 1.0 sources, so the 1.1 sources are made again from them.
+# Deliberate test bugs of the hazards that the specification names, each of which a check must catch
 
 [[fault]]
 name = "stall_late"
 patch = "tests/cases/faults/stall_late.patch"
-command = "make eco-stall-check"
+command = "make stall-check"
 says = "STALL FAIL"
 
 [[fault]]
 name = "stall_open_on_start"
 patch = "tests/cases/faults/stall_open_on_start.patch"
-command = "make eco-stall-check"
+command = "make stall-check"
 says = "STALL FAIL"
 
 [[fault]]
 name = "lane_no_saturation"
 patch = "tests/cases/faults/lane_no_saturation.patch"
-build = "make eco-source"
 fails = "bench"
 
 [[fault]]
 name = "lane_no_negate"
 patch = "tests/cases/faults/lane_no_negate.patch"
-build = "make eco-source"
 fails = "bench"
 
 [[fault]]
 name = "smp_ready_late"
 patch = "tests/cases/faults/smp_ready_late.patch"
-build = "make eco-source"
 fails = "bench"
 
 [[fault]]
 name = "sample_skid_short"
 patch = "tests/cases/faults/sample_skid_short.patch"
-build = "make eco-source"
 fails = "bench"
 
 [[fault]]
 name = "res_valid_ungated"
 patch = "tests/cases/faults/res_valid_ungated.patch"
-build = "make eco-source"
 fails = "bench"
 
 [[fault]]
 name = "scan_bypass_removed"
 patch = "tests/cases/faults/scan_bypass_removed.patch"
-build = "make eco-source"
 fails = "bench"
 
-# The crossings check reads the routed DEF, so the 1.0 flow is run again to routing on the patched RTL and that layout takes the 1.1 layout's name.
+# The crossings check reads the routed DEF, so the flow is run again to routing and that layout takes the ECO's name.
 [[fault]]
 name = "reset_sync_one_stage"
 patch = "tests/cases/faults/reset_sync_one_stage.patch"
-build = "make stage-detail_route && mkdir -p build/eco/results && cp build/flow/bhola_acq/results/final.def build/eco/results/final.def"
+build = "make stage-detail_route && cp build/flow/bhola_acq/results/final.def build/flow/bhola_acq/results/eco.def"
 fails = "crossings"

@@ -1,0 +1,38 @@
+# Bhola-ACQ earlier releases
+
+RELEASE_BUILD := build/release
+
+# Release 1.0: the layout after the timing ECO
+RELEASE_1.0_COMMIT := ee0a87f69e592a53f844142e06b50a1abb12132a
+RELEASE_1.0_TARGETS := gds
+RELEASE_1.0_DEF := build/flow/bhola_acq/results/eco.def
+RELEASE_1.0_SHA256 := 4eb4189645836c72caa074fe1865a44419f7e2de46f2adcc90e41488736d4ed3
+
+# Release 1.1: the over-threshold count as an ECO on the 1.0 layout, with its hand-off views
+RELEASE_1.1_COMMIT := b9ab73a5e3a06fe5acc6a86dcf00a49a3bbf4040
+RELEASE_1.1_TARGETS := eco-gds eco-handoff
+RELEASE_1.1_DEF := build/eco/results/final.def
+RELEASE_1.1_SHA256 := 165e9a0edb992a6854f941c0712242ac01b217c832aa58512ced1cafdbef4c7f
+
+# Check the commit out anew when the folder holds another, then run its own make with a clean environment, so
+# that none of this make's variables reach it, and hold its DEF to the released checksum.
+define release_build
+.PHONY: release-$(1)
+release-$(1):
+	@test -n "$(RELEASE_$(1)_COMMIT)" || { echo "release-$(1): no such release"; exit 1; }
+	@folder=$(RELEASE_BUILD)/$(1); \
+	if [ "$$$$(cat $$$$folder/COMMIT 2>/dev/null)" != "$(RELEASE_$(1)_COMMIT)" ]; then \
+	  echo "release-$(1): checking out $(RELEASE_$(1)_COMMIT) into $$$$folder"; \
+	  rm -rf $$$$folder && mkdir -p $$$$folder && git archive $(RELEASE_$(1)_COMMIT) | tar -x -C $$$$folder || exit 1; \
+	  echo $(RELEASE_$(1)_COMMIT) > $$$$folder/COMMIT; \
+	fi
+	@echo "release-$(1): make $(RELEASE_$(1)_TARGETS) in $(RELEASE_BUILD)/$(1)"
+	@env -i PATH="$$$$PATH" HOME="$$$$HOME" TMPDIR="$$$${TMPDIR:-/tmp}" FLOW_HOME="$(FLOW_HOME)" \
+	  make -C $(RELEASE_BUILD)/$(1) $(RELEASE_$(1)_TARGETS) > $(RELEASE_BUILD)/$(1).log 2>&1 \
+	  || { tail -n 30 $(RELEASE_BUILD)/$(1).log; echo "release-$(1): the build failed, log in $(RELEASE_BUILD)/$(1).log"; exit 1; }
+	@echo "$(RELEASE_$(1)_SHA256)  $(RELEASE_BUILD)/$(1)/$(RELEASE_$(1)_DEF)" | sha256sum --check --quiet \
+	  || { echo "release-$(1): $(RELEASE_$(1)_DEF) differs from the released layout"; exit 1; }
+	@echo "release-$(1): $(RELEASE_$(1)_DEF) is the released layout, sha256 $(RELEASE_$(1)_SHA256)"
+endef
+
+$(foreach release,1.0 1.1,$(eval $(call release_build,$(release))))
