@@ -327,6 +327,22 @@ stall-check-fails:
 # Hand-off views
 include flow/handoff.mk
 
+# Power by cell class, by unit and by clock gate, from a sign-off run's power check and activity
+POWER_SIGNOFF ?= build/signoff/bhola_acq-1.2
+POWER_NETLIST ?= $(FLOW_RESULTS)/eco.v
+POWER_REPORT ?= $(FLOW_REPORTS)/power_split.txt
+
+.PHONY: power-split power-split-1.1
+
+power-split:
+	python3 scripts/power_split.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --out $(POWER_REPORT)
+
+# The same for release 1.1, from its own power check on its rebuilt layout
+power-split-1.1: release-1.1
+	cd $(RELEASE_BUILD)/1.1 && signoff run signoff/$(DESIGN)-1.1.toml --only power --out build/signoff/power -j 8
+	$(MAKE) power-split POWER_SIGNOFF=$(RELEASE_BUILD)/1.1/build/signoff/power \
+	  POWER_NETLIST=$(RELEASE_BUILD)/1.1/build/eco/results/final.v POWER_REPORT=$(FLOW_REPORTS)/power_split_1.1.txt
+
 # The views of this layout against those of release 1.1: abstract pins and obstructions, and arcs by port group
 .PHONY: release-compare
 
