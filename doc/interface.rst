@@ -43,6 +43,8 @@ valid and data still until the transfer. The sample source must raise
 because ``smp_ready`` stays 0 while ``smp_valid`` is 0 and samples are owed.
 A source that waited for ``smp_ready`` would never send again. ``smp_data`` and ``res_data`` are
 laid out as :doc:`specification` describes under Samples and Reports.
+``res_data`` has no defined value while ``res_valid`` is 0, and from release
+1.2 it keeps the last report there.
 
 The engine accepts exactly E x N/2 sample transfers in a pass and none
 outside a pass. ``smp_ready`` is 0 in every cycle in which no pass owes

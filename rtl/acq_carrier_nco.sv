@@ -26,6 +26,7 @@ module acq_carrier_nco (
   logic        table_clk;
   logic        wipe_clk;
   logic        derive_q;
+  logic        control_active;
   logic        triple_clk;
   logic [31:0] step_q;
   logic [31:0] triple_step_q;
@@ -130,10 +131,13 @@ module acq_carrier_nco (
   assign start_event = pass_start | start_pending;
   assign abort_event = pass_abort | abort_pending;
 
+  // Keep the control clock while a start or a group is in the pipeline
+  assign control_active = start_event | derive_q | group_valid | table_valid | wipe_valid | reset;
+
   // Gate the clocks
   acq_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~hold),
+    .enable      (~hold & control_active),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

@@ -7,6 +7,7 @@ module acq_code_gen (
   input  logic        scan_en,
   input  logic        pass_start,
   input  logic        pass_abort,
+  input  logic        running,
   input  logic [13:0] cfg_primary_length,
   input  logic [14:0] cfg_code_phase,
   input  logic        group_valid,
@@ -34,6 +35,7 @@ module acq_code_gen (
   logic        abort_pending;
   logic        start_event;
   logic        abort_event;
+  logic        control_active;
   logic        control_clk;
   logic        setup_clk;
   logic        word_clk;
@@ -82,10 +84,17 @@ module acq_code_gen (
   assign start_event = pass_start | start_pending;
   assign abort_event = pass_abort | abort_pending;
 
+  // Keep the control clock from the start until the front end stops
+  // The front end's running flag falls at the second unheld edge after the
+  // last pair is consumed, so the taps of the last group are registered
+  // first. The abort opens the gate to return the sequence to IDLE after
+  // the correlation has ended.
+  assign control_active = running | start_event | abort_event | reset;
+
   // Gate the clocks
   acq_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~hold),
+    .enable      (~hold & control_active),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

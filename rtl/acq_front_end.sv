@@ -34,6 +34,8 @@ module acq_front_end (
   logic        abort_pending;
   logic        start_event;
   logic        abort_event;
+  logic        counter_active;
+  logic        stage_low_active;
   logic        counter_clk;
   logic        stage_low_clk;
   logic [34:0] code_taps;
@@ -67,6 +69,7 @@ module acq_front_end (
     .scan_en            (scan_en),
     .pass_start         (pass_start),
     .pass_abort         (pass_abort),
+    .running            (running_q),
     .cfg_primary_length (cfg_primary_length),
     .cfg_code_phase     (cfg_code_phase),
     .group_valid        (group_valid),
@@ -94,17 +97,24 @@ module acq_front_end (
   assign start_event = pass_start | start_pending;
   assign abort_event = pass_abort | abort_pending;
 
+  // Keep the counters clocked from the start until the last dump leaves
+  // running_q falls at the last group's advance, then sum_valid and
+  // dump_valid each need one more unheld edge to clear. Reset opens the
+  // gates by itself, so every register takes it from any power-up state.
+  assign counter_active = running_q | start_event | sum_valid_high | dump_valid | reset;
+  assign stage_low_active = running_q | sum_valid_low | reset;
+
   // Gate the clocks
   acq_clock_gate u_counter_gate (
     .clk         (clk),
-    .enable      (~hold_high),
+    .enable      (~hold_high & counter_active),
     .test_enable (scan_en),
     .gated_clk   (counter_clk)
   );
 
   acq_clock_gate u_stage_low_gate (
     .clk         (clk),
-    .enable      (~hold_low),
+    .enable      (~hold_low & stage_low_active),
     .test_enable (scan_en),
     .gated_clk   (stage_low_clk)
   );

@@ -30,6 +30,7 @@ module acq_result_port (
   logic [2:0]  rank;
   logic        offer;
   logic        load;
+  logic        report_load;
   logic        found;
   logic [35:0] cell_fields;
   logic [63:0] report;
@@ -61,9 +62,15 @@ module acq_result_port (
   // cycles late and a report taken in that time would be offered again.
   assign load = taken | ~out_valid;
 
+  // Clock the output register only when a report may enter it or is taken
+  // res_data keeps its last report while res_valid is low, where the port
+  // defines no value. The start and abort terms of offer are left out,
+  // because start_event reads hold and this register must not wait on the stall.
+  assign report_load = taken | (~out_valid & best_ready & ~rank[2]);
+
   acq_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (load),
+    .enable      (report_load),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );

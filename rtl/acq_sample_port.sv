@@ -27,6 +27,7 @@ module acq_sample_port (
   logic        none_left;
   logic        one_left;
   logic        transfer;
+  logic        port_active;
   logic        port_clk;
 
   // Gate the handshake output with the raw reset
@@ -62,6 +63,11 @@ module acq_sample_port (
     end
   end
 
+  // Keep the port register clocked until the last group of a pass clears
+  // group_valid holds the gate open after samples_owed falls, so the last
+  // group is cleared at the next unheld edge and never reaches the next pass.
+  assign port_active = samples_owed | group_valid | reset;
+
   // Drive ready while groups are owed, nothing stalls and the taps are primed
   // The port stays closed for about 14 cycles after pass_start, while the
   // code generator reads the code memory and primes its chip window.
@@ -76,7 +82,7 @@ module acq_sample_port (
   // Gate the port register with the stall
   acq_clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (~hold),
+    .enable      (~hold & port_active),
     .test_enable (scan_en),
     .gated_clk   (port_clk)
   );
