@@ -173,21 +173,41 @@ model-test:
 	python3 model/test_model.py
 
 # Four-state reset check, and its run before the first edge that must fail
+# The run with +passes goes on to whole passes around an abort outside and
+# under a stall and a core reset under a stall, each checked bit-exact.
 SIM_MODELS := sim/fakeram_256x128.v sim/fakeram_256x64.v sim/ICGx1_ASAP7_75t_L.v
 XCHECK_BENCH := tests/xcheck/bhola_acq_reset_xcheck.sv
+XCHECK_BUILD ?= build/xcheck
 
 XCHECK_RTL ?= $(RTL)
+XCHECK_SOURCE = $(patsubst %rtl/,%,$(dir $(firstword $(XCHECK_RTL))))
 
 xcheck:
 	$(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH)
+	$(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH) +passes
 
+# Apply fault $(1) to a copy of the RTL, run the passes, and require the failure $(2)
+define xcheck_fault
+	@rm -rf $(XCHECK_BUILD)/faults/$(1) && mkdir -p $(XCHECK_BUILD)/faults/$(1)
+	@cp --parents $(XCHECK_RTL) $(XCHECK_BUILD)/faults/$(1)
+	cd $(XCHECK_BUILD)/faults/$(1)/$(XCHECK_SOURCE) && patch -p1 < $(CURDIR)/tests/cases/faults/$(1).patch
+	@{ $(XCHECK_RUN) $(addprefix $(XCHECK_BUILD)/faults/$(1)/,$(XCHECK_RTL)) $(SIM_MODELS) $(XCHECK_BENCH) +passes; \
+	  echo $$? > $(XCHECK_BUILD)/faults/$(1)/status; } 2>&1 | tee $(XCHECK_BUILD)/faults/$(1)/passes.log
+	@if [ "$$(cat $(XCHECK_BUILD)/faults/$(1)/status)" = 0 ] || ! grep -q '$(2)' $(XCHECK_BUILD)/faults/$(1)/passes.log; then \
+	  echo "xcheck-fails: $(1) was not caught"; exit 1; fi
+	@echo "xcheck-fails: $(1) was caught, as it must be"
+endef
+
+# The sample port gate closed while no samples are owed keeps a stale group
 xcheck-fails:
 	! $(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH) +before_first_edge
+	$(call xcheck_fault,port_gate_owed,XCHECK FAIL pass after an abort under a stall report 0)
 
 # The same check on the netlist after the ECO, with the kit's cell models that the scan bench prepares
 xcheck-netlist: gds
 	$(MAKE) scan-bench SCAN_NETLIST=$(FLOW_RESULTS)/eco.v
 	$(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH)
+	$(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH) +passes
 	! $(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH) +before_first_edge
 
 clean-flow:
@@ -253,11 +273,13 @@ check-cases: stage-detail_place
 	@echo "check-cases: every bad case was caught"
 
 # Stall hold by region, in bench runs with a checker bound into the design
-# The stalls runs hold every region at random, and stall_control and
-# reset_core raise a start, an abort or the core reset under a stall.
+# The stalls runs hold every region at random. stall_control, reset_core,
+# apb, reset_apb and reset_edge raise a start, an abort or the core reset
+# under a stall, and the reset check's passes abort a pass in mid-correlation
+# under a stall and reset the core under one.
 STALL_BUILD ?= build/stall
 STALL_SEEDS := 1 2
-STALL_RUNS := $(addprefix stalls/,$(STALL_SEEDS)) stall_control/1 reset_core/1
+STALL_RUNS := $(addprefix stalls/,$(STALL_SEEDS)) stall_control/1 reset_core/1 apb/1 reset_apb/1 reset_edge/1
 STALL_SOURCE ?= .
 STALL_RTL = $(addprefix $(STALL_SOURCE)/,$(RTL))
 STALL_NETLIST ?= $(FLOW_RESULTS)/eco.v
@@ -284,6 +306,16 @@ define stall_runs
 	done
 endef
 
+# Run the reset check's passes with the map in $(1) on the sources $(3), and require both verdicts
+define stall_passes
+	@echo "stall check: $(1), reset check passes"
+	@{ $(2) $(3) $(1)/stall_map.sv $(STALL_CHECK) $(XCHECK_BENCH) +passes $(STALL_PLUSARGS); echo $$? > $(1)/status; } 2>&1 \
+	  | tee $(1)/xcheck_passes.log
+	@if [ "$$(cat $(1)/status)" != 0 ] || ! grep -q '^XCHECK PASS' $(1)/xcheck_passes.log \
+	  || ! grep -q '^STALL PASS' $(1)/xcheck_passes.log; then \
+	  echo "stall check: $(1), reset check passes failed"; exit 1; fi
+endef
+
 # Regions of the RTL, from its flat elaboration
 stall-map:
 	@mkdir -p $(STALL_BUILD)/rtl
@@ -292,6 +324,7 @@ stall-map:
 
 stall-check: stall-map
 	$(call stall_runs,$(STALL_BUILD)/rtl,$(STALL_RUN),$(STALL_RTL) $(STALL_MODELS))
+	$(call stall_passes,$(STALL_BUILD)/rtl,$(XCHECK_RUN),$(STALL_RTL) $(SIM_MODELS))
 
 # The same regions found by name in a netlist, which runs with the kit's cell models
 stall-check-netlist: stall-map $(STALL_NETLIST)
@@ -301,6 +334,7 @@ stall-check-netlist: stall-map $(STALL_NETLIST)
 	python3 tests/stall/gen_stall_map.py --elab $(STALL_BUILD)/rtl/elab.sv --netlist $(STALL_NETLIST) \
 	  --out $(STALL_BUILD)/netlist
 	$(call stall_runs,$(STALL_BUILD)/netlist,$(STALL_NETLIST_RUN),$(STALL_BUILD)/netlist/cells.v $(STALL_MODELS) $(STALL_NETLIST))
+	$(call stall_passes,$(STALL_BUILD)/netlist,$(XCHECK_NETLIST_RUN),$(STALL_BUILD)/netlist/cells.v $(SIM_MODELS) $(STALL_NETLIST))
 
 # Apply fault $(1) to a copy of the RTL, run test $(2) with the checker, and require the failure $(3)
 define stall_fault
@@ -317,12 +351,72 @@ define stall_fault
 	@echo "stall-check-fails: $(1) was caught, as it must be"
 endef
 
-# Two broken copies of the RTL that the checker must fail: the FFT scaling
-# stage takes the stall an edge late, and the carrier table gate opens on a
-# start under a stall
+# Broken copies of the RTL that the checker must fail: the FFT scaling stage
+# takes the stall an edge late, the carrier table gate opens on a start under
+# a stall, the code memory gate opens under a stall for a secondary-code read,
+# and it stays closed for a code write under a stall
 stall-check-fails:
 	$(call stall_fault,stall_late,stalls,STALL FAIL region 3 gate u_fft.u_scale.u_step_gate open at edge 3 of a stall)
 	$(call stall_fault,stall_open_on_start,stall_control,STALL FAIL region 0 gate u_carrier_nco.u_table_gate open at edge [0-9]* with pass_start raised)
+	$(call stall_fault,code_bypass_on_read,stall_control,STALL FAIL region 1 gate u_front_end.u_code_gen.u_code_mem.u_macro_gate open at .* with no code write)
+	$(call stall_fault,code_write_held,stall_control,STALL FAIL region 1 bypass gate u_front_end.u_code_gen.u_code_mem.u_macro_gate closed at .* where a code write)
+
+# Every fault patch applies to the current sources exactly, with no offset or fuzz
+FAULT_PATCHES ?= $(wildcard tests/cases/faults/*.patch)
+
+.PHONY: fault-patches
+
+fault-patches:
+	@for patch in $(FAULT_PATCHES); do \
+	  output=$$(patch -p1 --dry-run --fuzz=0 < $$patch 2>&1); status=$$?; \
+	  if [ $$status != 0 ] || echo "$$output" | grep -qi 'offset\|fuzz\|failed'; then \
+	    echo "fault-patches: $$patch does not apply exactly"; echo "$$output"; exit 1; fi; \
+	done
+	@echo "fault-patches: $(words $(FAULT_PATCHES)) patches apply exactly"
+
+# Locked bench on the RTL with each macro output made unknown at the first
+# free edge after an access that its clock gate does not pass, as the macro
+# model did on the free clock. A run is named TEST or TEST-SEED.
+MACRO_IDLE_BUILD ?= build/macro_idle
+MACRO_IDLE_SOURCE ?= .
+MACRO_IDLE_RTL = $(addprefix $(MACRO_IDLE_SOURCE)/,$(RTL))
+MACRO_IDLE_MODEL := sim/acq_macro_idle.sv
+MACRO_IDLE_RUNS := $(shell python3 -c 'import json; \
+  print(" ".join(a.replace("+test=", "").replace(" +seed=", "-") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+MACRO_IDLE_PLUSARGS ?=
+
+.PHONY: macro-idle-check macro-idle-fails
+
+macro-idle-check: $(addprefix macro-idle-,$(MACRO_IDLE_RUNS))
+	@echo "macro-idle-check: $(words $(MACRO_IDLE_RUNS)) bench runs passed with the macro outputs unknown after their access cycles"
+
+# Run the bench run $(1) (TEST or TEST-SEED) on the sources $(2), log to $(3)
+define macro_idle_run
+	@mkdir -p $(dir $(3))
+	@echo "macro idle: $(1), log $(3)"
+	@{ $(STALL_RUN) $(2) $(STALL_MODELS) $(MACRO_IDLE_MODEL) $(BENCH) +test=$(firstword $(subst -, ,$(1))) \
+	  $(if $(word 2,$(subst -, ,$(1))),+seed=$(word 2,$(subst -, ,$(1)))) $(MACRO_IDLE_PLUSARGS); \
+	  echo $$? > $(3).status; } > $(3) 2>&1
+	@grep '^macro idle:\|^BENCH' $(3)
+endef
+
+macro-idle-%:
+	$(call macro_idle_run,$*,$(MACRO_IDLE_RTL),$(MACRO_IDLE_BUILD)/$*.log)
+	@if [ "$$(cat $(MACRO_IDLE_BUILD)/$*.log.status)" != 0 ] || ! grep -q '^BENCH PASS' $(MACRO_IDLE_BUILD)/$*.log \
+	  || [ "$$(grep -c '^macro idle: ' $(MACRO_IDLE_BUILD)/$*.log)" != 10 ]; then \
+	  echo "macro idle: $* failed, or the model was not bound to all ten macros"; exit 1; fi
+
+# A wrapper that takes its copy of the macro output an edge late passes the
+# bench on the gated clock alone, and must fail it with the model
+macro-idle-fails:
+	@rm -rf $(MACRO_IDLE_BUILD)/faults/sram_copy_late && mkdir -p $(MACRO_IDLE_BUILD)/faults/sram_copy_late
+	@cp --parents $(RTL) $(MACRO_IDLE_BUILD)/faults/sram_copy_late
+	cd $(MACRO_IDLE_BUILD)/faults/sram_copy_late && patch -p1 < $(CURDIR)/tests/cases/faults/sram_copy_late.patch
+	$(call macro_idle_run,stalls-1,$(addprefix $(MACRO_IDLE_BUILD)/faults/sram_copy_late/,$(RTL)),$(MACRO_IDLE_BUILD)/faults/sram_copy_late/stalls-1.log)
+	@if [ "$$(cat $(MACRO_IDLE_BUILD)/faults/sram_copy_late/stalls-1.log.status)" = 0 ] \
+	  || ! grep -q '^BENCH FAIL' $(MACRO_IDLE_BUILD)/faults/sram_copy_late/stalls-1.log; then \
+	  echo "macro-idle-fails: sram_copy_late was not caught"; exit 1; fi
+	@echo "macro-idle-fails: sram_copy_late was caught, as it must be"
 
 # Hand-off views
 include flow/handoff.mk

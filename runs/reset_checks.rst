@@ -162,3 +162,112 @@ The pulses ran on RTL only, and no gate-level run was made. The ``presetn``
 pulse places the open read at one point, with its first access edge at the
 second edge after the fall. Reads that reach the register file at other edges
 were not tried.
+
+Passes around an abort and a core reset
+---------------------------------------
+
+The four-state reset check now has a second run, with ``+passes``. After the
+same power-up reset and idle cycles with ``res_ready`` low, it writes the
+settings and the 17 code words of case ``one_epoch`` and runs a sequence of
+passes. Control outputs must be known at every ``clk`` cycle, every whole pass
+must take exactly its 512 groups and give its four reports bit-exact (PASS
+field and tag included), and no group or report may be taken outside a pass:
+
+=====  ==========================================================================
+step   what the run does
+=====  ==========================================================================
+1      a whole pass right after the power-up reset, whose stall copies were at 1
+       when the reset ended
+2      a pass aborted after a third of its groups, with ``smp_valid`` and
+       ``res_ready`` high
+3      a whole pass
+4      a pass stalled by ``res_ready`` after a third of its groups and aborted
+       20 cycles into the stall, the stall held for 50 cycles after the abort
+5      a whole pass
+6      a pass stalled in the same way, then ``rst_n`` low for ten cycles 20
+       cycles into the stall, and the stall held for 50 cycles after the rise,
+       so that every stall copy is 1 at the first and the last edges of the
+       reset
+7      a whole pass, PASS field 0 again
+=====  ==========================================================================
+
+After each abort and after the reset, groups are offered for 200 more cycles
+and none may be taken. The ports are driven at the falling edge of ``clk``,
+so that the stall checker, which ``make stall-check`` binds into the same run,
+models the stall registers correctly. ``make xcheck`` runs both the short run
+and the passes, and ``make xcheck-netlist`` runs both on the netlist.
+
+On the RTL of release 1.2 the run ends::
+
+    xcheck: pass aborted under a stall after 172 of 512 groups
+    xcheck: pass after an abort under a stall done, 512 groups, 4 reports checked
+    xcheck: core reset under a stall after 172 of 512 groups
+    xcheck: pass after a core reset under a stall done, 512 groups, 4 reports checked
+    XCHECK PASS
+
+``tests/cases/faults/port_gate_owed.patch`` closes the sample port's gate
+while no samples are owed, which is the idle term that keeps a stale group.
+``make xcheck-fails`` applies it to a copy of the RTL and requires the passes
+to fail. The aborts and the reset that meet a stall leave ``group_valid`` at 1
+behind the closed gate, and the next pass takes that group first::
+
+    XCHECK FAIL pass after an abort under a stall report 0 is 00045349b00005b8, expected 00045349b00005ad at 14.265 us
+
+============================================  ==============  =====================
+step                                          RTL             RTL with the patch
+============================================  ==============  =====================
+whole pass after the power-up reset           4 reports       4 reports bit-exact
+                                              bit-exact
+whole pass after an abort outside a stall     bit-exact       bit-exact
+whole pass after an abort under a stall       bit-exact       4 reports wrong
+whole pass after a core reset under a stall   bit-exact       4 reports wrong
+verdict                                       XCHECK PASS     XCHECK FAIL, 8 checks
+============================================  ==============  =====================
+
+The locked bench also fails this patch, in eleven of its twelve runs, so the
+patch shows that the passes can fail rather than that they reach further.
+The abort outside a stall does not show it, because the gate is still open
+at the edge of the abort and clears ``group_valid`` there.
+
+``make xcheck-netlist`` passed, both runs included, on ``eco.v`` of a layout
+of the 1.2 RTL built with the flow as it stands, and the passes also passed
+by hand on the synthesized netlist, with and without the stall checker. In
+that layout the macros still run on the free clock, because the flow's clock
+step joins their clock pins to ungated tree nets. The four-state RTL simulation treats a clock edge
+out of an unknown gate as an edge, so a register that misses its reset
+behind a closed gate is not always left unknown there. That case is left to
+the gate-level runs of the bench, which start from all ones.
+
+Checks for idle gating
+----------------------
+
+Idle gating closes the sample port's, the front end's and the result port's
+register groups when their unit is idle. Each hazard of such an enable has
+checks that will show it once the RTL is in:
+
+=====================================  ==========================================  ==========================
+hazard                                 checks that show it                         case beyond the bench
+=====================================  ==========================================  ==========================
+a group misses its reset behind a      gate-level runs of the bench from all       steps 1 and 6 of the
+gate that the stall copy closes at     ones; ``make xcheck-netlist``, where the    passes: a whole pass after
+the first reset edge                   group can stay unknown into the first       a reset that ends with
+                                       pass; ``make stall-check`` at the held      every stall copy at 1
+                                       edges with the reset raised
+                                       (``reset_core``, ``reset_edge``, the
+                                       passes)
+an abort in mid-pass that a closed     the bench's ``apb`` and ``stall_control``   steps 2 to 5 of the
+gate hides from the front end          runs; the passes, which abort in            passes: an abort in
+                                       mid-correlation outside and under a stall   mid-correlation outside
+                                       and run a whole pass after each;            and under a stall, no
+                                       ``make stall-check`` at 1,515 held edges    group taken after it
+                                       with the abort raised
+a stale group taken by the next pass   the passes (``port_gate_owed`` fails        steps 4 to 7 of the passes
+                                       there); the bench in eleven of its runs
+=====================================  ==========================================  ==========================
+
+The stall map takes a gate that opens on the reset under a hold as a clearing
+gate only if every register behind it takes a constant, keeps its value or
+takes a setting. A group enable with the reset inside the stall term that
+also clocks datapath registers without a reset is therefore a hold gate to
+the map, and fails the stall check at the first reset edge with the stall
+copies at 1.

@@ -67,7 +67,9 @@ their enables bypasses the hold, so a start or an abort waits there for an
 edge at which they are not held. Three registers take a setting at a start:
 ``u_fft.round_mask`` and ``u_fft.shift`` (from ``cfg_fft_shift``) and
 ``u_epoch_store.last_epoch`` (from ``cfg_epochs``). The other 180 gates are
-hold gates.
+hold gates. Release 1.2 adds a clock gate to each of the ten memory wrappers,
+which makes 190 hold gates, the nine gates of the 256x128 macros among them,
+and one bypass gate.
 
 At an edge that is held with one of the three raised the checker requires:
 
@@ -87,6 +89,33 @@ of such edges as it meets them, and ends with the count of these edges by
 term. ``regions.txt`` marks each clearing gate with its terms and gives the
 value of each of its registers after each term, for example
 ``u_detector.over_count_q 20 (set to 0 on reset)``.
+
+Bypass gate
+-----------
+
+A code write from APB bypasses the stall at the code memory
+(``memory_hold = hold & ~code_wr_req`` in ``acq_code_gen.sv``), because the
+sequencer that requests it runs on the free clock and is not held. In
+release 1.2 the code memory's own clock gate,
+``u_front_end.u_code_gen.u_code_mem.u_macro_gate``, takes that hold, so it
+opens at a held edge for each code write. The map reads this exception from
+a declaration in ``tests/stall/gen_stall_map.py`` (``BYPASSES``), which names
+the gate, its term ``u_sequencer.code_wr_req_q`` and the reason, and the run
+prints all three when it starts. The map evaluates the gate's enable with the
+term at 0 to tell a hold gate from a clearing gate, as for any other gate.
+
+At a held edge the checker then requires the bypass gate open while its term
+is 1, and checks it as the hold gate that it is while the term is 0. Every
+other gate is checked as before, so a gate that reads the code write without
+a declaration still fails. A declaration is refused for a gate that clocks a
+register, because the checker would have no value to hold that register to,
+and for a term that is not a register of the design. A declaration whose gate
+is not in the design, as in the 1.0 and 1.1 RTL, is left unused with a note.
+The run ends with the count::
+
+    stall check: 18 held edges with a code write (u_sequencer.code_wr_req_q 1), at which its bypass gates opened 18 times
+
+An opening for the code write is not counted in the region's hold latency.
 
 Netlist and sources
 -------------------
@@ -281,14 +310,84 @@ The bench does not see the fault, because the next valid group overwrites
 the registers that the start loaded. Both patches are caught on the 1.0 and
 the 1.1 RTL, and ``make stall-check-fails`` takes about 8 s.
 
+Code memory gate in release 1.2
+-------------------------------
+
+The first run of the check on the 1.2 RTL, with the macro gates and the
+checker of release 1.1, failed in ``stall_control``. That run writes the code
+with ``res_ready`` low since reset, and each code write opened the code
+memory's gate at a held edge, where the map had made it a hold gate::
+
+    stall map: note: gate u_front_end.u_code_gen.u_code_mem.u_macro_gate may open under a hold with no start, abort or reset raised
+    STALL FAIL region 1 gate u_front_end.u_code_gen.u_code_mem.u_macro_gate open at edge 320 at 0.300 us
+    STALL FAIL region 1 gate u_front_end.u_code_gen.u_code_mem.u_macro_gate open at edge 4369 with pass_abort raised at 4.110 us
+    STALL FAIL 18 faults, 6843 stalls measured
+
+The gate is right to open there, since the code write bypasses the stall, so
+the fix is the bypass declaration described above, not a change of the RTL.
+The runs list now also holds ``apb`` (an abort in mid-pass and one in the
+combine phase), ``reset_apb`` (an abort with a report offered and
+``res_ready`` low), ``reset_edge`` (a reset at a held edge) and the four-state
+reset check's passes (an abort in mid-correlation under a stall and a core
+reset under a stall, see *Core reset at the last report*). Every run ended
+with BENCH PASS (XCHECK PASS for the passes) and STALL PASS on the 1.2 RTL:
+
+================  ============  =====================  ==============  ============  ============
+run               held edges    held with a term       clearing gates  words         code writes
+                  checked       raised (reset, start,  opened (at      compared      held, gate
+                                abort)                 edges)                        open
+================  ============  =====================  ==============  ============  ============
+stalls 1          20,939        0                      0               0             0
+stalls 2          20,996        0                      0               0             0
+stall_control     36,780        1,317 (0, 451, 866)    10,536 (1,317)  80,337        18, 18
+reset_core        21            3 (3, 0, 0)            33 (3)          378           0
+apb               157           110 (0, 0, 110)        880 (110)       6,710         0
+reset_apb         425           385 (0, 0, 385)        3,080 (385)     23,485        1, 1
+reset_edge        677           1 (1, 0, 0)            11 (1)          126           0
+reset check       3,655         155 (1, 0, 154)        1,243 (155)     9,520         17, 17
+passes
+================  ============  =====================  ==============  ============  ============
+
+``make stall-check-netlist`` passed all eight runs, with the same held edges
+and code writes, on ``eco.v`` of a layout of the 1.2 RTL built with the
+flow as it stands (``make gds``), and so did the same runs by hand on the
+synthesized netlist. The flow's clock step still joins each macro clock pin
+to an ungated tree net, so in that layout the macro gates drive nothing and
+the macros run on the free clock. The netlist runs therefore check the gate
+enables, not a gated macro.
+
+Two patches break the bypass rule, and ``make stall-check-fails`` requires
+both to fail in ``stall_control``. ``code_bypass_on_read.patch`` lets
+secondary-code reads bypass the stall as well, so the gate opens under a hold
+without a code write. The map notes the gate, and the first fault comes at
+the combine phase of the first held pass::
+
+    stall map: note: gate u_front_end.u_code_gen.u_code_mem.u_macro_gate may open under a hold with no start, abort, reset or code write raised
+    STALL FAIL region 1 gate u_front_end.u_code_gen.u_code_mem.u_macro_gate open at edge 3 of a stall that began at edge 19656 with no code write (u_sequencer.code_wr_req_q 0) at 18.497 us
+
+``code_write_held.patch`` gives the code memory the plain hold, so the gate
+stays closed for a code write under a stall::
+
+    STALL FAIL region 1 bypass gate u_front_end.u_code_gen.u_code_mem.u_macro_gate closed at edge 320, where a code write (u_sequencer.code_wr_req_q 1) needs it open at 0.300 us
+
+=================================  =======================  =========================  ===========================
+``stall_control``                  RTL                      ``code_bypass_on_read``    ``code_write_held``
+=================================  =======================  =========================  ===========================
+checker                            STALL PASS               STALL FAIL, 278 faults     STALL FAIL, 18 faults
+bypass gate open at held code      18 of 18                 18 of 18                   0 of 18
+writes
+bench                              BENCH PASS               BENCH PASS                 BENCH FAIL, reports differ
+=================================  =======================  =========================  ===========================
+
+The two faults of release 1.1 are still caught, with the same first lines as
+above. ``make stall-check`` takes about two minutes for its eight runs, and
+``make stall-check-fails`` about one.
+
 Not checked
 -----------
 
 * By hand, the checker also passed on the 1.1 RTL in the bench's
-  ``reset_apb`` (342 held edges with an abort raised), ``reset_edge`` (one
-  with the reset raised), ``detector`` and ``source_rule`` runs. The
-  ``apb`` run fails its bench on 1.1, because the new register OVER_COUNT
-  answers at 0x068, where the bench expects an unmapped address.
+  ``detector`` and ``source_rule`` runs, which are not in the list.
 * The testbench accepts revision 0x01 or 0x02 in ``ID[15:8]``, so that the
   same bench runs on the 1.0 and the 1.1 RTL and netlists.
 * The three-valued evaluation reads the elaborated expressions and statements
@@ -298,8 +397,10 @@ Not checked
 * Only the combinations of the three terms are evaluated. A clearing gate
   that opened on some other signal under a hold would be a hold gate, and
   fail at run time.
-* The SRAM macros are not registers. Their access gating and contents, the
-  free gates and the registers on the free clocks are listed but not held.
+* The SRAM macros are not registers. From release 1.2 their clock gates are
+  held by region, but their contents, the free gates and the registers on
+  the free clocks are listed and not held. A bypass gate may clock no
+  register.
 * The netlist runs without cell delays, so glitches on an enable and the
   timing of the gated clocks are not seen. Each enable is read once a cycle,
   at the falling edge.

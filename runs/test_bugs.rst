@@ -63,3 +63,38 @@ core reset (not yet committed). On a scratch copy with that RTL, run with the
 simulator directly rather than through the sign-off, each patch failed the
 same runs with the same first lines, and ``reset_edge`` failed only where the
 table lists it.
+
+Patches on the 1.2 sources
+--------------------------
+
+With the 1.1 RTL, bench and cases as the committed sources and the macro
+clock gates of release 1.2, every patch was made again from a patched copy,
+so that each applies without offset or fuzz (``make fault-patches``). Only
+``res_valid_ungated`` changed: its hunk had no context and applied 37 lines
+off. The sign-off's fault check then passed on all nine, with the layout of
+the same RTL built by ``make gds`` for the crossings check::
+
+    signoff run signoff/bhola_acq.toml --only faults -j 4
+    PASS  faults       9 of 9 items passed, 970 s
+
+======================== ================================================================
+patch                    caught by
+======================== ================================================================
+``lane_no_negate``       ``test=workload``: reports of case workload differ
+``lane_no_saturation``   ``test=detector``: reports of case saturate differ
+``smp_ready_late``       ``test=workload``: smp_ready high while no pass owes samples
+``sample_skid_short``    ``test=stalls`` seed 1: pass not done in time, 0 reports taken
+``res_valid_ungated``    ``test=reset_core``: reset_gates_handshakes
+``scan_bypass_removed``  ``test=reset_apb``: scan_reset_bypass, irq 1 with presetn low
+``reset_sync_one_stage`` crossings: ``reset_stage2`` of both synchronizers matches no
+                         crossing entry
+``stall_late``           ``make stall-check``: STALL FAIL
+``stall_open_on_start``  ``make stall-check``: STALL FAIL
+======================== ================================================================
+
+A first run without a layout failed only ``reset_sync_one_stage``, because
+the crossings check could not run on the clean copy either. The four patches
+added for the macro gates and the passes of the reset check are caught by
+``make stall-check-fails``, ``make macro-idle-fails`` and ``make
+xcheck-fails`` (records *Stall hold by region*, *Macro output after the
+access cycle* and *Core reset at the last report*).

@@ -125,6 +125,24 @@ command = "make stall-check"
 says = "STALL FAIL"
 
 [[fault]]
+name = "code_bypass_on_read"
+patch = "tests/cases/faults/code_bypass_on_read.patch"
+command = "make stall-check"
+says = "STALL FAIL"
+
+[[fault]]
+name = "port_gate_owed"
+patch = "tests/cases/faults/port_gate_owed.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "sram_copy_late"
+patch = "tests/cases/faults/sram_copy_late.patch"
+command = "make macro-idle-stalls-1"
+says = "BENCH FAIL"
+
+[[fault]]
 name = "lane_no_saturation"
 patch = "tests/cases/faults/lane_no_saturation.patch"
 fails = "bench"

@@ -9,6 +9,7 @@ bind bhola_acq acq_stall_check u_stall_check (
   .samples_owed   (`STALL_SAMPLES_OWED),
   .reset          (`STALL_RESET),
   .sources        (`STALL_SOURCES),
+  .bypass         (`STALL_BYPASS),
   .copies         (`STALL_COPIES),
   .enables        (`STALL_ENABLES),
   .registers      (`STALL_REGISTERS),

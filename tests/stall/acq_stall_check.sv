@@ -11,6 +11,7 @@ module acq_stall_check
   input logic               samples_owed,
   input logic               reset,
   input logic [2:0]         sources,
+  input logic [BYPASS_SLOTS-1:0] bypass,
   input logic [REGIONS-1:0] copies,
   input logic [GATES-1:0]   enables,
   input logic [BITS-1:0]    registers,
@@ -57,6 +58,8 @@ module acq_stall_check
   longint           clearing_opened = 0;
   longint           rule_checks = 0;
   int               source_runs = 0;
+  longint           bypass_edges [BYPASS_SLOTS];
+  longint           bypass_opened [BYPASS_SLOTS];
   int               rule_of [int];
   longint           stalls = 0;
   int               longest [REGIONS];
@@ -104,6 +107,20 @@ module acq_stall_check
     for (int gate = 0; gate < GATES; gate++)
       gates[gate] = GATE_MAY_OPEN[gate][raised];
     return gates;
+  endfunction
+
+  // Bypass gates whose own term is 1
+  function automatic logic [GATES-1:0] bypassed(input logic [BYPASS_SLOTS-1:0] terms);
+    logic [GATES-1:0] gates;
+    for (int gate = 0; gate < GATES; gate++)
+      gates[gate] = GATE_BYPASS[gate] >= 0 && terms[GATE_BYPASS[gate]] === 1'b1;
+    return gates;
+  endfunction
+
+  function automatic string bypass_text(input int gate);
+    if (GATE_BYPASS[gate] < 0)
+      return "";
+    return $sformatf(" with no %s (%s 0)", BYPASS_LABEL[GATE_BYPASS[gate]], BYPASS_TERM[GATE_BYPASS[gate]]);
   endfunction
 
   // Compare a word of a clearing gate with its declared value after the edge
@@ -185,7 +202,7 @@ module acq_stall_check
 
     // List the gates that a start, an abort or the reset may open under a hold
     $display("stall check: %0d hold gates stay closed through every hold, %0d clearing gates may open at a held edge with a start, abort or reset",
-             GATES - CLEARING, CLEARING);
+             GATES - CLEARING - BYPASSES, CLEARING);
     for (int gate = 0; gate < GATES; gate++)
       if (GATE_MAY_OPEN[gate] != '0)
         $display("stall check: region %0d clearing gate %s opens on %s", GATE_REGION[gate], GATE_NAME[gate],
@@ -193,6 +210,18 @@ module acq_stall_check
     for (int rule = 0; rule < RULES; rule++)
       if (RULE_WORD[rule] >= 0)
         rule_of[RULE_WORD[rule] * 8 + RULE_SOURCES[rule]] = rule;
+
+    // List the gates that bypass the hold, each with its reason
+    $display("stall check: %0d bypass gates open at a held edge exactly while their own term is 1", BYPASSES);
+    for (int gate = 0; gate < GATES; gate++)
+      if (GATE_BYPASS[gate] >= 0)
+        $display("stall check: region %0d bypass gate %s opens for each %s (%s). %s", GATE_REGION[gate],
+                 GATE_NAME[gate], BYPASS_LABEL[GATE_BYPASS[gate]], BYPASS_TERM[GATE_BYPASS[gate]],
+                 BYPASS_REASON[GATE_BYPASS[gate]]);
+    for (int slot = 0; slot < BYPASS_SLOTS; slot++) begin
+      bypass_edges[slot] = 0;
+      bypass_opened[slot] = 0;
+    end
     for (int source = 0; source < 3; source++)
       source_edges[source] = 0;
   end
@@ -276,19 +305,34 @@ module acq_stall_check
 
       // Check every gate for the next edge if it is held
       // A hold gate must be closed. A clearing gate must be open where its
-      // declaration opens it and closed where it closes it.
+      // declaration opens it and closed where it closes it. A bypass gate
+      // must be open while its term is 1, and is otherwise checked as the
+      // hold or clearing gate that it is with the term at 0.
       if (copy_now) begin
+        logic [GATES-1:0] bypass_open;
+        bypass_open = bypassed(bypass);
         if (sources != 3'b000 && !(hold_last && sources_last == sources)) begin
           source_runs++;
           if (source_runs <= 5)
             $display("stall check: edge %0d is held with %s raised, %0d clearing gates may open",
                      edge_count + 1, source_text(sources), $countones(may_open(sources)));
         end
+        for (int slot = 0; slot < BYPASSES; slot++)
+          bypass_edges[slot] += longint'(bypass[slot] === 1'b1);
         for (int gate = 0; gate < GATES; gate++) begin
-          if (!GATE_MAY_OPEN[gate][sources] && enables[gate] !== 1'b0)
-            fault($sformatf("region %0d gate %s open at %s%s", GATE_REGION[gate], GATE_NAME[gate],
+          if (bypass_open[gate]) begin
+            if (enables[gate] !== 1'b1)
+              fault($sformatf("region %0d bypass gate %s closed at %s, where a %s (%s 1) needs it open",
+                              GATE_REGION[gate], GATE_NAME[gate], edge_text(edge_count + 1),
+                              BYPASS_LABEL[GATE_BYPASS[gate]], BYPASS_TERM[GATE_BYPASS[gate]]));
+            else
+              bypass_opened[GATE_BYPASS[gate]]++;
+          end
+          else if (!GATE_MAY_OPEN[gate][sources] && enables[gate] !== 1'b0)
+            fault($sformatf("region %0d gate %s open at %s%s%s", GATE_REGION[gate], GATE_NAME[gate],
                             edge_text(edge_count + 1),
-                            sources != 3'b000 ? {" with ", source_text(sources), " raised"} : ""));
+                            sources != 3'b000 ? {" with ", source_text(sources), " raised"} : "",
+                            bypass_text(gate)));
           else if (GATE_OPENS[gate][sources] && enables[gate] !== 1'b1)
             fault($sformatf("region %0d clearing gate %s closed at %s, where %s opens it",
                             GATE_REGION[gate], GATE_NAME[gate], edge_text(edge_count + 1), source_text(sources)));
@@ -307,7 +351,7 @@ module acq_stall_check
         hold_end = edge_count + 1;
       if (measuring)
         for (int region = 0; region < REGIONS; region++)
-          if (region_open(enables & ~(copy_now ? may_open(sources) : '0), region))
+          if (region_open(enables & ~(copy_now ? may_open(sources) | bypassed(bypass) : '0), region))
             last_open[region] = edge_count + 1;
       if (measuring && hold_end == edge_count + 1) begin
         stalls++;
@@ -384,6 +428,9 @@ module acq_stall_check
              held_edges, raised_edges, source_edges[0], source_edges[1], source_edges[2]);
     $display("stall check: at those edges the hold gates were checked closed, the clearing gates opened %0d times at %0d edges, and %0d register words were compared with their declared values",
              clearing_opened, clearing_edges, rule_checks);
+    for (int slot = 0; slot < BYPASSES; slot++)
+      $display("stall check: %0d held edges with a %s (%s 1), at which its bypass gates opened %0d times",
+               bypass_edges[slot], BYPASS_LABEL[slot], BYPASS_TERM[slot], bypass_opened[slot]);
     if (faults == 0 && armed && stalls > 0)
       $display("STALL PASS");
     else

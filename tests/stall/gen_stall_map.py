@@ -28,6 +28,21 @@ PROBES = {
 SOURCES = ("reset", "start", "abort")
 SOURCE_NAMES = ("reset", "pass_start", "pass_abort")
 
+# Gates that bypass the hold for a term of their own
+# Each such gate may open at a held edge only while its term is 1, and must
+# open then. It may clock no register, because the checker has no value to
+# hold such a register to.
+BYPASSES = (
+    {
+        "gate": "u_front_end.u_code_gen.u_code_mem.u_macro_gate",
+        "term": "u_sequencer.code_wr_req_q",
+        "label": "code write",
+        "reason": "Code writes from APB bypass the stall at the code memory (memory_hold = hold & "
+                  "~code_wr_req), because the sequencer that requests them runs on the free clock and "
+                  "is not held. The macro must therefore be clocked for every code write, held or not.",
+    },
+)
+
 KEYWORDS = {
     "module", "endmodule", "input", "output", "inout", "wire", "reg", "logic", "signed", "assign",
     "always", "initial", "begin", "end", "if", "else", "case", "casez", "casex", "endcase", "default",
@@ -896,8 +911,35 @@ def build_regions(design):
     for gate in gates:
         if not gate["registers"]:
             notes.append(f"gate {gate['gate']} clocks no register")
+    notes += declare_bypasses(design, gates, free_gates, errors)
     notes += find_clearing(design, gates)
     return regions, gates, free_gates, free_registers, errors, notes
+
+
+def declare_bypasses(design, gates, free_gates, errors):
+    """Attach each declared bypass to its gate, refusing one that can't be checked."""
+    notes = []
+    by_name = {gate["gate"]: gate for gate in gates}
+    free_names = {gate["gate"] for gate in free_gates}
+    for gate in gates:
+        gate["bypass"] = None
+    for declaration in BYPASSES:
+        name, term = declaration["gate"], declaration["term"]
+        if name in free_names:
+            notes.append(f"bypass of {name} on {term} not used, because the gate reads no stall copy")
+            continue
+        if name not in by_name:
+            notes.append(f"bypass of {name} on {term} not used, because the design has no such gate")
+            continue
+        if term not in design.registers:
+            errors.append(f"bypass of {name} names {term}, which is not a register of the design")
+            continue
+        if by_name[name]["registers"]:
+            errors.append(f"bypass of {name} on {term}: the gate clocks {len(by_name[name]['registers'])} "
+                          f"registers, and a bypass gate may clock none")
+            continue
+        by_name[name]["bypass"] = declaration
+    return notes
 
 
 def source_names(combination):
@@ -922,18 +964,39 @@ def find_clearing(design, gates):
         others = {name for name, _ in registers} - {register}
         return not (others & held) and not (inputs - {"rst_n", "scan_mode", "scan_en"})
 
-    evaluations = []
-    for combination in range(8):
-        pinned = {STALL_COPIES: [1] * width(design, STALL_COPIES), "scan_mode": [0], "scan_en": [0]}
-        for index, key in enumerate(SOURCES):
-            pinned[PROBES[key]] = [combination >> (2 - index) & 1]
-        evaluations.append(Values(design, pinned))
+    def evaluations_with(extra):
+        evaluations = []
+        for combination in range(8):
+            pinned = {STALL_COPIES: [1] * width(design, STALL_COPIES), "scan_mode": [0], "scan_en": [0]}
+            for index, key in enumerate(SOURCES):
+                pinned[PROBES[key]] = [combination >> (2 - index) & 1]
+            pinned.update(extra)
+            evaluations.append(Values(design, pinned))
+        return evaluations
+
+    plain = evaluations_with({})
+    by_term = {}
 
     for gate in gates:
         gate.update(opens=0, may_open=0, rules={}, clearing=False)
+        evaluations = plain
+
+        # Evaluate a bypass gate with its term low, and note it if the term does not open it
+        declaration = gate.get("bypass")
+        if declaration:
+            term = declaration["term"]
+            if term not in by_term:
+                by_term[term] = (evaluations_with({term: [0]}), evaluations_with({term: [1]}))
+            evaluations, raised = by_term[term]
+            bypassed = [truth(values.evaluate(gate["enable_tokens"], None)) for values in raised]
+            if bypassed[0] != 1:
+                notes.append(f"gate {gate['gate']} is not seen to open under a hold with {term} at 1, so a "
+                             f"{declaration['label']} under a hold that finds it closed fails the check")
+
         enables = [truth(values.evaluate(gate["enable_tokens"], None)) for values in evaluations]
         if enables[0] != 0:
-            notes.append(f"gate {gate['gate']} may open under a hold with no start, abort or reset raised")
+            also = f" or {declaration['label']}" if declaration else ""
+            notes.append(f"gate {gate['gate']} may open under a hold with no start, abort, reset{also} raised")
             continue
         opening = [c for c in range(1, 8) if enables[c] != 0]
         if not opening:
@@ -1082,7 +1145,23 @@ def map_netlist(path, design, regions, gates):
         else:
             copies.append(true_output(instances, name))
     probes["copies"] = "{" + ", ".join(copies) + "}"
+
+    # Find the term of each bypass
+    probes["bypass"] = {}
+    for declaration in used_bypasses(gates):
+        term = declaration["term"]
+        name = flops.get((term, None)) or flops.get((term, 0))
+        if name is None:
+            errors.append(f"no flip-flop for the bypass term {term} in the netlist")
+        else:
+            probes["bypass"][term] = true_output(instances, name)
     return matched, probes, errors, instances
+
+
+def used_bypasses(gates):
+    """Declarations attached to a gate, in the order of the declarations."""
+    used = [gate["bypass"] for gate in gates if gate.get("bypass")]
+    return [declaration for declaration in BYPASSES if declaration in used]
 
 
 def sv_string(text):
@@ -1137,6 +1216,19 @@ def write_map(path, regions, gates, words, probes, target):
     lines.append(f"  localparam logic [7:0] GATE_OPENS [GATES] = {sv_list(opens, 8)};")
     lines.append(f"  localparam logic [7:0] GATE_MAY_OPEN [GATES] = {sv_list(may_open, 8)};")
     lines.append(f"  localparam string GATE_SOURCES [GATES] = {sv_list([sv_string(g.get('sources', '')) for g in gates], 8)};")
+    lines.append("")
+
+    # Bypass gates, each with the index of its term, and the declarations with their reasons
+    # A list without declarations keeps one slot with an empty term, tied to 0.
+    bypasses = used_bypasses(gates)
+    slots = bypasses or [{"term": "", "label": "", "reason": ""}]
+    lines.append(f"  localparam int BYPASSES = {len(bypasses)};")
+    lines.append(f"  localparam int BYPASS_SLOTS = {len(slots)};")
+    lines.append(f"  localparam int GATE_BYPASS [GATES] = "
+                 f"{sv_list([str(bypasses.index(g['bypass']) if g.get('bypass') else -1) for g in gates], 32)};")
+    lines.append(f"  localparam string BYPASS_TERM [BYPASS_SLOTS] = {sv_list([sv_string(b['term']) for b in slots])};")
+    lines.append(f"  localparam string BYPASS_LABEL [BYPASS_SLOTS] = {sv_list([sv_string(b['label']) for b in slots])};")
+    lines.append(f"  localparam string BYPASS_REASON [BYPASS_SLOTS] = {sv_list([sv_string(b['reason']) for b in slots])};")
 
     # Value of each clearing gate's words after an edge that it opens under a hold
     # Each character is a bit, most significant first: 0 or 1, k to keep its
@@ -1158,6 +1250,8 @@ def write_map(path, regions, gates, words, probes, target):
     lines.append(f"`define STALL_RESET {probes['reset']}")
     lines.append(f"`define STALL_SOURCES {{{probes['reset']}, {probes['start']}, {probes['abort']}}}")
     lines.append(f"`define STALL_COPIES {probes['copies']}")
+    terms = [probes["bypass"][b["term"]] for b in reversed(bypasses)] or ["1'b0"]
+    lines.append("`define STALL_BYPASS {" + ", ".join(terms) + "}")
     lines.append("`define STALL_ENABLES {" + ", \\\n    ".join(g["enable"] for g in reversed(gates)) + "}")
     lines.append("`define STALL_REGISTERS {" + ", \\\n    ".join(w["text"] for w in reversed(words)) + "}")
     with open(path, "w") as handle:
@@ -1182,11 +1276,18 @@ def main():
 
     # Report the split of the stall-driven gates
     clearing = [g for g in gates if g["clearing"]]
-    print(f"stall map: {len(gates) - len(clearing)} hold gates, closed through every hold, and "
+    bypass_gates = [g for g in gates if g["bypass"]]
+    holding = [g for g in gates if not g["clearing"] and not g["bypass"]]
+    print(f"stall map: {len(holding)} hold gates, closed through every hold, and "
           f"{len(clearing)} clearing gates:")
     for gate in clearing:
         bits = sum(width(design, r) for r in gate["registers"])
         print(f"stall map:   region {gate['region']} {gate['gate']} opens on {gate['sources']}, {bits} register bits")
+    print(f"stall map: {len(bypass_gates)} bypass gates, open under a hold exactly while their term is 1:")
+    for gate in bypass_gates:
+        declaration = gate["bypass"]
+        print(f"stall map:   region {gate['region']} {gate['gate']} opens for each {declaration['label']} "
+              f"({declaration['term']}). {declaration['reason']}")
     report = [f"{'region':<8}{'gates':>6}{'registers':>11}{'bits':>8}  units"]
     for region in range(regions):
         members = [g for g in gates if g["region"] == region]
@@ -1219,7 +1320,7 @@ def main():
                           f"{sum(len(g['stray']) for g in members):>7}")
         target = f"netlist {args.netlist}"
     else:
-        probes = dict(PROBES, copies=STALL_COPIES)
+        probes = dict(PROBES, copies=STALL_COPIES, bypass={b["term"]: b["term"] for b in used_bypasses(gates)})
         for index, gate in enumerate(gates):
             gate["enable"] = f"{gate['name']}.ENA"
             for register in gate["registers"]:
@@ -1234,6 +1335,8 @@ def main():
         handle.write(f"Stall regions of bhola_acq, {target}\n\n" + "\n".join(report) + "\n\n")
         for gate in gates:
             kind = f", clearing on {gate['sources']}" if gate["clearing"] else ""
+            if gate.get("bypass"):
+                kind += f", bypass on {gate['bypass']['label']} ({gate['bypass']['term']})"
             handle.write(f"region {gate['region']} gate {gate['gate']}{kind}\n")
             for register in gate["registers"]:
                 rules = gate["rules"].get(register, {})
