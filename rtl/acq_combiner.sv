@@ -42,6 +42,8 @@ module acq_combiner #(
   localparam logic [1:0] RUN = 2'd2;
 
   logic stop;
+  logic reads_in_flight;
+  logic control_active;
   logic control_clk;
   logic next_window_clk;
   logic window_clk;
@@ -117,10 +119,18 @@ module acq_combiner #(
   assign last_epoch = cfg_epochs[3:0] - 4'd1;
   assign last_slot = (cfg_epochs > 5'(STEPS)) ? last_epoch : 4'(STEPS - 1);
 
+  // Keep the control clock from the combine start until the last cell step
+  // The last word's reads and cell steps leave after the state has returned
+  // to IDLE, so their flags hold the gate open. The window load and
+  // group_valid need no term: a load ends within its round, and while
+  // group_valid is 1, rd_valid or cp_last is 1 as well.
+  assign reads_in_flight = st_rd_req | p1_valid | p2_valid | rd_valid | cp_last | shadow_event;
+  assign control_active = combine_start | pass_abort | (state != IDLE) | reads_in_flight | sel_active | cell_step;
+
   // Clock gates
   acq_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~hold | reset),
+    .enable      ((~hold & control_active) | reset),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

@@ -24,6 +24,7 @@ module acq_corner_turn (
   logic         next_clk;
   logic         point_clk;
   logic         clear;
+  logic         control_active;
 
   logic         write_pending;
   logic [2:0]   write_group;
@@ -69,12 +70,17 @@ module acq_corner_turn (
 
   assign clear = reset | pass_start | pass_abort;
 
+  // Keep the control clock from a dump until its last point leaves
+  // Each flag covers the edge that clears it. next_valid needs no term,
+  // because it is set only while current_valid is.
+  assign control_active = dump_valid | write_pending | ready_valid | read_active | port_ce | fetch | current_valid | point_valid;
+
   // Clock gates
   // Start, abort and reset pass through a stall, because the sequencer is
   // not held and its pulses must not be lost.
   acq_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~hold | clear),
+    .enable      ((~hold & control_active) | clear),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

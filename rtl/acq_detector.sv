@@ -29,6 +29,9 @@ module acq_detector #(
 );
 
   logic stop;
+  logic steps_active;
+  logic count_active;
+  logic control_active;
   logic control_clk;
   logic abs_clk;
   logic magnitude_clk;
@@ -106,10 +109,17 @@ module acq_detector #(
 
   assign stop = reset | pass_abort;
 
+  // Keep the control clock while cells pass and the count settles
+  // An abort clears the steps but not found_count_q, so that register keeps
+  // the gate open until its sum has reached the count.
+  assign steps_active = cell_step | abs_step | mag_step | new_step | sorted_step;
+  assign count_active = (found_count_q != 3'd0) | count_carry_q;
+  assign control_active = steps_active | count_active | pass_start | pass_abort;
+
   // Clock gates
   acq_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~hold | reset),
+    .enable      ((~hold & control_active) | reset),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

@@ -22,6 +22,7 @@ module acq_epoch_store (
   logic         control_clk;
   logic         read_clk;
   logic         clear;
+  logic         control_active;
   logic [3:0]   last_epoch;
 
   logic [3:0]   pair_write;
@@ -41,9 +42,15 @@ module acq_epoch_store (
 
   assign clear = reset | pass_start | pass_abort;
 
+  // Keep the control clock while a write or a read is under way
+  // pair_write holds the gate open for the edge that clears the bank write.
+  // read_bank is loaded only at these edges, which is enough because it is
+  // read only while read_pending, and the two are loaded together.
+  assign control_active = store_wr_valid | (pair_write != 4'd0) | st_rd_req | read_pending;
+
   acq_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~hold | clear),
+    .enable      ((~hold & control_active) | clear),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

@@ -26,6 +26,7 @@ module acq_fft (
 
   logic         control_clk;
   logic         clear;
+  logic         control_active;
   logic         step;
   logic [6:0]   flush_count;
   logic [5:0]   phase;
@@ -48,9 +49,14 @@ module acq_fft (
 
   assign clear = reset | pass_start | pass_abort;
 
+  // Keep the control clock while points move through the stages
+  // result_valid falls one unheld edge after the last step, so it holds the
+  // gate open for that edge.
+  assign control_active = step | result_valid;
+
   acq_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~hold | clear),
+    .enable      ((~hold & control_active) | clear),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );

@@ -20,6 +20,7 @@ module acq_fft_transpose (
   logic        control_clk;
   logic        word_clk;
   logic        clear;
+  logic        control_active;
   logic [1:0]  bin;
   logic [1:0]  position;
   logic        word_done;
@@ -35,9 +36,12 @@ module acq_fft_transpose (
   assign word_done = result_valid && position == 2'd3;
   assign point = {result_im, result_re};
 
+  // Clock the write flag only while results arrive or a word is sent
+  assign control_active = result_valid | store_wr_valid;
+
   acq_clock_gate u_control_gate (
     .clk         (clk),
-    .enable      (~hold | clear),
+    .enable      ((~hold & control_active) | clear),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
   );
