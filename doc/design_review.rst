@@ -235,3 +235,93 @@ the released 1.0 layout.
      - The ID version field is 0x02.
      - ``test=apb`` reads ID and OVER_COUNT, and every run checks the
        version at start.
+
+Change 1.2
+----------
+
+Release 1.2, the power recovery on a new layout with the 1.1 abstract, was
+reviewed against the 1.1 sources, the flow's clock step and the stall check.
+The release keeps every figure of 1.1, so the earlier rows stand with the
+checks named there, now run on the 1.2 sources and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R12-1
+     - Gate-level runs start from all ones, so the stall copies hold every
+       gate closed at the first reset edge. An idle term taken from BUSY
+       keeps the sample port, the front end and the code generator from
+       their reset, hides a mid-pass abort from the front end, and an idle
+       term of "samples owed" leaves the last group for the next pass.
+     - serious
+     - Each idle enable is the stall term and the unit's own activity: the
+       running or valid flags that the abort edge itself clears, start,
+       abort and reset, open one edge after the flags fall. The clearing
+       gates of the back-end units keep reset, start and abort outside the
+       stall term.
+     - Sign-off ``gatesim``: every locked run on the synthesized and final
+       netlists from all ones and three random starts. ``make xcheck`` and
+       ``xcheck-netlist`` with the run ``+passes`` (a reset that ends with
+       the stall copies at 1, aborts in mid-correlation outside and under a
+       stall, each followed by a bit-exact pass); fault ``port_gate_owed``
+       must fail it. ``make stall-check`` and ``stall-check-netlist`` by
+       region.
+   * - R12-2
+     - The clock step joins every SRAM clock pin to the free tree through a
+       buffer of its own, which bypasses a wrapper's gate, and an ICGx1
+       drives the macro's 25 fF pin with about 270 ps of slew.
+     - serious
+     - The clock step takes each macro gate's clock pin off the tree, hangs
+       it on the tree net that its measured delay ranks first for the
+       macro's lead, sizes the gate up to drive the pin, and places the gate
+       at the pin. The enable is timed at the gate's own clock arrival.
+     - The clock step's report of each macro gate (lead at SS and FF, clock
+       slew, enable setup at SS and hold at FF), sign-off's ``slack`` and
+       ``clocks``, and the power check (``runs/power_1_2.rst``).
+   * - R12-3
+     - Code writes bypass the stall at the code memory, so its macro gate
+       opens at held edges, and the stall check accepts only reset, start
+       and abort.
+     - serious
+     - The code memory's gate follows the bypass. The stall check declares
+       it with its reason and checks it open under a hold exactly while a
+       code write is requested.
+     - ``make stall-check`` and ``stall-check-netlist``; faults
+       ``code_bypass_on_read`` and ``code_write_held`` must fail it.
+   * - R12-4
+     - With the 1.1 sources in ``rtl/``, this checkout could no longer
+       rebuild 1.0, 1.1 or the frozen start of 1.2.
+     - serious
+     - ``make release-1.0`` and ``make release-1.1`` build each release
+       from its own commit in a folder of its own, and the fault patches
+       follow the new sources.
+     - Both rebuilds hold their DEF to the released checksum; ``make
+       fault-patches`` holds every patch to the sources with no offset.
+   * - R12-5
+     - The plan's split of the standard-cell power counted leakage twice.
+     - minor
+     - The split is corrected, and the standard-cell target is a goal on
+       ``power_mw - macro_power_mw``.
+     - ``scripts/power_split.py`` gives the figures of the 1.1 run exactly,
+       and sign-off's ``goals``.
+   * - R12-6
+     - The equivalence check takes the macros as black boxes, so it can't
+       show that nothing reads a macro after its access cycle.
+     - minor
+     - The wrappers keep their copy of the read data.
+     - ``make macro-idle-check``: the locked runs with each macro's output
+       unknown from the first idle edge, as under the free clock (an
+       estimate, on the typical-only model); fault ``sram_copy_late`` must
+       fail it.
+   * - R12-7
+     - The locked testbench already has twelve runs.
+     - minor
+     - Cases that the change needs go into the project's own checks.
+     - The reset check's ``+passes``, four more bench runs under the stall
+       check, and the idle macro model.
