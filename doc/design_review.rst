@@ -173,7 +173,8 @@ Change 1.1
 ----------
 
 The over-threshold count of release 1.1 was reviewed as a change made on
-the released 1.0 layout.
+the released 1.0 layout. The ECO's files named below (``eco/``) are those of
+the release commit b9ab73a, which ``make release-1.1`` builds.
 
 .. list-table::
    :header-rows: 1
