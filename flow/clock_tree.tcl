@@ -15,15 +15,49 @@ estimate_parasitics -placement
 # Buffer every port that switches, as sign-off asks
 buffer_ports
 
-# Take the SRAM clock pins off the clock
-set sram_pins {}
+# Take the SRAM clock gates off the clock
+# Each SRAM is clocked through a gate of its own. The gate's clock pin, not the SRAM's, leaves the
+# clock, so the builder neither balances the SRAM nor bypasses the gate.
+set dbu [$block getDbUnitsPerMicron]
+set sram_gates {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set iterm [$inst findITerm $sram_clock_pin]
-    lappend sram_pins $iterm
-    $iterm disconnect
+    if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} continue
+    set name [$inst getName]
+    set gated_net [[$inst findITerm $sram_clock_pin] getNet]
+    set driver [$gated_net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$gated_net getITerms]] != 2} {
+        error "clock_tree: $name is not clocked by a gate of its own"
+    }
+    set gate [$driver getInst]
+    if {![get_property [get_lib_cells -of_objects [get_cells [$gate getName]]] is_clock_gate]} {
+        error "clock_tree: $name is clocked by [$gate getName], which is no clock gate"
+    }
+    lappend sram_gates $inst $gate
 }
-puts "clock_tree: [llength $sram_pins] SRAM clock pins taken off"
+
+# Size each gate for the SRAM's clock pin and move it beside that pin
+foreach {sram gate} $sram_gates {
+    replace_cell [get_cells [$gate getName]] [lindex [get_lib_cells */$sram_gate_cell] 0]
+    set box [$sram getBBox]
+    lassign [[$sram findITerm $sram_clock_pin] getAvgXY] ok pin_x pin_y
+    set width [[$gate getMaster] getWidth]
+    set halo [expr {round($macro_halo_x * $dbu)}]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $halo - $width}]
+    } else {
+        set x [expr {[$box xMax] + $halo}]
+    }
+    $gate setLocation $x [expr {$pin_y - [[$gate getMaster] getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm $sram_gate_clock_pin] disconnect
+}
+puts "clock_tree: [expr {[llength $sram_gates] / 2}] SRAM clock gates taken off the clock and sized to $sram_gate_cell"
+
+# Legalize the gates where they stand and hold them there, because repair moves cells towards their loads.
+detailed_placement
+foreach {sram gate} $sram_gates {
+    $gate setPlacementStatus FIRM
+}
 
 # Build the trees
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_slew $cts_max_slew \
@@ -41,18 +75,26 @@ foreach clock {clk pclk} {
         insert_buffer -buffer_cell $cts_root_buffer -net $clock -buffer_name ${clock}_root -net_name ${clock}_root
     }
 }
-estimate_parasitics -placement
 
-# Hang each SRAM on the register tree ahead of the flops around it
-proc slow_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        return [expr {($early + $late) / 2}]
+# Give the trunk of the register tree SLVT buffers, because its long wires carry half the insertion delay.
+set trunk [list [$block findNet clk]]
+for {set level 0} {$level < $cts_trunk_levels} {incr level} {
+    set next {}
+    foreach net $trunk {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[vt_twin [[$inst getMaster] getName] SL]] 0]
+            lappend next [[$inst findITerm Y] getNet]
+        }
     }
-    return ""
+    puts "clock_tree: trunk level $level has [llength $next] SLVT buffers"
+    set trunk $next
 }
+estimate_parasitics -placement
+report_tree unhung
 
-set dbu [$block getDbUnitsPerMicron]
+# Hang each SRAM gate on the register tree, so that the SRAM leads the flops around it
 set tree_nets {}
 set pending [list [$block findNet clk]]
 while {[llength $pending]} {
@@ -68,79 +110,108 @@ while {[llength $pending]} {
 }
 puts "clock_tree: [expr {[llength $tree_nets] / 2}] ungated tree nets of clk"
 
-# Tree nets ordered by how near their arrival, plus the delay of the SRAM's own buffer and wire, comes to the target.
-# Distance counts 0.05 ps a micron, so that of two nets alike in time the nearer wins.
+# Tree nets ordered by how near their arrival, plus the delay of tap, wire and gate, comes to the target.
+# Distance counts 0.2 ps a micron, because the wire from the tap toggles every cycle and slows the gate's clock.
 proc ranked_tree_nets {tree_nets pin_x pin_y target added} {
     global dbu
     set ranked {}
     foreach {net driver} $tree_nets {
         lassign [$driver getLocation] x y
         set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
-        set arrival [slow_arrival [get_pins [$driver getName]/Y]]
+        set arrival [clock_arrival [get_pins [$driver getName]/Y] slow]
         if {$arrival eq ""} continue
-        lappend ranked [list [expr {abs($arrival + $added - $target) + 0.05 * $distance}] $net $arrival]
+        lappend ranked [list [expr {abs($arrival + $added - $target) + 0.2 * $distance}] $net $arrival]
     }
     return [lsort -real -index 0 $ranked]
 }
 
-foreach iterm $sram_pins {
-    set sram [$iterm getInst]
+# Put a cell beside the driver of a net
+proc place_at_driver {inst net} {
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+    $inst setPlacementStatus PLACED
+}
+
+set unhung_sinks {}
+set sram_taps {}
+foreach {sram gate} $sram_gates {
     set name [$sram getName]
     set sram_pin [get_pins $name/$sram_clock_pin]
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-
-    # Mean latency of the flops near the pin
-    set sum 0.0
-    set count 0
-    foreach inst [$block getInsts] {
-        if {![string match {*DF*} [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        if {abs($x - $pin_x) + abs($y - $pin_y) > $sram_neighbour_radius * $dbu} continue
-        set latency [slow_arrival [get_pins [$inst getName]/CLK]]
-        if {$latency eq ""} continue
-        set sum [expr {$sum + $latency}]
-        incr count
-    }
-    set neighbours [expr {$sum / $count}]
+    set gate_clock [$gate findITerm $sram_gate_clock_pin]
+    lassign [[$sram findITerm $sram_clock_pin] getAvgXY] ok pin_x pin_y
+    lassign [neighbour_latency $pin_x $pin_y slow] neighbours count
     set target [expr {$neighbours - $sram_clock_lead}]
 
-    # Join the pin through a buffer of its own
-    set first [lindex [ranked_tree_nets $tree_nets $pin_x $pin_y $target 30.0] 0]
-    $iterm connect [lindex $first 1]
-    insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins $sram_pin \
-        -location [list [expr {double($pin_x) / $dbu - 2.0}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name sram_clock -net_name sram_clock
+    # Feed the gate through a buffer of its own, placed at the tap, so that the wire to the gate loads
+    # the buffer and not the tree net. Measure buffer, wire and gate on the net ranked first with a guess of 60 ps.
+    set first [lindex [ranked_tree_nets $tree_nets $pin_x $pin_y $target 60.0] 0]
+    $gate_clock connect [lindex $first 1]
+    insert_buffer -buffer_cell $sram_tap_buffer -load_pins [get_pins [$gate getName]/$sram_gate_clock_pin] \
+        -buffer_name sram_tap -net_name sram_tap
+    set tap [[[$gate_clock getNet] getFirstOutput] getInst]
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isInputSignal]} { set tap_input $iterm }
+    }
+    place_at_driver $tap [lindex $first 1]
     estimate_parasitics -placement
-    set added [expr {[slow_arrival $sram_pin] - [lindex $first 2]}]
-    set buffer_input ""
-    foreach load [[[[$iterm getNet] getFirstOutput] getInst] getITerms] {
-        if {[$load isInputSignal]} { set buffer_input $load }
+    set added [expr {[clock_arrival $sram_pin slow] - [lindex $first 2]}]
+    $tap_input disconnect
+    estimate_parasitics -placement
+
+    # Note when each candidate net reached one of its own sinks before any gate joined it
+    set candidates [lrange [ranked_tree_nets $tree_nets $pin_x $pin_y $target $added] 0 [expr {$sram_tries - 1}]]
+    foreach candidate $candidates {
+        set net [lindex $candidate 1]
+        if {[dict exists $unhung_sinks [$net getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set sink [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                dict set unhung_sinks [$net getName] [list $sink [clock_arrival $sink slow]]
+                break
+            }
+        }
     }
 
-    # Try the nets that the measured delay ranks first, and keep the one whose lead is nearest the aim.
+    # Try the nets that the measured delay ranks first, and keep the one whose lead comes nearest the aim.
+    # The delay that the tap adds to the net's own sinks counts against it, because it moves their flops
+    # away from the rest of the tree, and so does a gate clock slew over the tree's limit.
     set best ""
     set best_error 1e9
-    foreach candidate [lrange [ranked_tree_nets $tree_nets $pin_x $pin_y $target $added] 0 [expr {$sram_tries - 1}]] {
+    foreach candidate $candidates {
         set net [lindex $candidate 1]
-        $buffer_input disconnect
-        $buffer_input connect $net
+        place_at_driver $tap $net
+        $tap_input connect $net
         estimate_parasitics -placement
-        set error [expr {abs([slow_arrival $sram_pin] - $target)}]
+        lassign [dict get $unhung_sinks [$net getName]] sink before
+        set shift [expr {[clock_arrival $sink slow] - $before}]
+        set slew [get_property [get_pins [$gate getName]/$sram_gate_clock_pin] slew_max]
+        set error [expr {abs([clock_arrival $sram_pin slow] - $target) + $shift + 10.0 * max(0.0, $slew - $cts_max_slew)}]
         if {$error < $best_error} {
             set best_error $error
             set best $net
+            set best_shift $shift
         }
+        $tap_input disconnect
     }
-    $buffer_input disconnect
-    $buffer_input connect $best
+    place_at_driver $tap $best
+    $tap_input connect $best
     estimate_parasitics -placement
-    set reached [slow_arrival $sram_pin]
-    puts [format "clock_tree: %s on %s, %d flops near at %.1f ps, SRAM at %.1f ps, lead %.1f ps" \
-        $name [$best getName] $count $neighbours $reached [expr {$neighbours - $reached}]]
+    $tap setDoNotTouch 1
+    lappend sram_taps $tap
+
+    # Keep the gate as placed and sized, because later repairs may otherwise change it.
+    $gate setDoNotTouch 1
+    set reached [clock_arrival $sram_pin slow]
+    puts [format "clock_tree: %s gate %s through %s on %s, %d flops near at %.1f ps, SRAM at %.1f ps, lead %.1f ps, net %.1f ps later" \
+        $name [$gate getName] [$tap getName] [$best getName] $count $neighbours $reached [expr {$neighbours - $reached}] $best_shift]
 }
 
-# Legalize the tree
+# Legalize the tree and hold the SRAM taps beside their tree drivers
 detailed_placement
+foreach tap $sram_taps {
+    $tap setPlacementStatus FIRM
+}
 estimate_parasitics -placement
 report_tree built
 report_clock_skew -digits 1
@@ -200,6 +271,7 @@ with_output_to_variable paths {
 puts $timing $paths
 close $timing
 report_scenes clock_tree
+report_sram_gates clock_tree
 puts "clock_tree: hold cells $hold_cells"
 
 save_stage 11_clock_tree

@@ -62,3 +62,14 @@ proc instance_areas {block} {
     }
     return [list $cells $macros]
 }
+
+# Name of the same cell in another threshold flavor
+proc vt_twin {master flavor} {
+    global vt_flavors
+    foreach from $vt_flavors {
+        if {[string match *_$from $master]} {
+            return [string range $master 0 end-[string length $from]]$flavor
+        }
+    }
+    return ""
+}

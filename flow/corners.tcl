@@ -83,3 +83,64 @@ proc report_tree {label} {
         }
     }
 }
+
+# Mean of the early and late rising arrival of clk at a pin, in one scene
+proc clock_arrival {pin scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+# Mean latency of the flops within the SRAM neighbour radius of a point, and their count
+proc neighbour_latency {x y scene} {
+    global sram_neighbour_radius
+    set block [ord::get_db_block]
+    set reach [expr {$sram_neighbour_radius * [$block getDbUnitsPerMicron]}]
+    set sum 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match {*DF*} [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] inst_x inst_y
+        if {abs($inst_x - $x) + abs($inst_y - $y) > $reach} continue
+        set latency [clock_arrival [get_pins [$inst getName]/CLK] $scene]
+        if {$latency eq ""} continue
+        set sum [expr {$sum + $latency}]
+        incr count
+    }
+    return [list [expr {$count ? $sum / $count : 0.0}] $count]
+}
+
+# Slack of the worst path of one kind to a pin in one scene, over every path group
+proc pin_slack {pin kind scene} {
+    with_output_to_variable text {
+        report_checks -path_delay $kind -to $pin -scenes $scene -format end -digits 1 -group_path_count 1
+    }
+    set slacks [lmap {match slack} [regexp -all -inline {([-0-9.]+) \((?:MET|VIOLATED)\)} $text] { set slack }]
+    return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : ""}]
+}
+
+# Print each SRAM's lead on its neighbouring flops at both corners, its clock slew, and its gate's enable slack
+proc report_sram_gates {label} {
+    global sram_masters sram_clock_pin sram_gate_clock_pin
+    set block [ord::get_db_block]
+    foreach sram [$block getInsts] {
+        if {[lsearch -exact $sram_masters [[$sram getMaster] getName]] < 0} continue
+        set gate [[[[$sram findITerm $sram_clock_pin] getNet] getFirstOutput] getInst]
+        set gate_name [$gate getName]
+        set sram_pin [get_pins [$sram getName]/$sram_clock_pin]
+        set enable [get_pins $gate_name/ENA]
+        lassign [[$sram findITerm $sram_clock_pin] getAvgXY] ok x y
+        set leads {}
+        foreach scene {slow fast} {
+            lassign [neighbour_latency $x $y $scene] neighbours count
+            lappend leads [expr {$neighbours - [clock_arrival $sram_pin $scene]}]
+        }
+        set tap [[[[$gate findITerm $sram_gate_clock_pin] getNet] getFirstOutput] getInst]
+        puts [format "%s: SRAM %s gate %s %s through %s, lead SS %.1f FF %.1f ps, slew at gate %.1f, at SRAM %.1f ps,\
+            enable setup SS %s hold FF %s ps" $label [$sram getName] $gate_name [[$gate getMaster] getName] \
+            [$tap getName] {*}$leads [get_property [get_pins $gate_name/$sram_gate_clock_pin] slew_max] \
+            [get_property $sram_pin slew_max] [pin_slack $enable max slow] [pin_slack $enable min fast]]
+    }
+}

@@ -64,6 +64,7 @@ with_output_to_variable paths {
 puts $timing $paths
 close $timing
 report_scenes detail_route
+report_sram_gates detail_route
 
 save_stage 13_detail_route
 write_def $results_dir/final.def

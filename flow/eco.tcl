@@ -49,12 +49,110 @@ repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_hold_options]
 set_dont_use $hold_delay_cells
 puts "eco: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
+# Instances on the late paths that end under their scene's margin
+proc late_instances {margins} {
+    set found {}
+    dict for {scene margin} $margins {
+        foreach path_end [find_timing_paths -path_delay max -scenes $scene -slack_max $margin \
+                -group_path_count 100000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst ne "NULL"} {
+                    dict set found [get_full_name $inst] 1
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Count SLVT cells and print leakage at SS by class
+proc report_recovery {label} {
+    global block
+    set cells 0
+    set slvt 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} { incr slvt }
+    }
+    with_output_to_variable text { report_power -scene slow }
+    set leakage {}
+    foreach line [split $text \n] {
+        if {[regexp {^(Sequential|Combinational|Clock)\s+\S+\s+\S+\s+(\S+)} $line -> group watts]} {
+            lappend leakage [format "%s %.1f uW" [string tolower $group] [expr {$watts * 1e6}]]
+        }
+    }
+    puts [format "%s: %d SLVT of %d cells (%.1f%%), leakage at SS %s" $label $slvt $cells \
+        [expr {100.0 * $slvt / $cells}] [join $leakage ", "]]
+}
+
+# Swap SLVT cells to LVT where their paths keep the margin, most slack first
+# A swap is kept only if the slack through the cell stays over the slow margin. Cells on paths under
+# the other scenes' margins, the clock network and the cells held by the clock step are left alone.
+report_recovery "eco: before recovery"
+set slow_margin [dict get $recovery_setup_margin slow]
+set protected {}
+foreach name [late_instances [dict remove $recovery_setup_margin slow]] {
+    dict set protected $name 1
+}
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_SL $master] || [$inst isDoNotTouch]} continue
+    set clock_net 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clock_net 1 }
+    }
+    set cell [get_cells [$inst getName]]
+    if {$clock_net || [dict exists $protected [get_full_name $cell]]} continue
+    set out [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]
+    if {$out eq ""} continue
+    set slack [get_property $out slack_max]
+    if {$slack > $slow_margin} {
+        lappend candidates [list $slack $cell $master $out]
+    }
+}
+set swapped {}
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack cell master out
+    replace_cell $cell [lindex [get_lib_cells */[vt_twin $master L]] 0]
+    if {[get_property $out slack_max] < $slow_margin} {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    } else {
+        dict set swapped [get_full_name $cell] $master
+    }
+}
+
+# Take back the swaps on any path that still ends under a margin
+set taken_back 0
+while {1} {
+    set back 0
+    foreach name [late_instances $recovery_setup_margin] {
+        if {[dict exists $swapped $name]} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $swapped $name]] 0]
+            dict unset swapped $name
+            incr back
+        }
+    }
+    if {!$back} break
+    incr taken_back $back
+}
+puts "eco: [llength $candidates] SLVT cells with slack over [format %.0f $slow_margin] ps,\
+    [dict size $swapped] swapped to LVT, $taken_back taken back, [dict size $protected] cells protected"
+report_recovery "eco: after recovery"
+report_scenes "eco: after recovery"
+
 # Legalize only new and resized cells
+# A swap between flavors keeps the footprint, so that cell stays where it is and its wires stay.
 set locked {}
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $masters $name] && [vt_twin [dict get $masters $name] L] eq [vt_twin $master L]} {
         if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
@@ -131,6 +229,7 @@ with_output_to_variable paths {
 puts $timing $paths
 close $timing
 report_scenes eco
+report_sram_gates eco
 
 save_stage 14_eco
 write_def $results_dir/eco.def

@@ -70,12 +70,17 @@ set fast_corner_lib FF
 set slow_corner_lib SS
 
 # Clock tree
-set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set cts_root_buffer BUFx16f_ASAP7_75t_SL
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_trunk_levels 2
 set cts_wire_layer M5
 set cts_max_skew 30
 set cts_max_slew 60
 set sram_clock_pin clk
+# Size each SRAM's own clock gate to drive the 25 fF clock pin within the slew limit (about 45 ps at SS).
+set sram_gate_cell ICGx8DC_ASAP7_75t_L
+set sram_gate_clock_pin CLK
+set sram_tap_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 50
 set sram_neighbour_radius 30
 set sram_tries 9
@@ -94,3 +99,8 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set eco_setup_margin 0
 # Keep 1 ps in hand for the nets that the ECO routes again, which it times on the flow's extraction.
 set eco_hold_margin 1
+
+# Power recovery in the ECO
+# Keep release 1.1's worst setup slack at SS and FF (+36.7 and +181.1 ps at sign-off) on every path
+# that a swap touches, with a few ps in hand.
+set recovery_setup_margin {slow 40 fast 185}
