@@ -109,9 +109,11 @@ SIGNOFF_ARGS ?=
 
 signoff: release-1.1 gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
-	$(MAKE) xcheck xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check check-cases handoff \
-	  release-compare
+	$(MAKE) xcheck xcheck-fails xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check \
+	  check-cases fault-patches handoff release-compare power-split
 	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
+	$(MAKE) -j3 macro-idle-check
+	$(MAKE) macro-idle-fails
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/eco.v
 
 # Checks and reports on the placed design
