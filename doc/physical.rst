@@ -23,7 +23,7 @@ when the content of its inputs has changed::
     make equiv        # placed netlist against the RTL, scan held off
     make ci-flow      # all of the above and the floorplan check
     make route        # clock trees, global and detailed routing
-    make eco          # sign-off's extraction of the routed layout, then the timing ECO
+    make eco          # sign-off's extraction of the routed layout, the timing ECO and the power recovery
     make gds          # the GDS of the layout after the ECO
 
 The stages write their databases and DEF files to
@@ -148,35 +148,65 @@ The macros need 50 ps of hold on every input at every corner, and their
 typical view is derated by 10%. A flop's earliest clock-to-output at the
 fast corner is well under that, so about 1,300 macro inputs would each need
 delay cells. The macros are therefore clocked about 50 ps ahead of the flops
-around them. Their clock pins are taken off the register tree while it is
-built, and joined to an earlier point afterwards. Setup on flop-to-macro
-paths loses those 50 ps, which the macro-to-flop paths gain, and the read
-data (218 ps from the clock, 240 ps with the derate) has the cycle to spare.
+around them. Setup on flop-to-macro paths loses those 50 ps, which the
+macro-to-flop paths gain, and the read data (218 ps from the clock, 240 ps
+with the derate) has the cycle to spare.
 
-The tree is built by ``make clock-tree`` from SLVT buffers (``BUFx4`` to
-``BUFx12f``, with ``BUFx16f`` at the roots), with the clock wires estimated
-on M5 and the skew bounded at 30 ps. LVT buffers of the same sizes gave an
-insertion of up to 305 ps, over the 300 ps aim, at the sample port's
-registers on the west edge. The SLVT tree adds under a thousand SLVT cells
-against the 35% limit. After the tree the port budgets are
-read again from the mean arrival, and setup and hold are repaired with the
-FF libraries loaded beside the SS ones and the shift mode timed beside the
-functional one. Each SRAM gets a buffer of its own next to its clock pin,
-fed from the ungated tree net that brings it nearest to 50 ps ahead of the
-flops within 30 um of the pin.
+Each macro is clocked through a clock gate of its own in its wrapper
+(``u_macro_gate``), which the macro's access opens, so that the macro draws
+clock power only in the cycles in which it is read or written. The clock
+step handles these gates as follows:
 
-The figures below are from run ``routed-slvt-tree``, with wires estimated
-from the placement. Latencies are those of the flop clock pins.
+1. It finds each macro by its master and its gate as the driver of the
+   macro's clock pin, and stops if that driver is no clock gate or drives
+   anything else.
+2. It sizes the gate to ``ICGx8DC`` and places it beside the macro's clock
+   pin. ``ICGx1`` would give about 130 ps of delay and 270 ps of slew into
+   the macro's 25 fF clock pin, and ``ICGx8DC`` gives about 35 ps and 45 ps
+   at SS, under the tree's 60 ps limit.
+3. It takes the gate's clock pin off ``clk``, so the tree builder neither
+   balances the macro nor bypasses its gate.
+4. After the tree, it feeds the gate from the ungated tree net that brings
+   the macro's clock pin nearest to 50 ps ahead of the flops within 30 um of
+   the pin. A ``BUFx8`` of its own stands next to that net's driver, so that
+   the wire to the gate loads the buffer and not the tree. The step measures
+   buffer, wire and gate on the net that ranks first, tries the nine nets
+   that then rank best and keeps the one nearest the aim. A net made later
+   by the join, and a slew over 60 ps at the gate, count against a net.
+5. It fixes the gate and its buffer in place and keeps later repairs off
+   them.
+
+The gate's enable is timed against the gate's own clock pin, which the
+clock reaches about 50 ps plus the gate delay before the macro's
+neighbours. In scan shift ``scan_en`` holds every macro gate open.
+
+The register tree is built by ``make clock-tree`` from LVT buffers
+(``BUFx4`` to ``BUFx12f``, with ``BUFx16f`` at the roots), with the clock
+wires estimated on M5 and the skew bounded at 30 ps. The buffers of the
+first two levels from the clock port are then swapped to SLVT. These nine
+buffers drive the longest wires of the tree, and the swap brings the latest
+flop about 15 ps earlier, to about 276 ps at SS. An SLVT tree arrives about
+40 ps earlier again, but its buffers leak about 0.2 mW more at SS. The LVT
+tree needs half as many buffers again for the same slew, and their
+switching takes about as much, so both trees draw about the same clock
+power on the bench's workload. The LVT tree has the lower skew. After the
+tree the port budgets are read again from the mean arrival, and setup and
+hold are repaired with the FF libraries loaded beside the SS ones and the
+shift mode timed beside the functional one.
+
+The figures below are from run ``macro-gates-lvt-trunk``, with wires
+estimated from the placement. Latencies are those of the flop clock pins.
 
 ================================== ============== ==============
 figure                             ``clk``        ``pclk``
 ================================== ============== ==============
-flops                              13,984         409
-tree buffers                       736            27
-insertion at SS                    221 to 254 ps  104 to 110 ps
-skew among flops at SS             33.0 ps        6.1 ps
-skew among flops at FF             23.1 ps        6.3 ps
-SRAM clock ahead of nearby flops   47 to 56 ps
+registers                          14,030         431
+tree buffers                       1,166          65
+macro gate buffers                 10
+insertion at SS                    258 to 276 ps  168 to 173 ps
+skew among flops at SS             18.0 ps        4.6 ps
+skew among flops at FF             20.8 ps        3.5 ps
+macro clock ahead of nearby flops  48 to 55 ps
 ================================== ============== ==============
 
 The scan chains are stitched by location and not by leaf net, so a shift
@@ -227,6 +257,26 @@ flow's extraction, whose error on one path is 0.5 ps on the median. The
 10 ps margin used before took 7,715 hold cells, and 3 ps with the ECO takes
 2,704 (run ``eco-hold3``). The run record "Timing ECO on sign-off's
 parasitics" gives the figures of each margin tried.
+
+Power recovery
+--------------
+
+After its repair, the ECO swaps SLVT cells to their LVT twins where the
+paths through them keep the setup that release 1.1 had at sign-off: 40 ps
+at SS and 185 ps at FF, which is +36.7 ps and +181.1 ps with a few ps in
+hand. It takes the cells in order of their slack, largest first, keeps a
+swap only if the slack through the cell stays over 40 ps at SS, and then
+takes back every swap on a path that still ends under either margin. Cells
+on FF paths under 185 ps, the clock network and the macro gates and their
+buffers are left as they are. A swap keeps the footprint, so the cell stays
+where it is and none of its wires is routed again.
+
+In run ``macro-gates-lvt-trunk`` the swap took the SLVT cells from 5,050 to
+1,582 (2.8% of the cells) and the leakage of the logic at SS from 404 to
+288 uW, and left setup at +40.0 ps at SS. Smaller cells were tried too and
+are not used. One size down on 2,289 cells saved 5 uW of leakage, the
+slower edges that they drive added about as much internal power as their
+smaller inputs saved, and hold at FF fell to -8.1 ps.
 
 Scan
 ----
@@ -392,18 +442,20 @@ pins are hung ahead of them on purpose, and their lead is listed. You can
 point the check at another stage with ``CLOCK_STAGE``, and
 ``CLOCK_PROPAGATE=0`` keeps the clocks ideal.
 
-The results below are from run ``routed-slvt-tree``.
+The results below are from run ``macro-gates-lvt-trunk``.
 
 =================================== ===============================================================
 run                                 result
 =================================== ===============================================================
-``make vt-check``                   9.1% SLVT of 50,339 placed cells, pass (10.6% of 55,524 routed)
-``make floorplan-check``            aspect 1.399:1, utilization 52.98%, pass
-``make clock-check``                ``11_clock_tree``, ``clk`` 221.0 to 254.0 ps, skew 33.0 ps,
-                                    ``pclk`` 104.1 to 110.3 ps, skew 6.1 ps, pass
+``make vt-check``                   8.6% SLVT of 50,256 placed cells, pass (2.8% of 55,690 after
+                                    the power recovery)
+``make floorplan-check``            pass
+``make clock-check``                ``11_clock_tree``, ``clk`` 257.5 to 275.5 ps, skew 18.0 ps,
+                                    ``pclk`` 168.4 to 173.0 ps, skew 4.6 ps, pass
 =================================== ===============================================================
 
 Arrival counts from the clock port, behind the driving cell that the
-constraints give every input, at the slow corner. The same check on the
-run before, with LVT tree buffers, failed at 304.8 ps on
+constraints give every input, at the slow corner. An LVT tree without the
+SLVT trunk reached 291.5 ps in run ``macro-gates-lvt-held``, and the LVT
+tree of the run before ``routed-slvt-tree`` failed at 304.8 ps on
 ``u_sample_port.group_valid``.

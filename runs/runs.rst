@@ -202,3 +202,27 @@ between commits and are kept for the decision they supported.
      - 53,572 (231 added to 1.0's 53,341)
      - 40,104
      - :doc:`eco_1_1`, :doc:`signoff`, :doc:`closure`
+   * - ``macro-gates-slvt``
+     - 47aa585 (macro clock gates)
+     - SLVT tree, macro gates hung straight on the tree, timing ECO, GDS and
+       sign-off timing
+     - +43.2 in the ECO (+47.1 at sign-off)
+     - 0
+     - +1.9 at FF, 2,380 hold cells at the tree (+1.8 at sign-off)
+     - 0
+     - 0
+     - 50,256 placed
+     - 40,104
+     - :doc:`power_1_2`
+   * - ``macro-gates-lvt-trunk``
+     - 47aa585 (macro clock gates)
+     - LVT tree with SLVT trunk, macro gates through tap buffers, timing ECO
+       with power recovery, GDS and sign-off timing, power and layout
+     - +40.0 in the ECO (+39.2 at sign-off)
+     - 0
+     - +1.1 at FF, 4,272 hold cells (+1.1 at sign-off)
+     - 0
+     - 0
+     - 55,969 (50,256 placed)
+     - 40,104
+     - :doc:`power_1_2`
