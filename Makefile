@@ -57,7 +57,7 @@ endef
 
 $(eval $(call layout_stage,floorplan,1_floorplan,,))
 $(eval $(call layout_stage,macros,2_macros,floorplan,1_floorplan))
-$(eval $(call layout_stage,pins,3_pins,macros,2_macros))
+$(eval $(call layout_stage,pins,3_pins,macros,2_macros,flow/pins_1_1.tcl))
 $(eval $(call layout_stage,power_grid,4_power_grid,pins,3_pins))
 $(eval $(call layout_stage,taps,5_taps,power_grid,4_power_grid))
 $(eval $(call layout_stage,scan_swap,6_scan_swap,taps,5_taps))
@@ -445,6 +445,12 @@ power-split-1.1: release-1.1
 release-compare: release-1.1 handoff
 	python3 scripts/compare_releases.py --design $(DESIGN) --before $(RELEASE_BUILD)/1.1/build/eco/handoff \
 	  --after $(FLOW_BUILD)/handoff --out $(FLOW_REPORTS)/release_compare.txt
+
+# The pin table of release 1.1, which the pin stage places every pin by (generated, committed)
+.PHONY: frozen-pins
+
+frozen-pins: release-1.1
+	python3 scripts/frozen_pins.py --def $(RELEASE_BUILD)/1.1/$(RELEASE_1.1_DEF) --release 1.1 --out flow/pins_1_1.tcl
 
 # Earlier releases, each checked out from its own commit into a folder of its own and built there by that
 # commit's make, so that its RTL and scripts are exactly those released

@@ -30,13 +30,11 @@ proc port_names {patterns} {
 set sample_pins [port_names $sample_ports]
 set west_low [expr {$row_top + $macro_halo_y}]
 set west_high [expr {$code_bottom - $macro_halo_y}]
-set_io_pin_constraint -pin_names $sample_pins -region left:$west_low-$west_high
 
 # Result port on the east edge, above the macro row
 set result_pins [port_names $result_ports]
 set east_low [expr {$row_top + $macro_halo_y}]
 set east_high [expr {$die_height - $pin_corner_keepout}]
-set_io_pin_constraint -pin_names $result_pins -region right:$east_low-$east_high
 
 # Every other port on the north edge, east of the code memory
 set north_pins {}
@@ -48,10 +46,35 @@ foreach port [get_ports *] {
 }
 set north_low [expr {$code_right + $macro_halo_x}]
 set north_high [expr {$die_width - $pin_corner_keepout}]
-set_io_pin_constraint -pin_names $north_pins -region top:$north_low-$north_high
 
 puts [format "pins: %d west, %d east, %d north" [llength $sample_pins] [llength $result_pins] [llength $north_pins]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance $pin_corner_keepout -min_distance 2 -min_distance_in_tracks
+
+# Put every pin where release 1.1 has it, because chip integration keeps that abstract.
+# The table is written from the 1.1 DEF by scripts/frozen_pins.py.
+source [file join [file dirname [info script]] pins_1_1.tcl]
+
+# Check each pin against the region of its side
+set misplaced 0
+foreach {names side low high} [list $sample_pins left $west_low $west_high $result_pins right $east_low $east_high \
+        $north_pins top $north_low $north_high] {
+    foreach name $names {
+        set bterm [$block findBTerm $name]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        switch $side {
+            left { set inside [expr {[$box xMin] == 0 && $y >= $low && $y <= $high}] }
+            right { set inside [expr {[$box xMax] == [$die xMax] && $y >= $low && $y <= $high}] }
+            top { set inside [expr {[$box yMax] == [$die yMax] && $x >= $low && $x <= $high}] }
+        }
+        if {!$inside} {
+            puts "pins: $name at ($x, $y) is outside its $side region"
+            incr misplaced
+        }
+    }
+}
+if {$misplaced} {
+    error "pins: $misplaced pins outside their regions"
+}
 
 save_stage 3_pins
