@@ -15,6 +15,22 @@ estimate_parasitics -placement
 # Buffer every port that switches, as sign-off asks
 buffer_ports
 
+# Buffer the scan inputs that buffer_ports leaves out
+# A scan input that meets its first flop directly passes only where hold repair happens to put a delay cell on it.
+set scan_buffers 0
+foreach port [get_ports scan_in*] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set direct 1 }
+    }
+    if {$direct} {
+        insert_buffer -buffer_cell $scan_input_buffer -net [$net getName] -buffer_name scan_input -net_name scan_input
+        incr scan_buffers
+    }
+}
+puts "clock_tree: $scan_buffers scan inputs buffered"
+
 # Take the SRAM clock gates off the clock
 # Each SRAM is clocked through a gate of its own. The gate's clock pin, not the SRAM's, leaves the
 # clock, so the builder neither balances the SRAM nor bypasses the gate.

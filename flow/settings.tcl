@@ -77,6 +77,7 @@ set cts_wire_layer M5
 set cts_max_skew 30
 set cts_max_slew 60
 set sram_clock_pin clk
+set scan_input_buffer BUFx3_ASAP7_75t_L
 # Size each SRAM's own clock gate to drive the 25 fF clock pin within the slew limit (about 45 ps at SS).
 set sram_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_gate_clock_pin CLK
