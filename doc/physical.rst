@@ -101,6 +101,14 @@ The west span lies between the top of the macro row and the bottom of the
 code memory, and the east span above the macro row, so no port wire has to
 cross a macro. The north span starts east of the code memory.
 
+From release 1.2 the pin stage places no pin of its own choosing. Chip
+integration holds the 1.1 abstract, and the pin placer, fed a new netlist,
+moved 179 of the 204 signal pins. ``flow/pins_1_1.tcl`` gives every signal
+pin's layer, centre and size as the 1.1 DEF has them, and the stage places
+each pin from it and stops if a pin lies outside the span of its edge.
+``make frozen-pins`` writes the table again from the rebuilt 1.1 layout
+(``scripts/frozen_pins.py``).
+
 Power grid
 ----------
 

@@ -257,3 +257,25 @@ That read is now in ``eco/over_count.patch``, added after the whole
 sign-off of release 1.1. With it the bench passes on the 1.1 RTL
 (``--only lock,design,bench,coverage``), and mutant 8, applied to the 1.1
 sources by hand, fails ``reset_apb`` with the line above.
+
+Release 1.2
+-----------
+
+The draw over the 1.2 RTL (``signoff run signoff/bhola_acq-1.2.toml --only
+lock,design,bench,coverage,mutants`` at commit f00e939) caught 28 of 30 over
+all modules and 19 of 20 in control logic. Two survivors are the abort
+mutants of the front end and the NCO described above. The third is new::
+
+    survivor 90 (control): rtl/acq_combiner.sv:291: bit 0 of a constant inverted in 'if (stop) begin', in the logic of u_combiner.p2_first
+
+The mutant sets ``p2_first`` to 1 at a reset or an abort instead of 0. The
+flag then moves to ``rd_first`` and ``lane_first`` and loads ``lane_sign``
+from the window, but every lane reads ``lane_first`` only together with a
+valid group, and no group is valid after a stop until the next round's
+reads have passed the store latency, by which time the round's own first
+read has loaded ``p2_first``, ``lane_sign`` and ``lane_first`` again. With
+the combiner's control gate closed while the unit is idle, the stale 1
+waits for the next combine start instead of clearing at the next edge,
+and the same holds there. So no report, register or port can differ. This
+rests on reading the RTL, not on a proof or a run with the mutant switched
+in.
