@@ -253,7 +253,8 @@ def compare_views(label, before, after, tolerance):
     for key in new_arcs:
         summary[port_group(key[0])]["arcs"] += 1
 
-    # Worst values of the arcs in both views
+    # Worst values of the arcs in both views, and those that now ask more of the chip
+    asks_more = []
     for key in sorted(old_arcs.keys() & new_arcs.keys()):
         entry = summary[port_group(key[0])]
         for table in sorted(old_arcs[key].keys() | new_arcs[key].keys()):
@@ -261,6 +262,9 @@ def compare_views(label, before, after, tolerance):
                 failures.append(f"{label}: {arc_text(key)} has its {table} table in one release only")
                 continue
             change = new_arcs[key][table] - old_arcs[key][table]
+            # An early arc asks more when it shrinks, since its worst is its least
+            if (change < 0) if "early" in key or key[2] == "min_clock_tree_path" else (change > 0):
+                asks_more.append((port_group(key[0]), f"{arc_text(key)} {table}", change))
             if abs(change) > abs(entry["delay"][0]):
                 entry["delay"] = (change, f"{arc_text(key)} {table}")
             if tolerance is not None and abs(change) > tolerance:
@@ -277,6 +281,8 @@ def compare_views(label, before, after, tolerance):
         entry["pins"] += 1
         if abs(change) > abs(entry["load"][0]):
             entry["load"] = (change, name)
+        if change > 0:
+            asks_more.append((port_group(name), f"{name} capacitance (fF)", change))
 
     rows = []
     for group, entry in summary.items():
@@ -284,7 +290,7 @@ def compare_views(label, before, after, tolerance):
             continue
         rows.append((group, str(entry["arcs"]), str(entry["added"]), str(entry["removed"]),
                      f"{entry['delay'][0]:+.2f}", entry["delay"][1], f"{entry['load'][0]:+.4f}", entry["load"][1]))
-    return rows, failures
+    return rows, failures, asks_more
 
 
 def table_lines(rows):
@@ -341,10 +347,16 @@ def main():
                     for folder in (args.before, args.after)]
             print(f"compare_releases: {label} view has {len(pair[1][1])} arcs and {len(pair[1][0])} pins, "
                   f"the released one {len(pair[0][1])} arcs and {len(pair[0][0])} pins", flush=True)
-            rows, found = compare_views(label, *pair, args.tolerance_ps)
+            rows, found, asks_more = compare_views(label, *pair, args.tolerance_ps)
             lines = table_lines(rows)
             print("\n".join(lines), flush=True)
             report += heading(f"Timing view {label}", "-") + lines
+            report += ["", f"Arcs and pins of the {label} view that ask more of the chip than before, "
+                       f"{len(asks_more)} in all, largest first::", ""]
+            report += [f"  {group:<18} {change:+9.2f}  {text}"
+                       for group, text, change in sorted(asks_more, key=lambda item: -abs(item[2]))]
+            print(f"compare_releases: {label} view: {len(asks_more)} arcs and pins ask more of the chip",
+                  flush=True)
             failures += found
     except (Unreadable, OSError, UnicodeDecodeError) as error:
         print(f"compare_releases: ERROR {error}")
