@@ -24,7 +24,8 @@ figure = "power_mw"
 max = 36.0
 
 [[goal]]
-figure = "power_mw - macro_power_mw"
+figure = "standard_cell_power_mw"
+value = "power_mw - macro_power_mw"
 max = 8.5
 
 [[mode]]
