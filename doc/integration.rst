@@ -13,9 +13,77 @@ Unless a figure names another run, it comes from the layout of run
 ``eco-hold3`` (RTL of commit 3c0c5aa, with the timing ECO on sign-off's
 parasitics), which passed the whole sign-off of commit aec9ae3, and from the
 views that ``make handoff`` built from it. The run record "Hand-off views of
-run eco-hold3" describes those views. Release 1.1 changes none of these
-figures at the block's edge beyond what its section below states, and its
-own figures come from run ``eco-1.1`` (the run record "Release 1.1").
+run eco-hold3" describes those views. Release 1.1 changed none of these
+figures at the block's edge beyond what its section below states. Release
+1.2 keeps the abstract and the port budgets, and its section below gives
+each figure of the block's edge that moved, from run ``rel-1.2``.
+
+Release 1.2
+-----------
+
+Release 1.2 has the function, register map (ID version 0x02) and abstract
+of release 1.1 and draws 34.71 mW where 1.1 drew 63.40 mW (SS, the bench's
+workload). It is a new layout: each SRAM is clocked through a clock gate of
+its own, the register groups' clock gates close when their unit is idle,
+the clock tree is LVT but for its first two levels, and SLVT cells with
+margin were swapped to LVT. ``make release-compare`` holds the 1.2 abstract
+to 1.1's: the same size, the same 206 pins with the same shapes, and the
+same 32 obstruction rectangles on 13 layers. The sign-off's ``frozen`` check
+holds the ports, pins, pin order, outline and the M8 and M9 straps to the
+1.1 DEF. A floorplan, a power grid and a top-level route made for 1.1 stand.
+
+The timing views were written again from the 1.2 layout. Every port still
+meets its budget inside the block, but the arcs below ask more of the chip
+than 1.1's did. The figures are the largest change of each kind over the
+table of the arc, at SS and at FF (``build/flow/bhola_acq/reports/
+release_compare.txt`` lists each arc).
+
+======================================= ========== ========== ==============================================
+arcs                                    SS, ps     FF, ps     cause
+======================================= ========== ========== ==============================================
+clock to output and output transition   +239.4     +102.3     the output buffers are ``BUFx2`` LVT where 1.1
+of every output (``res_data``,                                had ``BUFx3`` SLVT: the clock step's repair
+``apb_prdata``, ``smp_ready``,                                sized them down and the recovery swapped their
+``scan_out``, ``irq``, ...)                                   threshold, since the budgets left the margin
+hold of every input at its clock        +69.5      +31.7      the LVT tree reaches the flops about 50 ps
+(``apb_pwdata`` at ``pclk``,                                  later than 1.1's SLVT tree (``clk`` mean 264 ps
+``smp_data`` at ``clk`` +50.6 at SS)                          against 207 ps at SS)
+clock tree paths (``clk``, ``pclk``)    +41.5      +16.8      as above
+``rst_n`` to ``smp_ready`` and          +236.8     +97.0      output buffers, as above
+``res_valid``, ``presetn`` to
+``apb_pready``
+setup of ``scan_en`` in shift           +387.2     +184.3     the scan enable tree, now LVT, is slower
+hold of ``scan_en`` in shift            +73.1      +44.5      as above
+setup of ``res_ready``, ``rst_n``       +29.1      +14.5      input paths through LVT cells
+and some APB inputs
+minimum pulse width of ``clk``          +28.1      +4.7       slower edges of the LVT tree
+input pin capacitance                   +6.0 fF    +5.9 fF    input buffers resized (``res_ready``, the
+                                                              largest)
+======================================= ========== ========== ==============================================
+
+Other figures of the block's edge that moved with the new layout:
+
+* Clock latency. The mean arrival at the registers is 246.2 ps at SS and
+  151.6 ps at FF for ``clk`` (207 ps at SS in 1.1's sign-off), and 134.0
+  ps and 78.5 ps for ``pclk``. Balance your tree against the clock-tree
+  arcs of the 1.2 views.
+* Scan chains. Chains 0 to 6 hold 2,004 ``clk`` flops each and chain 7
+  holds 427 ``pclk`` flops; scan shift through all eight passes on the
+  final netlist. ``scan_en`` needs more setup before a ``clk`` edge in
+  shift than in 1.1, up to about 1.05 ns at SS, well inside the 10 ns
+  shift period.
+* Power. 34.71 mW at SS on the bench's workload, of which 24.0 mW is the
+  macros' mission figure. The block's static IR drop is 0.65% (4.1 mV)
+  with the same loads as before, which leaves 1.35% of the 2% for your
+  grid and bumps.
+* The minimum reset pulse is still three cycles of the reset's own clock,
+  and the reset sequence, CORE_READY and the register map are unchanged.
+
+Each arc in the table is met inside the block's budgets at sign-off, and
+the block's own hold at every port passes at FF. Time your top with the 1.2 views: where
+your top met 1.1's input hold with little margin, it can miss 1.2's by up to
+70 ps at SS and 32 ps at FF, and an output may reach your flops up to
+about 100 ps later at FF and 240 ps at SS, at the tables' largest loads.
 
 Release 1.1
 -----------

@@ -154,6 +154,67 @@ The windows depend on the wiring, so a seed reads other windows on another
 layout. The three seeds were found on the 1.0 layout and read the same pin
 windows on the 1.1 layout, as the maps above, made from the 1.1 runs, show.
 
+DRC windows of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of release 1.2 ran the deck with the default seed and
+found no marker in its 90 windows (44,856 markers in stock rules, not
+judged). The windows follow the wiring, so the seeds of 1.1 were tried on
+the 1.2 layout first: 19906, 25439 and 171837 read all 14 pin windows but
+missed the pin edge of epoch bank 1. Seed 11 reads it. The four runs of
+``--only drc`` on the 1.2 layout (DEF sha256 b3e796cb...) found no marker
+(41,952, 44,278, 43,821 and 45,160 markers in stock rules), and together
+they read every pin window and every SRAM pin edge
+(``scripts/drc_windows.py --pins`` with the four runs)::
+
+    drc windows: 10 of 10 SRAM pin edges read
+    drc windows: 14 of 14 pin windows read
+
+=====  ========  =====  ==================================================  ==========================
+edge   window    pins   ports                                               read by seed
+=====  ========  =====  ==================================================  ==========================
+east   (24, 16)  41     res_data[16:26] res_data[29:33] res_data[35] re...  19906
+east   (24, 15)  19     res_data[6:15] res_data[27:28] res_data[34] res...  25439
+east   (24, 14)  6      res_data[0:5]                                       171837
+north  (2, 17)   6      scan_in[2:7]                                        171837
+north  (3, 17)   9      apb_pwdata[23:31]                                   25439, 171837
+north  (4, 17)   23     apb_prdata[16:31] apb_pwdata[16:22]                 19906, 25439, 11
+north  (5, 17)   8      apb_prdata[14:15] apb_pwdata[8] apb_pwdata[11:15]   19906, 25439, 171837, 11
+north  (6, 17)   21     apb_prdata[1] apb_prdata[3] apb_prdata[5:9] apb...  25439, 171837, 11
+north  (7, 17)   26     apb_paddr[0:11] apb_penable apb_prdata[0] apb_p...  19906
+north  (8, 17)   1      clk                                                 19906, 25439, 171837
+north  (12, 17)  8      scan_out[0:7]                                       171837, 11
+north  (24, 17)  2      scan_in[0:1]                                        25439
+west   (0, 13)   31     smp_data[0:8] smp_data[10:31]                       171837
+west   (0, 12)   3      smp_data[9] smp_ready smp_valid                     19906
+=====  ========  =====  ==================================================  ==========================
+
+Windows read by the four runs together, north at the top::
+
+    ..###########...........#
+    #...########.####....#..#
+    ..#.##.#######.####.....#
+    ..##########.#####......#
+    ##.####.###########...#..
+    #..##.###.##########.....
+    .#######..####.#.###.#...
+    ####################.....
+    ########.###########.#...
+    #..#..#....##...##.#.....
+    .##...#....#....#........
+    #....##....##....#...#...
+    ##..#.#....#....##.......
+    ......#....##............
+    .#..........##...#.......
+    .#.........#....##.#...#.
+    .#.....#...##...#.......#
+    .#........###..###.......
+
+The seeds were chosen by their windows alone: each run's window files,
+written at its start, were read with ``scripts/drc_windows.py`` and the run
+then stopped, for seeds 19906, 25439, 171837, 4, 5 and 11, before the four
+chosen ones ran whole.
+
 IR drop and power
 -----------------
 

@@ -306,3 +306,42 @@ stays far below 10 ns, and the ``scan_en`` setup to ``pclk`` grew with the
 20 new scan flops on ``pclk``, within the 5 ns shift budget. Each 1.1 view
 matches the 1.1 block's own setup and hold slack within 0.4 ps on the ports
 of the table above, never optimistic (``build/eco/handoff_work/compare.rst``).
+
+Release 1.2
+-----------
+
+``make handoff`` wrote the 1.2 views from ``14_eco.odb`` of run
+``rel-1.2``, and ``make release-compare`` compared them with the views of
+release 1.1, rebuilt from its own commit (``make release-1.1``)::
+
+    abstract: size unchanged, 241.218 by 173.61 um
+    abstract: pins unchanged (206 pins)
+    abstract: obstructions unchanged (32 rectangles on 13 layers)
+
+No view gained or lost an arc. Every view was read back by
+``scripts/check_handoff.py`` ("every view passed"), and its bad cases were
+caught. The largest change of any table in each port group, in ps:
+
+=================  =======  =======  =======  =======  ====================================================
+group              func     func     shift    shift    arc of the largest change
+                   SS       FF       SS       FF
+=================  =======  =======  =======  =======  ====================================================
+sample             +139.39  +54.50   +139.39  +54.50   ``smp_ready`` from ``rst_n``, rise transition
+result             +239.37  +102.31  +239.37  +102.31  ``res_data`` from ``clk``, rise transition and delay
+APB                +237.87  +98.14   +237.87  +98.14   ``apb_prdata[6]`` from ``pclk``, rise transition
+scan               +236.99  +97.13   +387.17  +184.28  ``scan_out[0]``; setup of ``scan_en`` to ``clk``
+clocks and resets  -89.16   -67.01   -111.84  -64.64   setup of ``rst_n`` to ``clk`` and ``pclk``
+=================  =======  =======  =======  =======  ====================================================
+
+The report now lists every arc and pin that asks more of the chip than
+1.1's did (806 in the func SS view, 891 at FF), and the integration notes
+give them by kind with their causes: the output buffers (``BUFx2`` LVT where
+1.1 had ``BUFx3`` SLVT), the LVT clock tree about 50 ps later at the flops,
+the LVT scan enable tree, and input buffers of other sizes. The outputs'
+clock-to-output arcs read 215.7 to 430.0 ps late at SS and 123.7 to 251.3
+ps at FF (``check_handoff``), at the tables' largest loads.
+
+Each 1.2 view matches the 1.2 block's own setup and hold slack within 0.6
+ps on the ports of the comparison, never optimistic, except ``res_ready``,
+whose setup the views give 7.2 ps (SS) and 3.7 ps (FF) lower than the block
+(``build/flow/bhola_acq/handoff_work/compare.rst``).

@@ -1,17 +1,194 @@
-Release 1.2 layout: macro clock gates and power recovery
-========================================================
+Release 1.2: power recovery
+===========================
 
-Release 1.1 was signed off at 63.40 mW, of which 28.6 mW was clock-pin
-energy of the ten macros, spent at every edge. The 1.2 RTL clocks each
-macro through a clock gate of its own (``u_macro_gate``, an ``ICGx1`` in
-the wrapper), and this record follows the layout flow through that change:
-the clock step that keeps the gate in the macro's clock path, the clock
-tree's threshold flavor, and the swap of SLVT cells to LVT after the timing
-ECO. Every run used the RTL of commit 47aa585, which has the macro gates
-and not yet the idle gating of the register groups.
+Release 1.1 was signed off at 63.40 mW. Release 1.2 is the same function on
+a new layout that keeps 1.1's ports, pins, outline and supply straps, and
+signs off at 34.71 mW. This record gives the power before and after, the RTL
+and flow changes that made the difference, the macro gates' timing and
+places, and the runs that failed on the way. The figures of the release come
+from run ``rel-1.2`` (commit 6e87c6b), whose layout the whole sign-off
+rebuilt bit for bit from a clean checkout.
+
+Where the power went
+--------------------
+
+``scripts/power_split.py`` splits sign-off's power report by cell class and
+by unit, from ``power/instances.tsv``, the activity of the workload run and
+the layout's netlist. Its class sums equal sign-off's figures in both runs.
+The 1.1 column is the power check of the 1.1 whole sign-off, and ``make
+power-split-1.1`` gives the same table from the rebuilt 1.1 layout.
+
+=============================== ======== ======== =======================
+figure (mW)                     1.1      1.2      target of 1.2
+=============================== ======== ======== =======================
+``power_mw``                    63.40    34.71    at most 36.0
+macros, fixed per instance      24.00    24.00
+macros, their Liberty power     29.94    2.34
+standard cells                  9.45     8.37     at most 8.5
+  flops                         4.05     3.50
+  clock tree buffers and gates  2.77     2.57
+  other logic                   2.63     2.29
+leakage of standard cells       1.34     0.91
+  of which SLVT cells           0.65     0.11
+=============================== ======== ======== =======================
+
+Flops, clock and other logic each include their own leakage. By unit, with
+each unnamed cell given to the unit of the registers that it feeds:
+
+======================= ================== ==================
+unit                    1.1 (mW)           1.2 (mW)
+======================= ================== ==================
+``u_epoch_store``       24.21              2.09
+``u_front_end``         4.17               1.19
+``u_corner_turn``       3.14               0.43
+``u_combiner``          3.07               2.70
+clock tree              2.62               2.43
+``u_fft``               1.14               1.02
+``u_detector``          0.42               0.37
+``u_carrier_nco``       0.14               0.13
+``u_sequencer``         0.12               0.12
+ports and top           0.14               0.12
+``u_result_port``       0.08               0.01
+``u_sample_port``       0.07               0.04
+other units             0.08               0.08
+======================= ================== ==================
+
+The macro column excludes the fixed 24.0 mW. In 1.1 the clock gates of 12
+register groups (582 flops) were open at every edge of the workload and 231
+flops ran on the free clocks, so 743 flops of ``clk`` were clocked at every
+edge (0.87 mW). In 1.2 no ``clk`` gate is open at over 99% of the edges,
+and only the 231 registers on the free clocks are clocked at every edge
+(0.19 mW, most of it the sequencer's).
+
+Changes
+-------
+
+* Macro clock gates. Each SRAM wrapper clocks its macro through a gate of
+  its own, opened by the access (``ce & ~hold``, and in the code memory
+  the hold that code writes bypass). In the workload the gates open on
+  6.8% of the edges (corner turn), 3.4% (each epoch bank) and 1.2% (code
+  memory).
+* Idle gating. The sample port register, the front end's counters and low
+  sum stage, the code generator's and NCO's control and the result data
+  register (224 flops) take the stall term and the unit's own activity. The
+  control gates of the combiner, FFT, FFT transpose, detector, corner turn
+  and epoch store (364 flops) take ``(~hold & active) | clear``. In the
+  workload these gates now open on 14% to 28% of the edges.
+* Clock step. Each macro gate is sized to ``ICGx8DC``, placed at its
+  macro's clock pin and fed through a buffer of its own from the tree net
+  that brings the macro about 50 ps ahead of its neighbours (below).
+* Clock tree. LVT buffers but for the first two levels, which are SLVT.
+* Recovery. After the timing ECO, SLVT cells are swapped to LVT where
+  every path through them keeps 40 ps at SS and 185 ps at FF: 4,147 swaps,
+  SLVT from 5,120 of 55,540 cells (9.2%) to 973 (1.8%), logic leakage at
+  SS from 422 to 277 uW.
+
+Macro gates of the release
+--------------------------
+
+Leads are the flow's, at the ECO stage on sign-off's parasitics: the macro
+clock pin's arrival ahead of the mean flop within 30 um. Enable slacks are
+sign-off's (``timing/func/SS/sta.tsv`` and ``FF/sta.tsv``), at the gate's
+``ENA`` against the gate's own clock. Slew is at the gate's clock pin at
+SS, and at the macro's clock pin it is 32.0 to 32.6 ps.
+
+=================== =========== ====== ====== ========= ============ ==========
+macro               1.1 lead SS lead   lead   gate      enable setup enable
+                                SS     FF     slew      SS           hold FF
+=================== =========== ====== ====== ========= ============ ==========
+corner turn         21.1        52.2   34.8   33.2      +450.5       +119.4
+epoch bank 0        46.6        57.5   39.1   21.0      +382.8       +155.7
+epoch bank 1        47.0        55.0   36.4   23.8      +395.7       +149.0
+epoch bank 2        53.0        49.5   30.6   28.8      +407.3       +144.0
+epoch bank 3        49.6        49.4   30.0   24.4      +345.3       +150.2
+epoch bank 4        50.3        48.4   29.6   25.2      +401.2       +151.5
+epoch bank 5        48.9        48.5   29.6   29.6      +347.8       +145.4
+epoch bank 6        51.7        38.1   22.8   49.0      +327.7       +170.0
+epoch bank 7        51.0        27.4   16.7   25.4      +317.9       +151.3
+code memory         48.4        37.4   23.2   32.4      +267.3       +116.4
+=================== =========== ====== ====== ========= ============ ==========
+
+The tightest enable is the code memory's, from
+``u_front_end.u_code_gen.pair_index_q[4]``. Banks 6 and 7 and the code
+memory lead by less than the 50 ps aim, because the nets that the ranking
+tried reached them later than the tree's ideal; every hold at their inputs
+still passes at sign-off. The 1.1 leads are those of its clock step, on
+wires estimated from the placement.
+
+.. image:: macro_gates.png
+   :width: 600
+
+The picture (``scripts/macro_gates_picture.py`` on the release DEF) shows
+the macros in grey, each macro gate in red beside its macro's clock pin, the
+tap buffers in blue beside their tree drivers, the feed from tap to gate in
+orange, and the other clock gates in green.
+
+Timing of the release
+---------------------
+
+Sign-off's slack (ps), release 1.1 against 1.2:
+
+===== ====== ========== =========== ========= ===========
+mode  corner 1.1 setup  1.2 setup   1.1 hold  1.2 hold
+===== ====== ========== =========== ========= ===========
+func  SS     +36.7      +36.9       +11.6     +9.8
+func  TT     +148.6     +155.7      +6.9      +4.9
+func  FF     +181.1     +186.3      +1.6      +1.4
+shift SS     +517.1     +548.2      +11.6     +9.8
+shift FF     +711.5     +739.9      +1.6      +1.4
+===== ====== ========== =========== ========= ===========
+
+Setup is at or above 1.1's at every corner. Hold is 0.2 ps lower at FF and
+1.8 ps lower at SS, both met; the worst hold paths are again scan shift
+paths between flops behind different gates, repaired by the stages to 3 ps
+and by the ECO to 1 ps. The port budgets, from ``scripts/port_slack.py`` on
+the sign-off's timing tables (ps):
+
+=================  ======  ======  =========  ==========  =========  =========
+group              budget  corner  setup in   setup out   hold in    hold out
+=================  ======  ======  =========  ==========  =========  =========
+sample             612 ps  SS      +93.9      +127.1      +28.9      +141.9
+sample             612 ps  FF      +186.3     +198.9      +6.3       +73.2
+result             425 ps  SS      +138.4     +246.0      +50.4      +129.5
+result             425 ps  FF      +294.9     +357.9      +15.3      +65.8
+APB and interrupt  5 ns    SS      +4,127.6   +4,791.5    +14.8      +93.7
+APB and interrupt  5 ns    FF      +4,529.2   +4,878.9    +2.1       +47.0
+=================  ======  ======  =========  ==========  =========  =========
+
+The result inputs lost about 60 ps of setup against 1.1 (+199.6 at SS),
+because the LVT tree reaches the port registers later. The clock reached
+the flops at 246.2 ps on average at SS (sign-off), skew 24.5 ps, clock
+slew 35.0 ps.
+
+Runs of the release layout that failed
+--------------------------------------
+
+* ``idle-gates-moved-pins`` (RTL f00e939 with the new clock step): power
+  34.37 mW and standard cells 8.03 mW, but the pin placer, fed a new
+  netlist, had moved 179 of the 204 signal pins from their 1.1 places,
+  which the frozen table forbids. The pin stage now places every pin from
+  ``flow/pins_1_1.tcl``, written from the 1.1 DEF by
+  ``scripts/frozen_pins.py``; the placed pins equal 1.1's, 204 of 204.
+* ``frozen-pins``: frozen passed, power 34.72 mW and standard cells 8.38
+  mW, but sign-off's ``port_buffers`` failed on ``scan_in[0]``, which met
+  its first scan flop with no buffer. In 1.1 a hold delay cell had happened
+  to sit there. The clock step now buffers every scan input that reaches a
+  cell other than a buffer.
+
+The clock tree's power moved by 0.4 mW between the first two runs (2.05 and
+2.43 mW in the tree's buffers, the same count of 1,216 to 1,221 buffers but
+more ``BUFx12f`` and fewer ``BUFx4``), with no change to the tree's
+settings, only to the placement around it. That spread is about as large as
+the 0.13 mW left under the standard-cell target.
+
+Flow development on the macro gates alone
+-----------------------------------------
+
+The runs below used the RTL of commit 47aa585, which has the macro gates
+and not yet the idle gating, and the configuration's 1.0 name.
 
 Clock step
-----------
+~~~~~~~~~~
 
 The 1.1 clock step took every macro clock pin off ``clk`` and joined it to
 an ungated tree net through a buffer of its own. With the macro gates that
@@ -72,7 +249,7 @@ estimated from the placement. ``make clock-check`` on the last run::
     clock tree: PASS, skew within 50 ps and insertion within 300 ps
 
 Macro gates
------------
+~~~~~~~~~~~
 
 Lead is the macro clock pin's arrival ahead of the mean flop within 30 um,
 from the flow's timing on sign-off's parasitics in the ECO stage. Enable
@@ -103,7 +280,7 @@ at SS, and like the delays that make it, it is about 40% smaller at FF,
 where the hold repair meets the macros' 50 ps of hold.
 
 Power recovery
---------------
+~~~~~~~~~~~~~~
 
 The ECO now swaps SLVT cells to LVT, most slack first, where the paths keep
 40 ps at SS and 185 ps at FF. In run ``macro-gates-lvt-trunk``::
@@ -129,7 +306,7 @@ The 11 protected cells sit on the sample input paths to ``ready_q`` and
 ``samples_owed``, whose FF setup was already under 185 ps.
 
 Tree flavor
------------
+~~~~~~~~~~~
 
 The clock tree stage of ``macro-gates-lvt-trunk`` and the same stage with
 SLVT tree and tap buffers, both timed by the flow at SS with the activity of
@@ -154,7 +331,7 @@ The LVT tree keeps insertion and skew inside the targets, with 24 ps left
 under 300 ps.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/bhola_acq.toml --only timing`` on the layout after
 the ECO, against release 1.1 (ps):
@@ -234,7 +411,10 @@ Not checked
 -----------
 
 All figures through the macros rest on their typical view and are
-estimates. The tree flavor comparison rests on wires estimated from the
-placement, before the ECO. The function, the bench on the netlist,
-equivalence, the crossings, the stall and scan checks, the frozen table
-and the release run were not run on this layout.
+estimates, the macros' power included. The tree flavor comparison above
+rests on wires estimated from the placement, before the ECO, on the RTL
+without idle gating. The release's own function, equivalence, crossings,
+gate-level, stall, scan and frozen checks are those of the whole sign-off
+and ``make signoff`` (``runs/signoff.rst``). No run measured the power of
+the SLVT tree with the final RTL, so the choice of the LVT tree rests on the
+estimate above.

@@ -226,3 +226,39 @@ between commits and are kept for the decision they supported.
      - 55,969 (50,256 placed)
      - 40,104
      - :doc:`power_1_2`
+   * - ``idle-gates-moved-pins``
+     - f00e939 (macro gates and idle gating), flow of abff5b9
+     - timing ECO with recovery, GDS, sign-off timing and power; pins moved
+       by the pin placer
+     - +40.0 in the ECO (+39.0 at sign-off)
+     - 0
+     - +1.2 at FF (+1.3 at sign-off)
+     - 0
+     - 0
+     - 55,731
+     - 40,104
+     - :doc:`power_1_2`
+   * - ``frozen-pins``
+     - 291a69e (pins of 1.1)
+     - timing ECO with recovery, GDS, sign-off frozen, timing and power;
+       ``port_buffers`` failed on ``scan_in[0]``
+     - +46.6 in the ECO (+39.3 at sign-off)
+     - 0
+     - +1.0 at FF (+1.5 at sign-off)
+     - 0
+     - 0
+     - 55,455
+     - 40,104
+     - :doc:`power_1_2`
+   * - ``rel-1.2``
+     - 6e87c6b (release 1.2)
+     - scan inputs buffered, timing ECO with recovery, GDS and whole
+       sign-off from a clean checkout
+     - +36.4 in the ECO (+36.9 at sign-off)
+     - 0
+     - +1.5 at FF (+1.4 at sign-off)
+     - 0
+     - 0
+     - 55,819
+     - 40,104
+     - :doc:`power_1_2`, :doc:`signoff`, :doc:`closure`
