@@ -186,7 +186,13 @@ step handles these gates as follows:
 
 The gate's enable is timed against the gate's own clock pin, which the
 clock reaches about 50 ps plus the gate delay before the macro's
-neighbours. In scan shift ``scan_en`` holds every macro gate open.
+neighbours. In scan shift ``scan_en`` holds every macro gate open, so the
+macros see every shift edge with whatever chip enable the shifted flops
+give them; their contents are not part of any test. In capture
+(``scan_en`` low) each gate follows its macro's access as in mission mode.
+The shift mode's timing covers the gates: sign-off times the ``SE`` pins
+against ``clk`` with the rest of ``scan_en``'s fanout, and the gate's
+enable paths in both modes.
 
 The register tree is built by ``make clock-tree`` from LVT buffers
 (``BUFx4`` to ``BUFx12f``, with ``BUFx16f`` at the roots), with the clock
