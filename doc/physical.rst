@@ -190,9 +190,11 @@ neighbours. In scan shift ``scan_en`` holds every macro gate open, so the
 macros see every shift edge with whatever chip enable the shifted flops
 give them; their contents are not part of any test. In capture
 (``scan_en`` low) each gate follows its macro's access as in mission mode.
-The shift mode's timing covers the gates: sign-off times the ``SE`` pins
-against ``clk`` with the rest of ``scan_en``'s fanout, and the gate's
-enable paths in both modes.
+Sign-off holds ``scan_en`` constant in each mode, so the gates' ``SE``
+pins carry no timed path there; the shift views give ``scan_en``'s setup and
+hold against the clocks for the tester. The gates' ``ENA`` paths are timed
+in the functional mode, and in shift mode every macro pin is timed against
+the open gate's clock at the 10 ns shift period.
 
 The register tree is built by ``make clock-tree`` from LVT buffers
 (``BUFx4`` to ``BUFx12f``, with ``BUFx16f`` at the roots), with the clock
