@@ -408,3 +408,17 @@ Not checked
   ports, the sample port's ``samples_owed`` and the last flop of the core
   reset synchronizer (``scan_mode`` is 0).
 * Pass 1 of each seed stays near 18% duty, below the 30% that pass 0 exceeds.
+
+Sized clock gates in the netlist
+--------------------------------
+
+The first ``make signoff`` of release 1.2 passed the stall check on the RTL
+and then stopped at the netlist form::
+
+    stall map: FAIL gate u_epoch_store.u_epoch_bank[0].u_macro_gate not found as u_epoch_store.u_epoch_bank[0].u_macro_gate.u_icg in the netlist
+
+The clock step sizes each macro gate up to ``ICGx8DC``, and the map looked
+for the RTL's ``ICGx1`` cell by name and master. The map now takes any
+clock gate cell of the kit under the gate's name. On the routed netlist of
+run ``rel-1.2`` the stall check then passed all eight runs, with the bypass
+declaration found and the four faults caught on the RTL.

@@ -11,6 +11,7 @@ STALL_COPIES = "u_stall.stall_q"
 STALL_UNIT = "u_stall."
 RESET_UNIT = "u_clk_reset_sync."
 GATE_CELL = "ICGx1_ASAP7_75t_L"
+GATE_FAMILY = "ICGx"
 GATE_SUFFIX = ".u_icg"
 BUFFERS = ("BUF", "HB")
 OPENING = ("(", "[", "{")
@@ -1090,7 +1091,8 @@ def map_netlist(path, design, regions, gates):
     errors, matched = [], []
     for gate in gates:
         name = gate["name"]
-        if name not in instances or instances[name][0] != GATE_CELL:
+        # The layout may size a gate up, as it does the macro gates, so any clock gate cell of the kit serves.
+        if name not in instances or not instances[name][0].startswith(GATE_FAMILY):
             errors.append(f"gate {gate['gate']} not found as {name} in the netlist")
             continue
         pins = instances[name][1]
