@@ -27,3 +27,18 @@ bhola_acq-1.1,setup_slack_ns,0.036668
 bhola_acq-1.1,synth_cells,48516
 bhola_acq-1.1,timed_endpoints,60549
 bhola_acq-1.1,wire_length_um,414819
+bhola_acq-1.2,bench_combine_cycles,14336
+bhola_acq-1.2,cell_area_um2,9755.32
+bhola_acq-1.2,core_area_um2,40104.5
+bhola_acq-1.2,die_area_um2,41877.9
+bhola_acq-1.2,excepted_endpoints,4434
+bhola_acq-1.2,exceptions,23
+bhola_acq-1.2,hold_slack_ns,0.001387
+bhola_acq-1.2,max_delays_ns,10.941
+bhola_acq-1.2,period_ns,0.941
+bhola_acq-1.2,power_mw,34.7064
+bhola_acq-1.2,setup_slack_ns,0.036853
+bhola_acq-1.2,standard_cell_power_mw,8.37118
+bhola_acq-1.2,synth_cells,48400
+bhola_acq-1.2,timed_endpoints,60569
+bhola_acq-1.2,wire_length_um,430497
