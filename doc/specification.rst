@@ -307,6 +307,15 @@ more in one copy for each region of the floorplan, and each copy drives the
 enables of its region's clock gates. A register can therefore change on the
 first and second edges after the request rises, and holds from the third.
 
+Beside the stall, each clock gate also closes while its own unit is idle.
+Its enable adds the unit's activity: the running or valid flags that the
+abort edge itself clears, a start or an abort, and reset, kept for one edge
+after the flags fall so that the last valid group and the dump leave. Each
+SRAM is clocked only in the cycles in which it is read or written, and the
+code memory's gate opens for a code write under a stall, since code writes
+bypass the stall. None of this changes what a register holds at any edge
+where it matters, or any cycle count.
+
 Every sample group carries a valid bit through the front end. The NCO, code
 generator, segment counters and correlators advance only on a valid group, so
 the two edges before the stall takes hold never consume a group twice, nor a
@@ -319,9 +328,10 @@ front end, so a transfer accepted in the cycle before ``smp_ready`` falls is
 held, not lost. No skid buffer beyond the port register is needed, and none is
 built.
 
-The result port's output register loads when it is empty or when its report
-is taken (``res_valid`` and ``res_ready`` both 1), one gate behind
-``res_ready``, so a report is never offered twice. A report offered while
+The result port's output register loads when it is empty and a report is
+waiting, or when its report is taken (``res_valid`` and ``res_ready`` both
+1), one gate behind ``res_ready``, so a report is never offered twice. While
+it is empty it keeps its last report. A report offered while
 ``rst_n`` is low is not taken, and it raises no DONE. The result sink must
 drive ``res_ready`` without waiting for ``res_valid``. The four reports of a
 pass wait in the detector's best list until the output register takes them,
