@@ -1,6 +1,115 @@
 Whole sign-off runs
 ===================
 
+Release run of release 1.2
+--------------------------
+
+The clean checkout of the whole run below, moved to commit b456ec1 (the
+stall map's fix, documents and the recorded figures), found every stage up
+to date, so the layout is the one of the whole run. ``signoff run
+signoff/bhola_acq-1.2.toml --release -j 8`` then ended in SIGNOFF PASS after
+36 minutes, with the release bars leaving nothing open::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 502 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bhola_acq-1.2: 31 passed; not applicable: antenna, rebuilt, levels
+
+It printed the same notes as the whole run. CI passed on commit eabb04c:
+20 passed, 0 failed, in 702 s.
+
+Whole sign-off of release 1.2
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
+1d9fbe7 with an empty ``build/``. It rebuilt release 1.1 from its commit
+(final DEF sha256 165e9a0e..., as released) and built the 1.2 layout (DEF
+sha256 b3e796cb..., the layout of run ``rel-1.2``); the two builds ran side
+by side first, and then ``make signoff`` found both up to date and ran the
+whole sign-off in 37 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 76 s
+    PASS  structure    6 of 6 items passed, 86 s
+    PASS  design       14 of 14 items passed, 123 s
+    PASS  equiv        6 of 6 items passed, 226 s
+    PASS  electrical   13 of 13 items passed, 232 s
+    PASS  frozen       7 of 7 items passed, 234 s
+    PASS  slack        42 of 42 items passed, 242 s
+    PASS  bench        16 of 16 items passed, 276 s
+    PASS  crossings    10 of 10 items passed, 289 s
+    PASS  coverage     6 of 6 items passed, 309 s
+    PASS  lvs          7 of 7 items passed, 386 s
+    PASS  rtl          7 of 7 items passed, 881 s
+    PASS  power        4 of 4 items passed, 1044 s
+    PASS  routing      5 of 5 items passed, 1092 s
+    PASS  gatesim      24 of 24 items passed, 1131 s
+    PASS  ir           2 of 2 items passed, 1285 s
+    PASS  drc          3 of 3 items passed, 1374 s
+    PASS  mutants      2 of 2 items passed, 1522 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 498 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bhola_acq-1.2: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+(the other groups passed as well: parasitics, placement, corners, grid,
+exceptions, clocks, constrained, sdc, macros). The figures:
+``power_mw=34.706 standard_cell_power_mw=8.3712 setup_slack_ns=0.036853
+hold_slack_ns=0.001387 die_area_um2=41878 bench_combine_cycles=14336``.
+Notes that limit what it shows: ``rtl`` rests on 20,000 random cycles for
+168 of 44,820 compare points; paths, power and IR drop through the SRAMs
+are estimates (typical-only views, power from Liberty and the
+configuration); the activity comes from a run without cell delays, so glitch
+power is left out; the mutant draw set three mutants aside by rule and left
+three survivors (8, 10 and 90, see "Mutants"); the DRC deck read 90 of 450
+windows; LVS traced metal and vias to the cells' pins with no device
+extraction.
+
+The project's own checks in ``make signoff`` then ran. Four-state reset on
+RTL and netlist with its faults, scan shift through every chain of the
+placed netlist and its cut chain, SLVT share, clock tree, floorplan, bad
+cases, fault patches, hand-off views and their comparison with 1.1's, the
+power split and the stall check on the RTL passed. The stall check on the
+routed netlist stopped before its runs: its map looked for the RTL's
+``ICGx1`` cell, and the clock step sizes the macro gates to ``ICGx8DC``
+(see "Stall hold", which records the fix of commit ec665de). With the fix,
+the rest of ``make signoff`` ran by hand on the same build and passed: the
+stall check on the routed netlist (8 of 8 runs STALL PASS), on the RTL
+again, its four faults, the locked runs with the idle macro model (12 of
+12) and its fault, and scan shift through all eight chains of the routed
+netlist.
+
+Failed whole runs of release 1.2
+--------------------------------
+
+Two earlier runs of ``make signoff SIGNOFF_ARGS=--record``, each on a clean
+checkout with an empty ``build/``, built the same layout (DEF sha256
+b3e796cb...) and ended in SIGNOFF FAIL, though every check of the design
+passed in both:
+
+* On commit 6e87c6b, ``goals`` stopped with an error. The configuration
+  gave the standard-cell goal its formula as the figure's name, and the run
+  looked for a figure of that name::
+
+      ERROR goals        3 of 4 items passed, 0 s
+              error power_mw_-_macro_power_mw: this run measured no figure power_mw - macro_power_mw; ...
+      PASS  faults       12 of 12 items passed, 539 s
+      SIGNOFF FAIL bhola_acq-1.2 (not signed off): 29 passed; failed: goals; ...
+
+  The goal now names its figure (``standard_cell_power_mw``) and gives the
+  formula as its value, and ``goals`` passed 4 of 4 in the next run.
+* On commit 1d9fbe7, the disk filled while ``faults`` built its copies of
+  the project, and three faults failed to build or compile::
+
+      FAIL  faults       9 of 12 items passed, 450 s
+              error reset_sync_one_stage: the fault's build failed, which is no catch ...
+                  [ERROR ODB-0172] Cannot write DEF file ...: No space left on device (os error 28)
+              fail lane_no_saturation: ... make exited with 2: Bus error ...
+              fail sample_skid_short: ... Vbench__pch.h.slow.gch] Error 1 ...
+
+  Old build folders were removed (91 GB free) and the run repeated.
+
+
 Release run of release 1.1
 --------------------------
 
