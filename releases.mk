@@ -14,6 +14,12 @@ RELEASE_1.1_TARGETS := eco-gds eco-handoff
 RELEASE_1.1_DEF := build/eco/results/final.def
 RELEASE_1.1_SHA256 := 165e9a0edb992a6854f941c0712242ac01b217c832aa58512ced1cafdbef4c7f
 
+# Release 1.2: power recovery on a new layout with the 1.1 abstract, with its hand-off views
+RELEASE_1.2_COMMIT := c3ac72e501b87c3d1087b73c14668058173817ea
+RELEASE_1.2_TARGETS := gds handoff
+RELEASE_1.2_DEF := build/flow/bhola_acq/results/eco.def
+RELEASE_1.2_SHA256 := b3e796cb4ad5a20cf3c041cb2a3c91af50735caa4cfcc4278c6b9c2914a7390e
+
 # Check the commit out anew when the folder holds another, then run its own make with a clean environment, so
 # that none of this make's variables reach it, and hold its DEF to the released checksum.
 define release_build
@@ -35,4 +41,4 @@ release-$(1):
 	@echo "release-$(1): $(RELEASE_$(1)_DEF) is the released layout, sha256 $(RELEASE_$(1)_SHA256)"
 endef
 
-$(foreach release,1.0 1.1,$(eval $(call release_build,$(release))))
+$(foreach release,1.0 1.1 1.2,$(eval $(call release_build,$(release))))
