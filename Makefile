@@ -7,7 +7,10 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow/$(DESIGN)
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
-SIGNOFF_CONFIG := signoff/$(DESIGN)-1.2.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)-1.3.toml
+
+# Core clock period of the functional mode, which the project's own runs of the bench are given
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
@@ -103,14 +106,15 @@ gds: stage-eco
 	  klayout -zz -r scripts/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_RESULTS)/eco.def \
 	  -rd out_file=$(FLOW_RESULTS)/eco.gds -rd lefs="$(GDS_LEFS)" -rd srams="$(GDS_SRAMS)"
 
-# Whole sign-off on the layout after the timing ECO, from the 1.1 layout that it keeps the abstract of, then the
+# Whole sign-off on the layout after the timing ECO, from the 1.2 layout that it keeps the abstract of, then the
 # project's own checks
 SIGNOFF_ARGS ?=
 
-signoff: release-1.1 gds
+signoff: release-1.2 gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) xcheck xcheck-fails xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check \
 	  check-cases fault-patches handoff release-compare power-split
+	$(MAKE) vt-check VT_DEF=$(FLOW_RESULTS)/eco.def
 	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
 	$(MAKE) -j3 macro-idle-check
 	$(MAKE) macro-idle-fails
@@ -238,9 +242,11 @@ scan-shift-fails: scan-bench
 	  echo "scan-shift-fails: the cut chain was not caught"; exit 1; fi
 	@echo "scan-shift-fails: the cut chain was caught, as it must be"
 
-# SLVT share of the placed cells
+# SLVT share of the placed cells, or of the layout that VT_DEF names
+VT_DEF ?= $(FLOW_RESULTS)/placed.def
+
 vt-check: stage-detail_place
-	python3 scripts/check_vt_mix.py --settings flow/settings.tcl --def $(FLOW_RESULTS)/placed.def
+	python3 scripts/check_vt_mix.py --settings flow/settings.tcl --def $(VT_DEF)
 
 # Clock skew and insertion delay, from the built tree unless CLOCK_STAGE names another stage
 CLOCK_STAGE ?= 11_clock_tree
@@ -286,7 +292,7 @@ STALL_SOURCE ?= .
 STALL_RTL = $(addprefix $(STALL_SOURCE)/,$(RTL))
 STALL_NETLIST ?= $(FLOW_RESULTS)/eco.v
 STALL_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
-STALL_PLUSARGS ?=
+STALL_PLUSARGS ?= +period_ns=$(CLK_PERIOD_NS)
 STALL_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib) \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
@@ -385,7 +391,7 @@ MACRO_IDLE_RTL = $(addprefix $(MACRO_IDLE_SOURCE)/,$(RTL))
 MACRO_IDLE_MODEL := sim/acq_macro_idle.sv
 MACRO_IDLE_RUNS := $(shell python3 -c 'import json; \
   print(" ".join(a.replace("+test=", "").replace(" +seed=", "-") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-MACRO_IDLE_PLUSARGS ?=
+MACRO_IDLE_PLUSARGS ?= +period_ns=$(CLK_PERIOD_NS)
 
 .PHONY: macro-idle-check macro-idle-fails
 
@@ -424,26 +430,26 @@ macro-idle-fails:
 include flow/handoff.mk
 
 # Power by cell class, by unit and by clock gate, from a sign-off run's power check and activity
-POWER_SIGNOFF ?= build/signoff/bhola_acq-1.2
+POWER_SIGNOFF ?= build/signoff/bhola_acq-1.3
 POWER_NETLIST ?= $(FLOW_RESULTS)/eco.v
 POWER_REPORT ?= $(FLOW_REPORTS)/power_split.txt
 
-.PHONY: power-split power-split-1.1
+.PHONY: power-split power-split-1.2
 
 power-split:
 	python3 scripts/power_split.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --out $(POWER_REPORT)
 
-# The same for release 1.1, from its own power check on its rebuilt layout
-power-split-1.1: release-1.1
-	cd $(RELEASE_BUILD)/1.1 && signoff run signoff/$(DESIGN)-1.1.toml --only power --out build/signoff/power -j 8
-	$(MAKE) power-split POWER_SIGNOFF=$(RELEASE_BUILD)/1.1/build/signoff/power \
-	  POWER_NETLIST=$(RELEASE_BUILD)/1.1/build/eco/results/final.v POWER_REPORT=$(FLOW_REPORTS)/power_split_1.1.txt
+# The same for release 1.2, from its own power check on its rebuilt layout
+power-split-1.2: release-1.2
+	cd $(RELEASE_BUILD)/1.2 && signoff run signoff/$(DESIGN)-1.2.toml --only power --out build/signoff/power -j 8
+	$(MAKE) power-split POWER_SIGNOFF=$(RELEASE_BUILD)/1.2/build/signoff/power \
+	  POWER_NETLIST=$(RELEASE_BUILD)/1.2/build/flow/bhola_acq/results/eco.v POWER_REPORT=$(FLOW_REPORTS)/power_split_1.2.txt
 
-# The views of this layout against those of release 1.1: abstract pins and obstructions, and arcs by port group
+# The views of this layout against those of release 1.2: abstract pins and obstructions, and arcs by port group
 .PHONY: release-compare
 
-release-compare: release-1.1 handoff
-	python3 scripts/compare_releases.py --design $(DESIGN) --before $(RELEASE_BUILD)/1.1/build/eco/handoff \
+release-compare: release-1.2 handoff
+	python3 scripts/compare_releases.py --design $(DESIGN) --before $(RELEASE_BUILD)/1.2/build/flow/bhola_acq/handoff \
 	  --after $(FLOW_BUILD)/handoff --out $(FLOW_REPORTS)/release_compare.txt
 
 # The pin table of release 1.1, which the pin stage places every pin by (generated, committed)

@@ -1,7 +1,7 @@
 # Bhola-ACQ functional mode
 
 # Clocks
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -39,7 +39,7 @@ set_output_delay {*}$pclk_mean -min 0 $apb_outputs
 
 # Asynchronous resets
 # Bound rst_n to one core period, because it reaches the synchronizer and gates smp_ready and res_valid at once.
-set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
 # Leave rst_n without a hold check, because it is asserted asynchronously and released through a synchronizer.
 set_false_path -hold -from [get_ports rst_n]
 # Bound presetn to one APB period, because it reaches the synchronizer and gates apb_pready at once.
@@ -51,16 +51,16 @@ set_false_path -hold -from [get_ports presetn]
 # Hold the scan inputs at 0 in mission mode, where the scan enable keeps their data out of every flop.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 # Bound the scan outputs to one core period, because they only show the last flop of each chain in mission mode.
-set_max_delay -ignore_clock_latency 941 -to [get_ports {scan_out[*]}]
+set_max_delay -ignore_clock_latency 833 -to [get_ports {scan_out[*]}]
 # Leave the scan outputs without hold in mission mode, because nothing samples them there.
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Clock-domain crossings
 # Bound APB-to-core paths to one core period, so held configuration settles before its synchronized request.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks pclk] -to [get_clocks clk]
 # Leave APB-to-core paths without hold, because the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Bound core-to-APB paths to one core period, so status settles before its synchronized event.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks clk] -to [get_clocks pclk]
 # Leave core-to-APB paths without hold, because the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -56,10 +56,10 @@ set_false_path -hold -from [get_ports presetn]
 
 # Clock-domain crossings
 # Bound APB-to-core paths to one functional core period, as in mission mode.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks pclk] -to [get_clocks clk]
 # Leave APB-to-core paths without hold, because the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Bound core-to-APB paths to one functional core period, as in mission mode.
-set_max_delay -ignore_clock_latency 941 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency 833 -from [get_clocks clk] -to [get_clocks pclk]
 # Leave core-to-APB paths without hold, because the two clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -58,7 +58,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # Placement and repair
-set target_period 941
+set target_period 833
 set place_density 0.60
 set place_seed 1
 set repair_setup_margin 0

@@ -1,5 +1,5 @@
 include = "signoff/bhola_acq.limits.toml"
-name = "bhola_acq-1.2"
+name = "bhola_acq-1.3"
 design = "design.json"
 
 # Read the layout after the ECO. The ECO's own parasitics run reads the routed layout with -D layout=final.
@@ -11,22 +11,28 @@ synth = "build/flow/bhola_acq/synth/bhola_acq.v"
 def = "build/flow/bhola_acq/results/$layout.def"
 gds = "build/flow/bhola_acq/results/$layout.gds"
 
-# Chip integration keeps the abstract of release 1.1, which is rebuilt from its own commit (make release-1.1).
+# Chip integration keeps the abstract of release 1.2, which is rebuilt from its own commit (make release-1.2).
 [frozen]
-start = "build/release/1.1/build/eco/results/final.def"
+start = "build/release/1.2/build/flow/bhola_acq/results/eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "release 1.2 is a new layout of the same function, and chip integration keeps the ports, pin places and order, outline and supply straps (M8 and M9) of release 1.1"
+reason = "release 1.3 is a faster speed grade of release 1.2 on a new layout, and chip integration keeps the ports, pin places and order, outline and supply straps (M8 and M9) of release 1.2"
 
-# Power of release 1.2, on the whole workload run as at 1.1
+# Core clock of the 1.2 GHz speed grade, below the specification's ceiling of 941 ps
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+# Power on the whole workload run at 833 ps: the bounds of release 1.2 scaled part by part for the shorter run,
+# with room for the leakage of the SLVT cells that the faster paths need
 [[goal]]
 figure = "power_mw"
-max = 36.0
+max = 37.2
 
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 8.5
+max = 9.6
 
 [[mode]]
 name = "func"
