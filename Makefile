@@ -242,6 +242,31 @@ scan-shift-fails: scan-bench
 	  echo "scan-shift-fails: the cut chain was not caught"; exit 1; fi
 	@echo "scan-shift-fails: the cut chain was caught, as it must be"
 
+# Setup endpoints by unit at a stage of the flow, with the worst path of each named group
+# (name, start pattern, end pattern), ideal clocks at the slow corner
+UNIT_SLACK_STAGE ?= 10_detail_place
+UNIT_SLACK_MAX ?= 50
+export UNIT_SLACK_GROUPS := \
+	fft_twiddle - u_fft.u_stage_*.g_twiddle.*/D \
+	fft_butterfly u_fft.u_stage_*.out_*/CLK u_fft.u_stage_*.line_*/D \
+	lane_from_word - u_combiner.g_lane*.u_lane.accumulator*/D \
+	lane_loop u_combiner.g_lane*.u_lane.accumulator*/CLK u_combiner.g_lane*.u_lane.accumulator*/D \
+	carrier_nco - *u_carrier_nco.*/D \
+	code_generator - *u_code_gen.*/D \
+	detector - u_detector.*/D \
+	sample_input smp_valid - \
+	sample_output - smp_ready \
+	reset_to_smp_ready rst_n smp_ready \
+	reset_to_res_valid rst_n res_valid \
+	result_input res_ready - \
+	result_output - res_*
+
+.PHONY: unit-slack
+
+unit-slack:
+	UNIT_SLACK_STAGE=$(UNIT_SLACK_STAGE) UNIT_SLACK_MAX=$(UNIT_SLACK_MAX) $(REPORT_RUN) flow/unit_slack.tcl
+	python3 scripts/unit_histogram.py $(FLOW_REPORTS)/unit_slack_$(UNIT_SLACK_STAGE).txt --title $(UNIT_SLACK_STAGE)
+
 # SLVT share of the placed cells, or of the layout that VT_DEF names
 VT_DEF ?= $(FLOW_RESULTS)/placed.def
 
