@@ -26,12 +26,30 @@ module acq_carrier_nco (
   logic        table_clk;
   logic        wipe_clk;
   logic        derive_q;
+  logic        prime_low_q;
+  logic        prime_middle_q;
   logic        control_active;
   logic        triple_clk;
+  logic        phase_low_clk;
+  logic        phase_middle_clk;
   logic [31:0] step_q;
   logic [31:0] triple_step_q;
-  logic [31:0] phase_q;
-  logic [31:0] sample_phase [4];
+  logic        triple_low_carry_q;
+  logic        triple_middle_carry_q;
+  logic [11:0] triple_low;
+  logic [11:0] triple_middle;
+  logic [10:0] phase_low_q;
+  logic [10:0] phase_middle_q;
+  logic [9:0]  phase_high_q;
+  logic        low_carry_q;
+  logic        middle_carry_q;
+  logic [3:1]  sample_low_carry_q;
+  logic [3:1]  sample_middle_carry_q;
+  logic [11:0] phase_low_sum;
+  logic [11:0] phase_middle_sum;
+  logic [11:0] sample_low_sum [1:3];
+  logic [11:0] sample_middle_sum [1:3];
+  logic [9:0]  sample_high [4];
   logic [3:0]  cos_d [4];
   logic [3:0]  sin_d [4];
   logic [3:0]  cos_q [4];
@@ -132,7 +150,7 @@ module acq_carrier_nco (
   assign abort_event = pass_abort | abort_pending;
 
   // Keep the control clock while a start or a group is in the pipeline
-  assign control_active = start_event | derive_q | group_valid | table_valid | wipe_valid | reset;
+  assign control_active = start_event | derive_q | prime_low_q | prime_middle_q | group_valid | table_valid | wipe_valid | reset;
 
   // Gate the clocks
   acq_clock_gate u_control_gate (
@@ -151,7 +169,7 @@ module acq_carrier_nco (
 
   acq_clock_gate u_triple_gate (
     .clk         (clk),
-    .enable      (~hold & derive_q),
+    .enable      (~hold & (derive_q | prime_low_q | prime_middle_q)),
     .test_enable (scan_en),
     .gated_clk   (triple_clk)
   );
@@ -161,6 +179,20 @@ module acq_carrier_nco (
     .enable      (~hold & (start_event | group_valid)),
     .test_enable (scan_en),
     .gated_clk   (phase_clk)
+  );
+
+  acq_clock_gate u_phase_middle_gate (
+    .clk         (clk),
+    .enable      (~hold & (start_event | prime_middle_q | group_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (phase_middle_clk)
+  );
+
+  acq_clock_gate u_phase_low_gate (
+    .clk         (clk),
+    .enable      (~hold & (start_event | prime_low_q | prime_middle_q | group_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (phase_low_clk)
   );
 
   acq_clock_gate u_table_gate (
@@ -177,8 +209,10 @@ module acq_carrier_nco (
     .gated_clk   (wipe_clk)
   );
 
-  // Copy the step at the start and form three steps a cycle later
-  // The copy keeps the long carry chains off the configuration wires.
+  // Copy the step at the start and form three steps over the next three edges
+  // The copy keeps the long carry chains off the configuration wires. Each
+  // part of the triple step takes the carry of the part below it one edge
+  // later, so the whole value is correct after the third edge.
   always_ff @(posedge step_clk) begin
     step_q <= cfg_carrier_step;
   end
@@ -186,34 +220,93 @@ module acq_carrier_nco (
   always_ff @(posedge control_clk) begin
     if (reset) begin
       derive_q <= 1'b0;
+      prime_low_q <= 1'b0;
+      prime_middle_q <= 1'b0;
     end else begin
       derive_q <= start_event;
+      prime_low_q <= derive_q & ~start_event;
+      prime_middle_q <= prime_low_q & ~start_event;
     end
   end
+
+  assign triple_low = {1'b0, step_q[10:0]} + {1'b0, step_q[9:0], 1'b0};
+  assign triple_middle = {1'b0, step_q[21:11]} + {1'b0, step_q[20:10]} + {11'd0, triple_low_carry_q};
 
   always_ff @(posedge triple_clk) begin
-    triple_step_q <= step_q + {step_q[30:0], 1'b0};
+    triple_step_q[10:0] <= triple_low[10:0];
+    triple_low_carry_q <= triple_low[11];
+    triple_step_q[21:11] <= triple_middle[10:0];
+    triple_middle_carry_q <= triple_middle[11];
+    triple_step_q[31:22] <= step_q[31:22] + step_q[30:21] + {9'd0, triple_middle_carry_q};
   end
 
-  // Advance the phase by four samples on each valid group
-  always_ff @(posedge phase_clk) begin
+  // Split the phase into three parts with registered carries
+  // The low part runs two groups ahead of the high part and the middle part
+  // one group ahead, and each part takes the carry that the part below
+  // registered at its previous advance. After a start loads the phase,
+  // prime_low_q advances the low part and prime_middle_q the low and middle
+  // parts, so the parts are in step before the first group. The sample
+  // carries follow the same order.
+  assign phase_low_sum = {1'b0, phase_low_q} + {1'b0, step_q[8:0], 2'b00};
+  assign sample_low_sum[1] = {1'b0, phase_low_q} + {1'b0, step_q[10:0]};
+  assign sample_low_sum[2] = {1'b0, phase_low_q} + {1'b0, step_q[9:0], 1'b0};
+  assign sample_low_sum[3] = {1'b0, phase_low_q} + {1'b0, triple_step_q[10:0]};
+
+  always_ff @(posedge phase_low_clk) begin
     if (start_event) begin
-      phase_q <= cfg_carrier_phase;
+      phase_low_q <= cfg_carrier_phase[10:0];
     end else begin
-      phase_q <= phase_q + {step_q[29:0], 2'b00};
+      phase_low_q <= phase_low_sum[10:0];
     end
   end
 
-  // Form the phase of each sample and look up the carrier
-  assign sample_phase[0] = phase_q;
-  assign sample_phase[1] = phase_q + step_q;
-  assign sample_phase[2] = phase_q + {step_q[30:0], 1'b0};
-  assign sample_phase[3] = phase_q + triple_step_q;
+  always_ff @(posedge phase_low_clk) begin
+    low_carry_q <= phase_low_sum[11];
+    for (int j = 1; j < 4; j++) begin
+      sample_low_carry_q[j] <= sample_low_sum[j][11];
+    end
+  end
+
+  // Advance the middle part with the low part's carries
+  assign phase_middle_sum = {1'b0, phase_middle_q} + {1'b0, step_q[19:9]} + {11'd0, low_carry_q};
+  assign sample_middle_sum[1] = {1'b0, phase_middle_q} + {1'b0, step_q[21:11]} + {11'd0, sample_low_carry_q[1]};
+  assign sample_middle_sum[2] = {1'b0, phase_middle_q} + {1'b0, step_q[20:10]} + {11'd0, sample_low_carry_q[2]};
+  assign sample_middle_sum[3] = {1'b0, phase_middle_q} + {1'b0, triple_step_q[21:11]} + {11'd0, sample_low_carry_q[3]};
+
+  always_ff @(posedge phase_middle_clk) begin
+    if (start_event) begin
+      phase_middle_q <= cfg_carrier_phase[21:11];
+    end else begin
+      phase_middle_q <= phase_middle_sum[10:0];
+    end
+  end
+
+  always_ff @(posedge phase_middle_clk) begin
+    middle_carry_q <= phase_middle_sum[11];
+    for (int j = 1; j < 4; j++) begin
+      sample_middle_carry_q[j] <= sample_middle_sum[j][11];
+    end
+  end
+
+  // Advance the high part by four samples on each valid group
+  always_ff @(posedge phase_clk) begin
+    if (start_event) begin
+      phase_high_q <= cfg_carrier_phase[31:22];
+    end else begin
+      phase_high_q <= phase_high_q + step_q[29:20] + {9'd0, middle_carry_q};
+    end
+  end
+
+  // Form the high part of each sample phase and look up the carrier
+  assign sample_high[0] = phase_high_q;
+  assign sample_high[1] = phase_high_q + step_q[31:22] + {9'd0, sample_middle_carry_q[1]};
+  assign sample_high[2] = phase_high_q + step_q[30:21] + {9'd0, sample_middle_carry_q[2]};
+  assign sample_high[3] = phase_high_q + triple_step_q[31:22] + {9'd0, sample_middle_carry_q[3]};
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      cos_d[j] = cos_table(sample_phase[j][31:27]);
-      sin_d[j] = sin_table(sample_phase[j][31:27]);
+      cos_d[j] = cos_table(sample_high[j][9:5]);
+      sin_d[j] = sin_table(sample_high[j][9:5]);
     end
   end
 
