@@ -19,7 +19,9 @@ module acq_fft_stage #(
 
   localparam int WIDE = BITS + 1;
   localparam int MULTIPLY = SPAN >= 16 ? 1 : 0;
-  localparam int DEPTH = SPAN >= 16 ? SPAN - 2 : SPAN;
+  localparam int DEPTH = SPAN >= 16 ? SPAN - 3 : SPAN;
+  localparam int SEGMENT = 6;
+  localparam int SEGMENTS = (WIDE + SEGMENT - 1) / SEGMENT;
   localparam int INDEX_BITS = SPAN == 32 ? 6 : (SPAN == 16 ? 5 : (SPAN == 8 ? 4 : 3));
 
   logic                  step_clk;
@@ -30,6 +32,16 @@ module acq_fft_stage #(
 
   logic signed [WIDE-1:0] head_re;
   logic signed [WIDE-1:0] head_im;
+  logic signed [WIDE-1:0] wide_re;
+  logic signed [WIDE-1:0] wide_im;
+  logic signed [WIDE-1:0] minuend_re;
+  logic signed [WIDE-1:0] minuend_im;
+  logic signed [WIDE-1:0] subtrahend_re;
+  logic signed [WIDE-1:0] subtrahend_im;
+  logic signed [WIDE-1:0] difference_re;
+  logic signed [WIDE-1:0] difference_im;
+  logic signed [WIDE-1:0] addend_re;
+  logic signed [WIDE-1:0] addend_im;
   logic signed [WIDE-1:0] push_re;
   logic signed [WIDE-1:0] push_im;
   logic signed [WIDE-1:0] line_re [DEPTH];
@@ -66,13 +78,13 @@ module acq_fft_stage #(
   endfunction
 
   // Find the twiddle power of the entry that enters the multiplier
-  // It was pushed SPAN - 2 steps ago; inputs of the first half pass with
+  // It was pushed SPAN - 3 steps ago; inputs of the first half pass with
   // power zero.
   function automatic logic [2:0] entry_power(input logic [5:0] at);
     logic [5:0]            entry_phase;
     logic [INDEX_BITS-1:0] entry_index;
     logic [INDEX_BITS-1:0] entry_offset;
-    entry_phase = at - 6'(OFFSET + SPAN - 2);
+    entry_phase = at - 6'(OFFSET + DEPTH);
     entry_index = entry_phase[INDEX_BITS-1:0];
     entry_offset = entry_index - INDEX_BITS'(SPAN);
     entry_power = 3'd0;
@@ -84,6 +96,29 @@ module acq_fft_stage #(
     end
   endfunction
 
+  // Add two values in segments, each formed for both carries in
+  // Synthesis builds ripple adders, so the segments keep each carry chain
+  // short enough for the cycle.
+  function automatic logic [WIDE-1:0] add_select(input logic [WIDE-1:0] a, input logic [WIDE-1:0] b,
+                                                 input logic carry_in);
+    logic [SEGMENTS*SEGMENT-1:0] a_padded;
+    logic [SEGMENTS*SEGMENT-1:0] b_padded;
+    logic [SEGMENTS*SEGMENT-1:0] sum;
+    logic [SEGMENT:0]            sum_0;
+    logic [SEGMENT:0]            sum_1;
+    logic                        carry;
+    a_padded = (SEGMENTS*SEGMENT)'(a);
+    b_padded = (SEGMENTS*SEGMENT)'(b);
+    carry = carry_in;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      sum_0 = {1'b0, a_padded[segment*SEGMENT +: SEGMENT]} + {1'b0, b_padded[segment*SEGMENT +: SEGMENT]};
+      sum_1 = {1'b0, a_padded[segment*SEGMENT +: SEGMENT]} + {1'b0, b_padded[segment*SEGMENT +: SEGMENT]} + 1'b1;
+      sum[segment*SEGMENT +: SEGMENT] = carry ? sum_1[SEGMENT-1:0] : sum_0[SEGMENT-1:0];
+      carry = carry ? sum_1[SEGMENT] : sum_0[SEGMENT];
+    end
+    return sum[WIDE-1:0];
+  endfunction
+
   // Decode the controls one step ahead
   // They come from registers, so the phase decode stays off the adders; a
   // clear sets them for the first step of a pass.
@@ -91,22 +126,34 @@ module acq_fft_stage #(
 
   always_ff @(posedge control_clk) begin
     second_half <= in_second_half(next_phase);
-    rotate      <= in_rotation(next_phase);
   end
 
+  generate
+    if (SPAN == 8) begin : g_rotate
+      always_ff @(posedge control_clk) begin
+        rotate <= in_rotation(next_phase);
+      end
+    end
+    else begin : g_no_rotate
+      assign rotate = 1'b0;
+    end
+  endgenerate
+
+  assign wide_re = WIDE'(in_re);
+  assign wide_im = WIDE'(in_im);
+
+  // Subtract the input from the head, or form the rotated difference
+  assign minuend_re = rotate ? head_im : head_re;
+  assign subtrahend_re = rotate ? wide_im : wide_re;
+  assign minuend_im = rotate ? wide_re : head_im;
+  assign subtrahend_im = rotate ? head_re : wide_im;
+
+  assign difference_re = add_select(minuend_re, ~subtrahend_re, 1'b1);
+  assign difference_im = add_select(minuend_im, ~subtrahend_im, 1'b1);
+
   // Push the input in the first half and the difference in the second
-  always_comb begin
-    push_re = WIDE'(in_re);
-    push_im = WIDE'(in_im);
-    if (second_half) begin
-      push_re = head_re - WIDE'(in_re);
-      push_im = head_im - WIDE'(in_im);
-    end
-    if (rotate) begin
-      push_re = head_im - WIDE'(in_im);
-      push_im = WIDE'(in_re) - head_re;
-    end
-  end
+  assign push_re = second_half ? difference_re : wide_re;
+  assign push_im = second_half ? difference_im : wide_im;
 
   always_ff @(posedge step_clk) begin
     line_re[0] <= push_re;
@@ -173,15 +220,12 @@ module acq_fft_stage #(
   endgenerate
 
   // Send the sum in the second half and the stored difference in the first
+  assign addend_re = second_half ? wide_re : '0;
+  assign addend_im = second_half ? wide_im : '0;
+
   always_ff @(posedge step_clk) begin
-    if (second_half) begin
-      out_re <= head_re + WIDE'(in_re);
-      out_im <= head_im + WIDE'(in_im);
-    end
-    else begin
-      out_re <= head_re;
-      out_im <= head_im;
-    end
+    out_re <= add_select(head_re, addend_re, 1'b0);
+    out_im <= add_select(head_im, addend_im, 1'b0);
   end
 
 endmodule

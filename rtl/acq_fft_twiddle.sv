@@ -19,6 +19,8 @@ module acq_fft_twiddle #(
 
   localparam int PRODUCT = BITS + 12;
   localparam int SUM = BITS + 13;
+  localparam int SEGMENT = 6;
+  localparam int SEGMENTS = (SUM + SEGMENT - 1) / SEGMENT;
 
   logic signed [PRODUCT-1:0] re_major;
   logic signed [PRODUCT-1:0] re_minor;
@@ -40,11 +42,36 @@ module acq_fft_twiddle #(
   logic signed [SUM-1:0]     term_im_b;
   logic signed [SUM-1:0]     sum_re;
   logic signed [SUM-1:0]     sum_im;
+  logic [SUM-12:0]           sum_re_q;
+  logic [SUM-12:0]           sum_im_q;
+  logic                      sticky_re_q;
+  logic                      sticky_im_q;
   logic                      round_re;
   logic                      round_im;
   logic                      truncate_im;
   logic signed [BITS-1:0]    rounded_re;
   logic signed [BITS-1:0]    rounded_im;
+
+  // Add two terms in segments, each formed for both carries in
+  function automatic logic [SUM-1:0] add_select(input logic [SUM-1:0] a, input logic [SUM-1:0] b,
+                                                input logic carry_in);
+    logic [SEGMENTS*SEGMENT-1:0] a_padded;
+    logic [SEGMENTS*SEGMENT-1:0] b_padded;
+    logic [SEGMENTS*SEGMENT-1:0] sum;
+    logic [SEGMENT:0]            sum_0;
+    logic [SEGMENT:0]            sum_1;
+    logic                        carry;
+    a_padded = (SEGMENTS*SEGMENT)'(a);
+    b_padded = (SEGMENTS*SEGMENT)'(b);
+    carry = carry_in;
+    for (int segment = 0; segment < SEGMENTS; segment++) begin
+      sum_0 = {1'b0, a_padded[segment*SEGMENT +: SEGMENT]} + {1'b0, b_padded[segment*SEGMENT +: SEGMENT]};
+      sum_1 = {1'b0, a_padded[segment*SEGMENT +: SEGMENT]} + {1'b0, b_padded[segment*SEGMENT +: SEGMENT]} + 1'b1;
+      sum[segment*SEGMENT +: SEGMENT] = carry ? sum_1[SEGMENT-1:0] : sum_0[SEGMENT-1:0];
+      carry = carry ? sum_1[SEGMENT] : sum_0[SEGMENT];
+    end
+    return sum[SUM-1:0];
+  endfunction
 
   // Form the products by shift and add
   acq_fft_constant #(.BITS(BITS), .FULL(FULL)) u_re_product (
@@ -116,18 +143,26 @@ module acq_fft_twiddle #(
   // Add the two products of each part
   // The imaginary sum is formed negated and negated back after rounding,
   // so that each sum needs a single carry in.
-  assign sum_re = term_re_b + (term_re_a ^ {SUM{negate_re_q}}) + SUM'(negate_re_q);
-  assign sum_im = term_im_a + (term_im_b ^ {SUM{subtract_im_q}}) + SUM'(subtract_im_q);
+  assign sum_re = add_select(term_re_b, term_re_a ^ {SUM{negate_re_q}}, negate_re_q);
+  assign sum_im = add_select(term_im_a, term_im_b ^ {SUM{subtract_im_q}}, subtract_im_q);
+
+  // Keep the sums from the rounding bit up, and whether any bit below it is set
+  always_ff @(posedge clk) begin
+    sum_re_q    <= sum_re[SUM-1:11];
+    sum_im_q    <= sum_im[SUM-1:11];
+    sticky_re_q <= |sum_re[10:0];
+    sticky_im_q <= |sum_im[10:0];
+  end
 
   // Round to nearest, ties away from zero
-  assign round_re = sum_re[11] & ((|sum_re[10:0]) | ~sum_re[SUM-1]);
-  assign round_im = sum_im[11] & ((|sum_im[10:0]) | ~sum_im[SUM-1]);
+  assign round_re = sum_re_q[0] & (sticky_re_q | ~sum_re_q[SUM-12]);
+  assign round_im = sum_im_q[0] & (sticky_im_q | ~sum_im_q[SUM-12]);
 
   // Negate the rounded imaginary sum in the same increment
   assign truncate_im = ~round_im;
 
-  assign rounded_re = BITS'(sum_re[SUM-1:12]) + BITS'(round_re);
-  assign rounded_im = ~BITS'(sum_im[SUM-1:12]) + BITS'(truncate_im);
+  assign rounded_re = BITS'(sum_re_q[SUM-12:1]) + BITS'(round_re);
+  assign rounded_im = ~BITS'(sum_im_q[SUM-12:1]) + BITS'(truncate_im);
 
   always_ff @(posedge clk) begin
     out_re <= rounded_re;
