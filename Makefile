@@ -267,6 +267,15 @@ unit-slack:
 	UNIT_SLACK_STAGE=$(UNIT_SLACK_STAGE) UNIT_SLACK_MAX=$(UNIT_SLACK_MAX) $(REPORT_RUN) flow/unit_slack.tcl
 	python3 scripts/unit_histogram.py $(FLOW_REPORTS)/unit_slack_$(UNIT_SLACK_STAGE).txt --title $(UNIT_SLACK_STAGE)
 
+# Power at a stage of the flow with the activity of a sign-off power run, to compare clock trees
+CLOCK_POWER_STAGE ?= 11_clock_tree
+CLOCK_POWER_ACTIVITY ?= build/signoff/bhola_acq-1.3/activity/activity.tcl
+
+.PHONY: clock-power
+
+clock-power:
+	CLOCK_POWER_STAGE=$(CLOCK_POWER_STAGE) CLOCK_POWER_ACTIVITY=$(CLOCK_POWER_ACTIVITY) $(REPORT_RUN) flow/clock_power.tcl
+
 # SLVT share of the placed cells, or of the layout that VT_DEF names
 VT_DEF ?= $(FLOW_RESULTS)/placed.def
 

@@ -31,6 +31,75 @@ foreach port [get_ports scan_in*] {
 }
 puts "clock_tree: $scan_buffers scan inputs buffered"
 
+# Size the port buffers for the port load
+# The buffer at each port drives the 10 fF load of the port entry, or the logic behind an input. The
+# sample and result ports, with 73% and 51% of the period outside the block, get SLVT; the others LVT.
+# Buffers that repair put between an output's logic and its port buffer, and the reset gates of the
+# handshake outputs, take the port's flavor. After the clock step's repairs they are held, so that
+# later repairs and the power recovery neither shrink nor swap them and the views keep these arcs.
+proc port_cells {} {
+    global block port_buffer_cell port_buffer_flavor fast_port_patterns reset_gated_outputs
+    set cells {}
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        set bterm [$block findBTerm $name]
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [lsearch -exact {clk pclk} $name] >= 0} continue
+        set flavor $port_buffer_flavor
+        foreach pattern $fast_port_patterns {
+            if {[string match $pattern $name]} { set flavor SL }
+        }
+        set sized ${port_buffer_cell}_ASAP7_75t_$flavor
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            set driver [$net getFirstOutput]
+            while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                set inst [$driver getInst]
+                lappend cells $inst $flavor $sized
+                set sized ""
+                set driver [[[$inst findITerm A] getNet] getFirstOutput]
+            }
+            if {[lsearch -exact $reset_gated_outputs $name] >= 0} {
+                if {$driver eq "NULL"} {
+                    error "clock_tree: no reset gate found ahead of the buffers of $name"
+                }
+                lappend cells [$driver getInst] SL ""
+            }
+        } else {
+            set loads [$net getITerms]
+            if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+                lappend cells [[lindex $loads 0] getInst] $flavor $sized
+            }
+        }
+    }
+    return $cells
+}
+
+proc drive_strength {master} {
+    if {[regexp {x(\d+)} [lindex [split $master _] 0] -> drive]} { return $drive }
+    return 0
+}
+
+# Give each port cell at least its sized drive and the port's flavor, and hold it if asked
+proc size_port_cells {hold} {
+    set count 0
+    foreach {inst flavor sized} [port_cells] {
+        if {[$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        if {$sized ne "" && [drive_strength $master] < [drive_strength $sized]} {
+            set master $sized
+        }
+        set master [vt_twin $master $flavor]
+        if {$master ne [[$inst getMaster] getName]} {
+            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+        }
+        if {$hold} { $inst setDoNotTouch 1 }
+        incr count
+    }
+    return $count
+}
+
+puts "clock_tree: [size_port_cells 0] port buffers and reset gates sized"
+
 # Take the SRAM clock gates off the clock
 # Each SRAM is clocked through a gate of its own. The gate's clock pin, not the SRAM's, leaves the
 # clock, so the builder neither balances the SRAM nor bypasses the gate.
@@ -92,21 +161,6 @@ foreach clock {clk pclk} {
     }
 }
 
-# Give the trunk of the register tree SLVT buffers, because its long wires carry half the insertion delay.
-set trunk [list [$block findNet clk]]
-for {set level 0} {$level < $cts_trunk_levels} {incr level} {
-    set next {}
-    foreach net $trunk {
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-            replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */[vt_twin [[$inst getMaster] getName] SL]] 0]
-            lappend next [[$inst findITerm Y] getNet]
-        }
-    }
-    puts "clock_tree: trunk level $level has [llength $next] SLVT buffers"
-    set trunk $next
-}
 estimate_parasitics -placement
 report_tree unhung
 
@@ -252,6 +306,7 @@ repair_timing -hold -hold_margin $hold_margin {*}[tool_hold_options]
 set_dont_use $hold_delay_cells
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 puts "clock_tree: hold repair added $hold_cells cells"
+puts "clock_tree: [size_port_cells 1] port buffers and reset gates held"
 
 detailed_placement
 check_placement -verbose

@@ -70,18 +70,24 @@ set fast_corner_lib FF
 set slow_corner_lib SS
 
 # Clock tree
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root_buffer BUFx16f_ASAP7_75t_L
-set cts_trunk_levels 2
+# SLVT tree buffers: at 833 ps the clock step with the workload's activity gave 2.59 mW of clock power
+# against 2.79 mW for an LVT tree, which needs more buffers for the slew, and 16 ps more setup slack.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root_buffer BUFx16f_ASAP7_75t_SL
 set cts_wire_layer M5
 set cts_max_skew 30
 set cts_max_slew 60
 set sram_clock_pin clk
 set scan_input_buffer BUFx3_ASAP7_75t_L
+# Port buffers: drive strength for the 10 fF port load, SLVT on the sample and result ports
+set port_buffer_cell BUFx4
+set port_buffer_flavor L
+set fast_port_patterns {smp_* res_*}
+set reset_gated_outputs {smp_ready res_valid}
 # Size each SRAM's own clock gate to drive the 25 fF clock pin within the slew limit (about 45 ps at SS).
 set sram_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_gate_clock_pin CLK
-set sram_tap_buffer BUFx8_ASAP7_75t_L
+set sram_tap_buffer BUFx8_ASAP7_75t_SL
 set sram_clock_lead 50
 set sram_neighbour_radius 30
 set sram_tries 9
