@@ -42,6 +42,47 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
+
+# Shrink the hold delay cells on late paths where every hold check keeps its margin
+# The clock step repairs hold on estimated clock wires. On the sample inputs, whose budgets count from the
+# mean clock arrival with 5% OCV on the whole latency, it put in about 49 ps at FF where sign-off's
+# parasitics ask for about 35, and those paths then end lowest at SS. Each cell steps down one delay
+# cell at a time and is taken out last; a step that leaves any hold check under the margin is undone.
+set trimmed 0
+set removed {}
+set delay_steps [lreverse $hold_delay_cells]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max $trim_setup_below \
+        -group_path_count 10000 -endpoint_path_count 1] {
+    set path_removal 0
+    foreach pin [[$path_end path] pins] {
+        set inst [$pin instance]
+        if {$inst eq "NULL" || [get_property $pin direction] ne "output"} continue
+        set step [lsearch -exact $delay_steps [get_property $inst ref_name]]
+        if {$step < 0} continue
+        set cell [get_cells [get_full_name $inst]]
+        while {$step < [llength $delay_steps] - 1} {
+            replace_cell $cell [lindex [get_lib_cells */[lindex $delay_steps $step+1]] 0]
+            if {[get_property $pin slack_min] < $eco_hold_margin} {
+                replace_cell $cell [lindex [get_lib_cells */[lindex $delay_steps $step]] 0]
+                break
+            }
+            incr step
+            incr trimmed
+        }
+        # Take out at most one smallest cell a path, where its delay leaves hold over the margin
+        if {!$path_removal && $step == [llength $delay_steps] - 1
+                && [get_property $pin slack_min] - $trim_removal_delay > $eco_hold_margin} {
+            lappend removed [get_full_name $inst]
+            set path_removal 1
+        }
+    }
+}
+set removed [lsort -unique $removed]
+if {[llength $removed]} {
+    remove_buffers {*}$removed
+}
+puts "eco: [format %d $trimmed] steps down and [llength $removed] removals of hold delay cells on paths under\
+    [format %.0f $trim_setup_below] ps at SS"
 repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 unset_dont_use $hold_delay_cells

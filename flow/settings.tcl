@@ -106,8 +106,12 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set eco_setup_margin 0
 # Keep 1 ps in hand for the nets that the ECO routes again, which it times on the flow's extraction.
 set eco_hold_margin 1
+# Shrink hold delay cells on paths under the recovery's SS margin, and take one out where hold keeps
+# 15 ps more than the margin, about the delay of the smallest delay cell and its wire at FF.
+set trim_setup_below 20
+set trim_removal_delay 15
 
 # Power recovery in the ECO
-# Keep release 1.1's worst setup slack at SS and FF (+36.7 and +181.1 ps at sign-off) on every path
-# that a swap touches, with a few ps in hand.
-set recovery_setup_margin {slow 40 fast 185}
+# Keep 20 ps of setup at SS and 60 ps at FF on every path that a swap touches. At 833 ps the clock step
+# leaves about +25 ps at SS and +95 ps at FF, and the ECO times on sign-off's own parasitics.
+set recovery_setup_margin {slow 20 fast 60}
