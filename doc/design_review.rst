@@ -326,3 +326,94 @@ checks named there, now run on the 1.2 sources and layout.
      - Cases that the change needs go into the project's own checks.
      - The reset check's ``+passes``, four more bench runs under the stall
        check, and the idle macro model.
+
+Change 1.3
+----------
+
+Release 1.3, the 833 ps speed grade on the 1.2 abstract, was reviewed
+against the 1.2 sources, constraints, flow and run records. The function is
+that of 1.2, so the earlier rows stand with the checks named there, run on
+the 1.3 sources and layout at the new period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R13-1
+     - Precomputing the lane's negate doesn't shorten its loop, and the
+       quoted lane slack predates the Vt recovery of 1.2.
+     - serious
+     - The 1.2 RTL was measured at 833 ps first. The loop is restructured:
+       the first-word clear sits in the final select, the add is 12 bits
+       wide, and the upper four bits and the clip are formed beside it for
+       either carry.
+     - The placed histogram at 833 ps before and after, the loop's own
+       path and the word-side path (``make unit-slack``), the SLVT cells on
+       the lane paths, and the locked bench; faults ``lane_no_negate`` and
+       ``lane_no_saturation`` moved onto the new loop.
+   * - R13-2
+     - Splitting the NCO accumulate leaves the four sample-phase adds in
+       one cycle and misaligns the code generator's taps.
+     - serious
+     - The phase and the sample phases are split into three parts with
+       registered carries, the lower parts primed ahead after a start. No
+       group takes a cycle more, so the taps stay as they are.
+     - The locked bench bit-exact, ``make stall-check`` with the new
+       registers in region 0, and ``make equiv``; fault
+       ``stall_open_on_start`` moved.
+   * - R13-3
+     - The one-period bounds and the reset-gated outputs stay at 941 ps.
+     - serious
+     - Both SDC files, ``design.json`` and the flow's target move to
+       833 ps. The reset gates of ``smp_ready`` and ``res_valid`` are held
+       after the clock step with the port buffers.
+     - ``make unit-slack`` (groups ``reset_to_smp_ready`` and
+       ``reset_to_res_valid``) and sign-off's ``slack`` at SS.
+   * - R13-4
+     - Scaling all dynamic power by the clock ratio overstates the bounds.
+     - minor
+     - The bounds are scaled part by part: 37.2 mW in all and 9.6 mW of
+       standard cells.
+     - Sign-off's ``goals`` on ``power_mw`` and
+       ``standard_cell_power_mw``.
+   * - R13-5
+     - Six fault patches touch code that the change rewrites.
+     - minor
+     - They are moved onto the new code.
+     - ``make fault-patches`` (no offset or fuzz) and sign-off's
+       ``faults``.
+   * - R13-6
+     - The sample input and output share ``ready_q`` with about 5 ps
+       between them at 833 ps.
+     - minor
+     - Each flop that ``smp_valid`` reaches selects between outcomes formed
+       from registers, and the output leaves ``ready_q`` through the reset
+       gate and the port buffer alone. Port buffers are sized and held.
+     - ``make unit-slack`` (``sample_input``, ``sample_output``) and
+       sign-off's port budgets.
+   * - R13-7
+     - Port buffers alone don't bring the output arcs back to 1.1's with
+       an LVT tree.
+     - minor
+     - The 1.3 views are compared with 1.2's, and each arc that asks more
+       is listed with its cause.
+     - ``make release-compare`` and the integration notes.
+   * - R13-8
+     - A register added in an FFT stage pairs the wrong points unless the
+       delay line moves.
+     - minor
+     - The register takes one slot of the stage's delay line, so each loop
+       stays 32 or 16 steps and the offsets and output index stand.
+     - The locked bench bit-exact on the Doppler and workload runs.
+   * - R13-9
+     - The project's own checks run the testbench at its fallback of
+       941 ps.
+     - minor
+     - The stall check, the four-state reset check and the idle macro model
+       are given the period from ``design.json``.
+     - Their logs at 833 ps; the scan shift stays at 10 ns.

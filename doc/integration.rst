@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Bhola-ACQ is a GNSS acquisition engine, delivered as a flat ASAP7 hard macro
-of 241.218 x 173.61 um that is closed at 941 ps. The positioning receiver SoC
+of 241.218 x 173.61 um that is closed at 833 ps (1.2 GHz). The positioning receiver SoC
 carries two instances, one for L1, E1 and B1C and one for L5, E5a and B2a.
 This page tells you what the chip around each instance must provide and what
 it may assume. The ports and registers are specified in "Bhola-ACQ
@@ -203,7 +203,7 @@ Clocks
 =====  ========  ===============  ===============
 clock  port      functional mode  scan shift
 =====  ========  ===============  ===============
-core   ``clk``   941 ps           10 ns (100 MHz)
+core   ``clk``   833 ps           10 ns (100 MHz)
 APB    ``pclk``  10 ns            10 ns (100 MHz)
 =====  ========  ===============  ===============
 
@@ -283,7 +283,7 @@ scan, in shift   ``scan_in``, ``scan_out`` (chain 7 on ``pclk``)  chain's   5 ns
 
 In scan shift every other port has a budget of 5 ns on its own clock as
 well. In the functional mode each reset is bounded to one period of its
-clock (941 ps for ``rst_n``, 10 ns for ``presetn``), because it reaches its
+clock (833 ps for ``rst_n``, 10 ns for ``presetn``), because it reaches its
 synchronizer and gates the handshake outputs at once.
 
 Sample source

@@ -11,7 +11,7 @@ Ports
 ================  ===  =====  =====  =============================================
 port              dir  width  edge   description
 ================  ===  =====  =====  =============================================
-``clk``           in   1      north  core clock, 941 ps
+``clk``           in   1      north  core clock, 833 ps
 ``rst_n``         in   1      north  core reset, active low, asynchronous assert
 ``pclk``          in   1      north  APB clock, 10 ns, asynchronous to ``clk``
 ``presetn``       in   1      north  APB reset, active low, asynchronous assert

@@ -1,7 +1,7 @@
 Physical design
 ===============
 
-Bhola-ACQ is closed flat in ASAP7 at 941 ps and delivered as a hard macro.
+Bhola-ACQ is closed flat in ASAP7 at 833 ps and delivered as a hard macro.
 It holds about 50,000 placed standard cells and ten SRAM macros: the code
 memory (``fakeram_256x64``), the corner-turn buffer and eight epoch banks
 (``fakeram_256x128``). The outline was fixed at RTL freeze, and the other
@@ -25,6 +25,8 @@ when the content of its inputs has changed::
     make route        # clock trees, global and detailed routing
     make eco          # sign-off's extraction of the routed layout, the timing ECO and the power recovery
     make gds          # the GDS of the layout after the ECO
+    make unit-slack   # setup endpoints by unit and band at a stage, with each unit's worst path
+    make clock-power  # power at a stage with the activity of a sign-off power run
 
 The stages write their databases and DEF files to
 ``build/flow/bhola_acq/results`` and their reports, including the layout
@@ -142,15 +144,19 @@ inside the block:
 =================== ================ =========================== ==========================================
 interface           external budget  inside the block, ps        for
 =================== ================ =========================== ==========================================
-sample input        612 ps           941 - 612 - 30 = 299        input wire, one gate, setup
-``smp_ready``       612 ps           941 - 612 - 30 = 299        clock to output, reset gate, buffer, wire
-result port         425 ps           941 - 425 - 30 = 486        one gate and the load enable
+sample input        612 ps           833 - 612 - 30 = 191        input wire, one gate, setup
+``smp_ready``       612 ps           833 - 612 - 30 = 191        clock to output, reset gate, buffer, wire
+result port         425 ps           833 - 425 - 30 = 378        one gate and the load enable
 APB and ``irq``     5,000 ps         10,000 - 5,000 - 30 = 4,970 register file logic
 =================== ================ =========================== ==========================================
 
-After a scan flop's setup time (about 23 ps) and the 5% late derate, the
-sample port keeps about 270 ps. That is enough for a buffer and one gate
-between the port and its flop, and not for logic.
+After a scan flop's setup time (about 20 ps), the sample port keeps about
+170 ps. The 5% derates then apply to the whole clock latency on both sides,
+because the budget counts from a reference register and the port register
+shares no clock path with it that the timer credits: about 17 ps each way at
+SS. What is left is enough for the port buffer and one gate between the port
+and its flop, and for the hold delay cells that the same derates ask for at
+FF, but not for logic.
 
 The macros need 50 ps of hold on every input at every corner, and their
 typical view is derated by 10%. A flop's earliest clock-to-output at the
@@ -196,19 +202,29 @@ hold against the clocks for the tester. The gates' ``ENA`` paths are timed
 in the functional mode, and in shift mode every macro pin is timed against
 the open gate's clock at the 10 ns shift period.
 
-The register tree is built by ``make clock-tree`` from LVT buffers
+The register tree is built by ``make clock-tree`` from SLVT buffers
 (``BUFx4`` to ``BUFx12f``, with ``BUFx16f`` at the roots), with the clock
-wires estimated on M5 and the skew bounded at 30 ps. The buffers of the
-first two levels from the clock port are then swapped to SLVT. These nine
-buffers drive the longest wires of the tree, and the swap brings the latest
-flop about 15 ps earlier, to about 276 ps at SS. An SLVT tree arrives about
-40 ps earlier again, but its buffers leak about 0.2 mW more at SS. The LVT
-tree needs half as many buffers again for the same slew, and their
-switching takes about as much, so both trees draw about the same clock
-power on the bench's workload. The LVT tree has the lower skew. After the
-tree the port budgets are read again from the mean arrival, and setup and
-hold are repaired with the FF libraries loaded beside the SS ones and the
-shift mode timed beside the functional one.
+wires estimated on M5 and the skew bounded at 30 ps. The threshold was
+chosen at 833 ps by ``make clock-power``, which times a clock stage with the
+activity of sign-off's workload run on every pin that it names. On the 1.2
+RTL at 833 ps the LVT tree drew 2.79 mW of clock power (1,476 buffers,
+0.08 mW of it leakage) and the SLVT tree 2.59 mW (770 buffers, 0.28 mW
+leakage), because the weaker LVT buffers need about twice as many for the
+60 ps slew. The SLVT tree also reached the flops 46 ps earlier (mean 216
+against 262 ps at SS), left 16 ps more setup after the step (+23.5 against
++7.2 ps) and needed 187 fewer hold cells, for 9 ps more skew (26.5 against
+17.3 ps). Release 1.2, at 941 ps, had chosen an LVT tree, whose power was
+then about equal. After the tree the port budgets are read again from the
+mean arrival, and setup and hold are repaired with the FF libraries loaded
+beside the SS ones and the shift mode timed beside the functional one.
+
+The clock step also sizes the port buffers for the port load: ``BUFx4`` at
+every port, SLVT on the sample and result ports and LVT on the others, and
+the reset gates of ``smp_ready`` and ``res_valid`` take SLVT. After the
+step's repairs each of these cells that repair made smaller is brought back
+to that size, and all of them are held (``dont_touch``), so the later
+repairs and the power recovery neither shrink nor swap them and the views
+keep their arcs.
 
 The figures below are from run ``macro-gates-lvt-trunk``, with wires
 estimated from the placement. Latencies are those of the flop clock pins.
@@ -278,19 +294,30 @@ Power recovery
 --------------
 
 After its repair, the ECO swaps SLVT cells to their LVT twins where the
-paths through them keep the setup that release 1.1 had at sign-off: 40 ps
-at SS and 185 ps at FF, which is +36.7 ps and +181.1 ps with a few ps in
-hand. It takes the cells in order of their slack, largest first, keeps a
-swap only if the slack through the cell stays over 40 ps at SS, and then
-takes back every swap on a path that still ends under either margin. Cells
-on FF paths under 185 ps, the clock network and the macro gates and their
-buffers are left as they are. A swap keeps the footprint, so the cell stays
-where it is and none of its wires is routed again.
+paths through them keep 20 ps of setup at SS and 60 ps at FF. At 833 ps the
+clock step leaves about +25 ps at SS and +95 ps at FF, and the ECO times on
+sign-off's own parasitics. It takes the cells in order of their slack,
+largest first, keeps a swap only if the slack through the cell stays over
+20 ps at SS, and then takes back every swap on a path that still ends under
+either margin. Cells on FF paths under 60 ps, the clock network, the macro
+gates and their buffers, and the held port cells are left as they are. A
+swap keeps the footprint, so the cell stays where it is and none of its
+wires is routed again. Release 1.2 kept 40 and 185 ps, the slacks of 1.1.
 
-In run ``macro-gates-lvt-trunk`` the swap took the SLVT cells from 5,050 to
-1,582 (2.8% of the cells) and the leakage of the logic at SS from 404 to
-288 uW, and left setup at +40.0 ps at SS. Smaller cells were tried too and
-are not used. One size down on 2,289 cells saved 5 uW of leakage, the
+Before that, the ECO shrinks the hold delay cells on paths under 20 ps at
+SS, one delay cell at a time, and takes one cell a path out where hold
+keeps 15 ps over its margin, undoing any step that leaves a hold check
+under the margin. The clock step repairs hold on estimated clock wires, and
+on the sample inputs, whose budgets count from the mean clock arrival with
+the derates on the whole latency, it had put in about 49 ps at FF where
+sign-off's parasitics ask for about 35. Those inputs then ended lowest at SS
+(+1.3 ps); after 48 steps down and 12 removals they ended at +16.1 ps in
+the ECO's own timing.
+
+In the 1.3 layout the swap took the SLVT cells from 6,849 to 2,254 (3.9%
+of 57,617 cells) and the leakage of the logic at SS from 483 to 326 uW
+(run ``speed-1.3`` in ``runs/runs.rst``). Smaller cells were tried at 1.2
+and are not used. One size down on 2,289 cells saved 5 uW of leakage, the
 slower edges that they drive added about as much internal power as their
 smaller inputs saved, and hold at FF fell to -8.1 ps.
 

@@ -5,8 +5,9 @@ Bhola-ACQ is an acquisition engine for GNSS signals with tiered codes. One
 pass searches one satellite over 32 code-phase bins at half-chip spacing and
 16 Doppler bins, combines up to 16 primary epochs coherently under every
 secondary-code chip position, and reports the four strongest cells. The block
-runs at 1.0625 GHz (941 ps) in ASAP7 and is delivered as a hard macro with ten
-SRAM macros. The ports and registers are listed in :doc:`interface`, the
+runs at 1.2 GHz (833 ps) in ASAP7 and is delivered as a hard macro with ten
+SRAM macros. Release 1.3 is this speed grade of the function of release 1.2,
+which closed at 1.0625 GHz (941 ps). The ports and registers are listed in :doc:`interface`, the
 physical plan in :doc:`physical`.
 
 The reference model (``model/bhola_acq_model.py``) implements this document
@@ -323,7 +324,9 @@ group that did not arrive.
 
 ``smp_ready`` comes from a flop. While a pass owes samples and no stall is in
 force it is 1, and it falls in the cycle after the stall request is
-registered. The sample port register holds under the same stall copy as the
+registered. Every flop that ``smp_valid`` reaches is written in the RTL as a
+choice by ``smp_valid`` between two next values formed from registers and
+``rst_n``, which keeps the input's own logic short. The sample port register holds under the same stall copy as the
 front end, so a transfer accepted in the cycle before ``smp_ready`` falls is
 held, not lost. No skid buffer beyond the port register is needed, and none is
 built.

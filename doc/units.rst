@@ -113,6 +113,17 @@ signal                 dir  meaning
 ``dump_q[511:0]``      out  likewise Q
 =====================  ===  ===============================================
 
+The NCO keeps its 32-bit phase in three parts (bits 10 to 0, 21 to 11 and
+31 to 22), each with the carry that the part below registered at its last
+advance, so that no add is longer than 12 bits. The low part runs two groups
+ahead of the high part and the middle part one group ahead, and the sample
+phases plus one, two and three steps are split and carried the same way. A
+start loads all three parts, and the low and middle parts are then advanced
+on the next two edges (``prime_low_q``, ``prime_middle_q``) to get ahead. The
+NCO is therefore ready three edges after the start, well before
+``code_ready`` lets the first group in, about 14 edges after it. No group
+takes a cycle more than in 1.2, so the code taps keep their alignment.
+
 The dump values stay still until the next ``dump_valid``, at least 32
 cycles later. The code generator owns the code memory (``u_code_mem``) and
 serves two more ports: ``code_wr_req``, ``code_wr_addr[7:0]`` and
@@ -133,7 +144,12 @@ corner turn's two word registers is free, and the eight writes of a dump
 still finish within about 11 cycles, well inside the 32 cycles between dumps
 at N = 1,024. ``acq_fft`` is one delay-feedback pipeline with the four code
 bins interleaved, so it does a quarter of the arithmetic of four lockstep
-pipelines and exactly fills the minimum epoch of 512 cycles. It writes
+pipelines and exactly fills the minimum epoch of 512 cycles. In the two
+stages with a twiddle (spans 16 and 8), the twiddle's sums are registered
+before rounding inside the stage's feedback loop, in place of one slot of
+its delay line, so each loop still takes 32 or 16 steps and the stage
+offsets and the output index are unchanged. Their products and the
+butterfly adds are built from 6-bit segments formed for either carry in. It writes
 through a 4 x 4 transpose into ``acq_epoch_store``, which holds
 ``u_epoch_bank[0]`` to ``u_epoch_bank[7]`` with one write register for each
 bank pair in the pair's channel. ``store_done`` (a level, cleared by
@@ -151,7 +167,12 @@ Combiner, detector and result port
 ``acq_combiner`` starts on ``combine_start`` (a pulse after ``store_done``).
 It loads each round's secondary window through the secondary read port,
 reads the store word by word with the epoch inner, and broadcasts each word
-to its ``LANES`` ``acq_lane`` instances. It counts the cycles of the combine
+to its ``LANES`` ``acq_lane`` instances. Each lane's accumulate is one
+cycle: the lower 12 bits of the sum come from one add, and the upper four
+bits and the clip test are formed beside it for either carry, since the
+operand's upper bits are its sign. The first word of a coherent sum is
+chosen in the final select with the clipped limit and the sum, and its
+negated value comes from the group, formed once for its lanes. It counts the cycles of the combine
 phase in ``combine_cycles[31:0]``, from the first store read to the end of
 the last word's W-cycle slot, so the count is 128 x W x R without stalls
 even when E < W (held cycles are not counted). ``acq_detector`` takes D cells a cycle and keeps
