@@ -33,6 +33,9 @@ STALL_ELAB_RUN = $(SYNTH_TOOL) elab --top bhola_acq --names $(addprefix --lib ,$
 STALL_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_tb
 STALL_NETLIST_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_tb -nospecify
 
+# Unit check of the FFT twiddle stage, on the RTL or on a mutated copy
+FFT_TWIDDLE_RUN = $(SIM_TOOL) sim --threads 4 --top acq_fft_twiddle_check
+
 # Reports on one layout database, four threads
 REPORT_RUN = $(PNR_TOOL) -exit -no_splash -threads 4
 
