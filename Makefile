@@ -403,8 +403,8 @@ stall-check-fails:
 	$(call stall_fault,code_bypass_on_read,stall_control,STALL FAIL region 1 gate u_front_end.u_code_gen.u_code_mem.u_macro_gate open at .* with no code write)
 	$(call stall_fault,code_write_held,stall_control,STALL FAIL region 1 bypass gate u_front_end.u_code_gen.u_code_mem.u_macro_gate closed at .* where a code write)
 
-# Every fault patch applies to the current sources exactly, with no offset or fuzz
-FAULT_PATCHES ?= $(wildcard tests/cases/faults/*.patch)
+# Every fault and mutant patch applies to the current sources exactly, with no offset or fuzz
+FAULT_PATCHES ?= $(wildcard tests/cases/faults/*.patch tests/cases/mutants/*.patch)
 
 .PHONY: fault-patches
 
@@ -459,6 +459,31 @@ macro-idle-fails:
 	  || ! grep -q '^BENCH FAIL' $(MACRO_IDLE_BUILD)/faults/sram_copy_late/stalls-1.log; then \
 	  echo "macro-idle-fails: sram_copy_late was not caught"; exit 1; fi
 	@echo "macro-idle-fails: sram_copy_late was caught, as it must be"
+
+# FFT twiddle stage against exact products, sums and rounding, on the RTL and
+# on each mutant of sign-off survivor 27, which it must fail
+FFT_TWIDDLE_BUILD ?= build/fft_twiddle
+FFT_TWIDDLE_RTL := rtl/acq_fft_constant.sv rtl/acq_fft_twiddle.sv
+FFT_TWIDDLE_BENCH := tests/fft/acq_fft_twiddle_check.sv
+FFT_TWIDDLE_MUTANTS := $(basename $(notdir $(wildcard tests/cases/mutants/fft_twiddle_*.patch)))
+
+.PHONY: fft-twiddle-check fft-twiddle-mutants
+
+fft-twiddle-check:
+	$(FFT_TWIDDLE_RUN) $(FFT_TWIDDLE_RTL) $(FFT_TWIDDLE_BENCH)
+
+fft-twiddle-mutants:
+	@missed=0; for mutant in $(FFT_TWIDDLE_MUTANTS); do \
+	  copy=$(FFT_TWIDDLE_BUILD)/$$mutant; rm -rf $$copy && mkdir -p $$copy && cp --parents $(FFT_TWIDDLE_RTL) $$copy; \
+	  (cd $$copy && patch -p1 --fuzz=0 --quiet < $(CURDIR)/tests/cases/mutants/$$mutant.patch) || exit 1; \
+	  $(FFT_TWIDDLE_RUN) $(addprefix $$copy/,$(FFT_TWIDDLE_RTL)) $(FFT_TWIDDLE_BENCH) > $$copy/check.log 2>&1; status=$$?; \
+	  grep -m 1 '^FFT TWIDDLE FAIL' $$copy/check.log; grep 'mismatches, sum_re' $$copy/check.log; \
+	  if [ $$status = 0 ] || ! grep -q '^FFT TWIDDLE FAIL' $$copy/check.log; then \
+	    echo "fft-twiddle-mutants: $$mutant was not caught"; missed=$$((missed + 1)); \
+	  else echo "fft-twiddle-mutants: $$mutant was caught, as it must be"; fi; \
+	done; \
+	if [ $$missed != 0 ]; then echo "fft-twiddle-mutants: $$missed of $(words $(FFT_TWIDDLE_MUTANTS)) not caught"; exit 1; fi
+	@echo "fft-twiddle-mutants: all $(words $(FFT_TWIDDLE_MUTANTS)) mutants were caught"
 
 # Hand-off views
 include flow/handoff.mk
