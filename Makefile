@@ -113,7 +113,7 @@ SIGNOFF_ARGS ?=
 signoff: release-1.2 gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) xcheck xcheck-fails xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check \
-	  check-cases fault-patches handoff release-compare power-split
+	  check-cases fault-patches fft-twiddle-check fft-twiddle-mutants handoff release-compare power-split
 	$(MAKE) vt-check VT_DEF=$(FLOW_RESULTS)/eco.def
 	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
 	$(MAKE) -j3 macro-idle-check
