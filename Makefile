@@ -117,6 +117,7 @@ signoff: release-1.2 gds
 	$(MAKE) vt-check VT_DEF=$(FLOW_RESULTS)/eco.def
 	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
 	$(MAKE) -j3 macro-idle-check
+	$(MAKE) -j3 mutant-survivors
 	$(MAKE) macro-idle-fails
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/eco.v
 
@@ -186,18 +187,24 @@ XCHECK_BENCH := tests/xcheck/bhola_acq_reset_xcheck.sv
 XCHECK_BUILD ?= build/xcheck
 
 XCHECK_RTL ?= $(RTL)
+XCHECK_PLUSARGS ?= +period_ns=$(CLK_PERIOD_NS)
 XCHECK_SOURCE = $(patsubst %rtl/,%,$(dir $(firstword $(XCHECK_RTL))))
 
+# Unit checkers bound into the RTL: after an abort or a reset the carrier NCO
+# and the front end send no valid group or dump and the front end's running
+# flag stays clear until the next start
+ABORT_CHECK := tests/xcheck/acq_abort_check.sv tests/xcheck/acq_abort_bind.sv
+
 xcheck:
-	$(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH)
-	$(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH) +passes
+	$(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH) $(ABORT_CHECK) $(XCHECK_PLUSARGS)
+	$(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH) $(ABORT_CHECK) +passes $(XCHECK_PLUSARGS)
 
 # Apply fault $(1) to a copy of the RTL, run the passes, and require the failure $(2)
 define xcheck_fault
 	@rm -rf $(XCHECK_BUILD)/faults/$(1) && mkdir -p $(XCHECK_BUILD)/faults/$(1)
 	@cp --parents $(XCHECK_RTL) $(XCHECK_BUILD)/faults/$(1)
 	cd $(XCHECK_BUILD)/faults/$(1)/$(XCHECK_SOURCE) && patch -p1 < $(CURDIR)/tests/cases/faults/$(1).patch
-	@{ $(XCHECK_RUN) $(addprefix $(XCHECK_BUILD)/faults/$(1)/,$(XCHECK_RTL)) $(SIM_MODELS) $(XCHECK_BENCH) +passes; \
+	@{ $(XCHECK_RUN) $(addprefix $(XCHECK_BUILD)/faults/$(1)/,$(XCHECK_RTL)) $(SIM_MODELS) $(XCHECK_BENCH) +passes $(XCHECK_PLUSARGS); \
 	  echo $$? > $(XCHECK_BUILD)/faults/$(1)/status; } 2>&1 | tee $(XCHECK_BUILD)/faults/$(1)/passes.log
 	@if [ "$$(cat $(XCHECK_BUILD)/faults/$(1)/status)" = 0 ] || ! grep -q '$(2)' $(XCHECK_BUILD)/faults/$(1)/passes.log; then \
 	  echo "xcheck-fails: $(1) was not caught"; exit 1; fi
@@ -206,15 +213,16 @@ endef
 
 # The sample port gate closed while no samples are owed keeps a stale group
 xcheck-fails:
-	! $(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH) +before_first_edge
+	! $(XCHECK_RUN) $(XCHECK_RTL) $(SIM_MODELS) $(XCHECK_BENCH) +before_first_edge $(XCHECK_PLUSARGS)
 	$(call xcheck_fault,port_gate_owed,XCHECK FAIL pass after an abort under a stall report 0)
 
 # The same check on the netlist after the ECO, with the kit's cell models that the scan bench prepares
 xcheck-netlist: gds
 	$(MAKE) scan-bench SCAN_NETLIST=$(FLOW_RESULTS)/eco.v
-	$(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH)
-	$(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH) +passes
-	! $(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH) +before_first_edge
+	$(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH) $(XCHECK_PLUSARGS)
+	$(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH) +passes $(XCHECK_PLUSARGS)
+	! $(XCHECK_NETLIST_RUN) $(SCAN_BUILD)/cells.v $(SIM_MODELS) $(FLOW_RESULTS)/eco.v $(XCHECK_BENCH) +before_first_edge \
+	  $(XCHECK_PLUSARGS)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -484,6 +492,85 @@ fft-twiddle-mutants:
 	done; \
 	if [ $$missed != 0 ]; then echo "fft-twiddle-mutants: $$missed of $(words $(FFT_TWIDDLE_MUTANTS)) not caught"; exit 1; fi
 	@echo "fft-twiddle-mutants: all $(words $(FFT_TWIDDLE_MUTANTS)) mutants were caught"
+
+# Survivors of the sign-off mutant draw, each applied to a copy of the RTL and
+# caught by the unit checkers in the reset check's passes or proved equal to
+# the released unit at its ports
+MUTANT_BUILD ?= build/mutants
+MUTANT_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*))
+COMBINER_RTL := rtl/acq_combiner.sv rtl/acq_lane.sv rtl/acq_clock_gate.sv
+
+.PHONY: mutant-survivors mutant-survivors-released mutant-front_end_abort_unheld mutant-nco_valid_on_abort \
+	mutant-combiner-proof
+
+# Run the passes with the unit checkers on the sources $(2), logging to $(1).log
+define mutant_passes
+	@echo "mutant survivors: $(1), reset check passes with the unit checkers"
+	@{ $(XCHECK_RUN) $(2) $(SIM_MODELS) $(XCHECK_BENCH) $(ABORT_CHECK) +passes $(XCHECK_PLUSARGS); \
+	  echo $$? > $(1).status; } > $(1).log 2>&1
+	@grep '^ABORT FAIL\|^abort check:\|^XCHECK' $(1).log | head -n 12
+endef
+
+# Apply mutant $(1) to a copy of the RTL
+define mutant_copy
+	@rm -rf $(MUTANT_BUILD)/$(1) && mkdir -p $(MUTANT_BUILD)/$(1)
+	@cp --parents $(RTL) $(MUTANT_BUILD)/$(1)
+	cd $(MUTANT_BUILD)/$(1) && patch -p1 --fuzz=0 < $(CURDIR)/tests/cases/mutants/$(1).patch
+endef
+
+# Require mutant $(1) caught by the failure $(2)
+define mutant_caught
+	$(call mutant_copy,$(1))
+	$(call mutant_passes,$(MUTANT_BUILD)/$(1)/passes,$(addprefix $(MUTANT_BUILD)/$(1)/,$(RTL)))
+	@if [ "$$(cat $(MUTANT_BUILD)/$(1)/passes.status)" = 0 ] || ! grep -q '$(2)' $(MUTANT_BUILD)/$(1)/passes.log; then \
+	  echo "mutant survivors: $(1) was not caught"; exit 1; fi
+	@echo "mutant survivors: $(1) was caught, as it must be"
+endef
+
+# Prove the sources $(3) of the unit $(2) equal to the released ones at its ports, in the folder $(1)
+define mutant_proof
+	@echo "mutant survivors: $(1), proof against the released $(2)"
+	@$(MUTANT_PROOF_RUN) --top $(2) --rtl $(COMBINER_RTL) --mutant $(3) --lib $(MUTANT_LIBS) --work $(1)/proof \
+	  > $(1)/proof.log 2>&1; echo $$? > $(1)/proof.status
+	@grep '^mutant proof: $(2)' $(1)/proof.log
+endef
+
+# Require mutant $(1) of the combiner proved equal to the released combiner
+define mutant_proved
+	$(call mutant_copy,$(1))
+	$(call mutant_proof,$(MUTANT_BUILD)/$(1),acq_combiner,$(addprefix $(MUTANT_BUILD)/$(1)/,$(COMBINER_RTL)))
+	@if [ "$$(cat $(MUTANT_BUILD)/$(1)/proof.status)" != 0 ]; then echo "mutant survivors: $(1) was not proved"; exit 1; fi
+	@echo "mutant survivors: $(1) was proved unobservable at the ports of the combiner"
+endef
+
+# The released RTL passes the unit checkers
+mutant-survivors-released:
+	@mkdir -p $(MUTANT_BUILD)/released
+	$(call mutant_passes,$(MUTANT_BUILD)/released/passes,$(RTL))
+	@if [ "$$(cat $(MUTANT_BUILD)/released/passes.status)" != 0 ] || ! grep -q '^XCHECK PASS' $(MUTANT_BUILD)/released/passes.log \
+	  || grep -q '^ABORT FAIL' $(MUTANT_BUILD)/released/passes.log; then \
+	  echo "mutant survivors: the released RTL fails the unit checkers"; exit 1; fi
+	@echo "mutant survivors: the released RTL passes the unit checkers"
+
+mutant-front_end_abort_unheld:
+	$(call mutant_caught,front_end_abort_unheld,ABORT FAIL front end: running flag is 1 while idle)
+
+mutant-nco_valid_on_abort:
+	$(call mutant_caught,nco_valid_on_abort,ABORT FAIL carrier NCO: output valid is 1 while idle)
+
+# Survivors 8 and 10, each caught by the unit checkers
+mutant-survivors: mutant-survivors-released mutant-front_end_abort_unheld mutant-nco_valid_on_abort
+	@echo "mutant survivors: survivors 8 and 10 of the draw are caught"
+
+# Survivor 90 proved unobservable at the combiner's ports, after the proof set-up passes on the unmutated
+# combiner. The proof has not been decided yet (runs/mutants.rst), so this target fails and stays out of
+# make signoff and CI.
+mutant-combiner-proof:
+	@mkdir -p $(MUTANT_BUILD)/released
+	$(call mutant_proof,$(MUTANT_BUILD)/released,acq_combiner,$(COMBINER_RTL))
+	@if [ "$$(cat $(MUTANT_BUILD)/released/proof.status)" != 0 ]; then \
+	  echo "mutant survivors: the proof fails on the released combiner"; exit 1; fi
+	$(call mutant_proved,combiner_first_on_stop)
 
 # Hand-off views
 include flow/handoff.mk

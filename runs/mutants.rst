@@ -279,3 +279,115 @@ waits for the next combine start instead of clearing at the next edge,
 and the same holds there. So no report, register or port can differ. This
 rests on reading the RTL, not on a proof or a run with the mutant switched
 in.
+
+Release 1.3
+-----------
+
+The draw over the 1.3 RTL (``signoff run signoff/bhola_acq-1.3.toml --only
+design,bench,coverage,mutants`` at commit 67dcb54) caught 27 of 30 over all
+modules and 19 of 20 in control logic, against bars of 85% and 70%. Three
+survivors are those of 1.2 under new numbers, and one is new::
+
+    survivor 9 (all): rtl/acq_front_end.sv:98: u_fft.u_transpose.pass_abort stuck at 0 in 'pass_abort | abort_pending', in the logic of u_front_end.abort_event
+    survivor 12 (all): rtl/acq_carrier_nco.sv:340: u_carrier_nco.abort_event stuck at 0 in '~abort_event', in the logic of u_carrier_nco.table_valid
+    survivor 27 (all): rtl/acq_fft_twiddle.sv:69: bit 0 of a constant inverted in '{1'b0, a_padded[segment*SEGMENT +: SEGMENT]} + {1'b0, b_padded[segment*SEGMENT +: SEGMENT]} + 1'b1', in the logic of u_fft.u_stage_1.g_twiddle.u_twiddle.sum_re
+    survivor 90 (control): rtl/acq_combiner.sv:292: bit 0 of a constant inverted in 'if (stop) begin', in the logic of u_combiner.p2_first
+
+Survivor 27 drops the carry of one segment of the new twiddle sum, an error
+below the rounding bit that shows at the FFT's outputs only at exact ties.
+The FFT twiddle unit check catches it for every segment (run record *FFT
+twiddle unit check*). The locked testbench stays as it is, so the draw
+itself still counts it as a survivor.
+
+The three survivors of the 1.2 draw (9, 12 and 90 in the 1.3 draw) are now
+run, not only read. Each one is written as a patch in
+``tests/cases/mutants/`` on the 1.3 sources. ``make -j3 mutant-survivors``
+applies the first two to a copy of the RTL, after it has shown that the
+unmutated RTL passes the same checks, and ``make mutant-combiner-proof``
+runs the proof of the third.
+
+========  ===========================  ==========================================
+survivor  patch                        change
+========  ===========================  ==========================================
+8         ``front_end_abort_unheld``   ``pass_abort`` stuck at 0 in the front
+                                       end's ``abort_event``
+10        ``nco_valid_on_abort``       ``abort_event`` stuck at 0 in the NCO's
+                                       ``table_valid``
+90        ``combiner_first_on_stop``   ``p2_first`` set to 1 instead of 0 by a
+                                       reset or an abort
+========  ===========================  ==========================================
+
+Survivors 8 and 10 change nothing seen at the ports, as the 1.2 record found.
+They do break the rule of the specification (Stall) that the abort edge
+itself clears the running and valid flags of a unit, and the rule of the
+unit descriptions that after ``pass_abort`` a unit returns to idle and
+produces no further output for the pass. A small checker,
+``tests/xcheck/acq_abort_check.sv``, is bound into the carrier NCO and the
+front end in the reset check's passes on the RTL (``make xcheck`` runs it
+too). It follows ``pass_start`` and ``pass_abort`` as the unit sees them,
+raised until an edge at which its ``hold`` is 0. From the edge after an
+abort or a reset until the next start it requires the NCO's output valid
+(``wipe_valid``), the front end's dump valid and its running flag to be 0.
+For the NCO it reads only the module's ports, so the check can be bound
+unchanged into the NCO of release 1.3.
+
+On the unmutated RTL the checker sees two aborts and two resets (power-up
+and the core reset under a stall) of each unit and checks 4,839 idle edges
+with no fault. Both mutants fail, while
+the bench itself still passes, so the reports stay bit-exact::
+
+    ABORT FAIL front end: running flag is 1 while idle at edge 7659, 1 edges after its stop edge, at 6.380 us
+    ABORT FAIL carrier NCO: output valid is 1 while idle at edge 7660, 2 edges after its stop edge, at 6.380 us
+    ABORT FAIL carrier NCO: output valid is 1 while idle at edge 12018, 2 edges after its stop edge, at 10.011 us
+
+Survivor 8 holds the front end's running flag at 1 from the abort outside a
+stall to the next start (410 faulty edges), which also keeps the counter and
+code generator clock gates open while the unit is idle. An abort under a
+stall still reaches it through ``abort_pending``. Survivor 10 lets the group
+in the port register leave the NCO an edge after both aborts, the one under
+a stall included.
+
+Survivor 90 can't break any rule of the specification, since the stale
+``p2_first`` moves to ``rd_first`` and ``lane_first`` only with a valid bit
+of 0 beside it, and a lane reads ``acc_first`` only through its accumulator
+gate, which ``acc_valid`` opens. It is therefore left to the equivalence
+checker. The combiner alone is compared, with every input free, so any
+sequence that the rest of the design can give it is covered. The mutant's
+combiner is synthesized, proved against its own RTL, and then proved against
+the released RTL after the ``reset`` input has been held for one edge, with
+``scan_en`` held at 0 and registers without a reset powering up alike in
+both. On the unmutated combiner both proofs pass.
+
+The proof of survivor 90 did not close. The mutant's netlist is proved
+against its own RTL, but against the released RTL the checker pairs
+``p2_first`` with its released twin, finds that the two differ after a stop
+with no port showing it, and then finds no relation between the registers
+that it could prove::
+
+    mutant proof: acq_combiner, netlist proof, exit 0 (equivalent)
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1630 s; no-proof no relation between the registers was found
+    mutant proof: acq_combiner NOT PROVED
+
+The relation it needs is an implication, not an equality: the two
+``p2_first`` (and after them ``rd_first`` and each ``lane_first``) may differ
+only while the valid bit beside them is 0. Mode ``replace`` (every power-up
+of the mutant acting as one of the released combiner) ended the same way
+without using its 900 s, and mode ``reset`` with 900 s used up its budget.
+Survivor 90 therefore stays open, and ``make mutant-combiner-proof`` fails
+on it until a proof or a hint closes it. That target is kept out of ``make
+signoff`` and CI, which run ``make mutant-survivors``.
+
+========  =====================================  =========================
+survivor  how it was decided                     outcome
+========  =====================================  =========================
+8         abort checker, reset check's passes    caught
+10        abort checker, reset check's passes    caught
+90        combiner proof against the released    open, no answer after
+          RTL after its reset                    1630 s
+========  =====================================  =========================
+
+The checks above were first run on the 1.2 RTL (commit aa08113). On the
+1.3 RTL, with the patches moved onto it, ``make -j3 mutant-survivors``
+passes: the unmutated RTL shows 0 faults of the abort checker, and both
+mutants fail it with the lines above. The proof of survivor 90 was run on
+the 1.2 combiner only; its change at 1.3 is in the lanes' operands.

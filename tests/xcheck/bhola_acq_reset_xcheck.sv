@@ -94,7 +94,22 @@ module bhola_acq_reset_xcheck;
     .scan_out(scan_out)
   );
 
-  always #0.4705 clk = ~clk;
+  // Core clock at +period_ns, split into whole picoseconds
+  real period_ns = 0.941;
+
+  initial begin
+    int period_ps;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      $display("xcheck: no +period_ns given, clk runs at %0.3f ns", period_ns);
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    forever begin
+      #((period_ps - period_ps / 2) / 1000.0);
+      clk = ~clk;
+      #((period_ps / 2) / 1000.0);
+      clk = ~clk;
+    end
+  end
+
   always #5 pclk = ~pclk;
 
   task automatic fail(input string message);
@@ -367,6 +382,9 @@ module bhola_acq_reset_xcheck;
   endtask
 
   initial begin
+    // Print the period once the clock has read its plusarg
+    #0;
+    $display("xcheck: clk %0.3f ns, pclk 10 ns", period_ns);
     $display("xcheck: both resets asserted, data inputs unknown");
 
     // Check before the first edge only on request, where the synchronous
