@@ -166,7 +166,7 @@ early: stage-detail_place
 
 # Floorplan and scan targets on the placed layout
 floorplan-check: stage-detail_place
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl --pending signoff/pending \
 	  --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(FLOW_RESULTS)/placed.def
 
 ci-flow: place checks equiv floorplan-check

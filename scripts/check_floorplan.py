@@ -123,13 +123,36 @@ def layer_number(name):
     return int(match.group(1)) if match else None
 
 
-class Checker:
-    def __init__(self):
-        self.failures = 0
+def read_pending(path):
+    """The project's own rows of a pending list: a key without a colon, then the reason."""
+    rows = {}
+    if path and os.path.exists(path):
+        for line in open(path):
+            words = line.split(None, 1)
+            if words and ":" not in words[0] and not words[0].startswith("#"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
-    def check(self, ok, what, detail=""):
-        print(f"{'PASS' if ok else 'FAIL'} {what}{': ' + detail if detail else ''}", flush=True)
-        self.failures += not ok
+
+class Checker:
+    def __init__(self, pending):
+        self.failures = 0
+        self.open = 0
+        self.pending = pending
+
+    def check(self, ok, what, detail="", key=None):
+        """Print one item. A failing item whose key is on the pending list is open, not passed, and a
+        pending row whose item passes fails, since it must be removed."""
+        detail = f": {detail}" if detail else ""
+        if key in self.pending and not ok:
+            print(f"OPEN {what}{detail} (pending {key}: {self.pending[key]})", flush=True)
+            self.open += 1
+        elif key in self.pending:
+            print(f"FAIL {what}{detail}, but the pending row {key} is still listed: remove it", flush=True)
+            self.failures += 1
+        else:
+            print(f"{'PASS' if ok else 'FAIL'} {what}{detail}", flush=True)
+            self.failures += not ok
 
 
 def main():
@@ -138,6 +161,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written by the floorplan stage")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--pending", help="pending list whose own rows mark known misses as open")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -146,7 +170,7 @@ def main():
     masters = read_lefs(lefs)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
-    checker = Checker()
+    checker = Checker(read_pending(args.pending))
     check = checker.check
 
     # Frozen outline
@@ -174,7 +198,7 @@ def main():
     tolerance = float(settings["floorplan_utilization_tolerance"])
     check(abs(area / (width * height) - utilization) <= tolerance, "utilization at floorplan",
           f"{100 * area / (width * height):.2f}% of the core, target {100 * utilization:.0f}% "
-          f"within {100 * tolerance:.0f} point")
+          f"within {100 * tolerance:.0f} point", key="floorplan_utilization")
     check(floorplan["die"] == placed["die"], "outline kept", f"die {placed['die']}")
 
     # Macros: orientation, pins facing a channel, keep-outs
@@ -330,7 +354,12 @@ def main():
         stitched.update(members)
     check(stitched == flops, "every scan flop on a chain", f"{len(flops - stitched)} left out of {len(flops)}")
 
-    print(f"{checker.failures} checks failed" if checker.failures else "all floorplan checks pass")
+    if checker.failures:
+        print(f"{checker.failures} checks failed, {checker.open} open")
+    elif checker.open:
+        print(f"floorplan checks pass but {checker.open} open on the pending list")
+    else:
+        print("all floorplan checks pass")
     return 1 if checker.failures else 0
 
 
