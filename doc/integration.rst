@@ -16,7 +16,82 @@ views that ``make handoff`` built from it. The run record "Hand-off views of
 run eco-hold3" describes those views. Release 1.1 changed none of these
 figures at the block's edge beyond what its section below states. Release
 1.2 keeps the abstract and the port budgets, and its section below gives
-each figure of the block's edge that moved, from run ``rel-1.2``.
+each figure of the block's edge that moved, from run ``rel-1.2``. Release
+1.3 keeps them again at 833 ps, and its section gives the figures of run
+``rel-1.3``.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 GHz speed grade of release 1.2: ``clk`` at 833 ps,
+with the function, register map (ID version 0x02), results and abstract of
+1.2. It is a new layout. ``make release-compare`` holds the 1.3 abstract to
+1.2's: the same size, the same 206 pins with the same shapes, and the same
+32 obstruction rectangles on 13 layers. The sign-off's ``frozen`` check
+holds the ports, pins, pin order, outline and the M8 and M9 straps to the
+1.2 DEF. The port budgets stay in ns, so the sample port's 612 ps is now 73%
+of the period and the result port's 425 ps 51%. ``rst_n`` is bounded to one
+core period, 833 ps.
+
+The timing views were written again from the 1.3 layout, each corner in a
+session of its own. Every port meets its budget inside the block, but the
+arcs below ask more of the chip than 1.2's did, largest change of each kind
+at SS and FF (``build/flow/bhola_acq/reports/release_compare.txt`` lists
+each of the 574 arcs of the functional SS view and the others). Two causes
+run through them. The clock trees are SLVT now and reach the registers
+earlier (``clk`` mean 202 ps at SS against 246 ps, ``pclk`` 104 ps against
+134 ps), which raises every setup constraint at an input and lowers the
+earliest clock-to-output by about as much. And the new netlist has other
+paths behind some ports.
+
+======================================= ========== ========== ==============================================
+arcs                                    SS, ps     FF, ps     cause
+======================================= ========== ========== ==============================================
+setup of the APB inputs at ``pclk``     +210.0     +119.0     the address decode is longer in the 1.3
+(``apb_paddr``, ``apb_psel``, ...)                            netlist, weak LVT cells on paths with 4 ns
+                                                              to spare (848 ps from ``apb_paddr[11]`` to
+                                                              its deepest flop at SS, 731 ps in 1.2), and
+                                                              ``pclk`` arrives about 30 ps earlier
+setup of ``rst_n`` at ``clk`` and       +103.9     +54.5      the earlier trees give about 44 ps (``clk``)
+``pclk`` (+120.8 in shift)                                    and 30 ps (``pclk``); the rest was not traced
+earliest clock to output of every       -99.2      -51.7      the earlier tree, and the SLVT ``BUFx4``
+``clk`` output (``res_data``,                                 buffers of the sample and result ports; your
+``smp_ready``, ``scan_out``)                                  flops see the data sooner, which asks more
+                                                              hold of them
+setup of ``smp_data`` at ``clk``        +66.3      +42.0      the sample flops are clocked about 35 ps
+                                                              before the mean, and the hold delay cells
+                                                              that the derates ask for
+latest clock to output of ``scan_out``  +59.2      +29.7      the chains end on other flops, further from
+                                                              their pins, behind two inverters
+latest clock to output of ``res_data``  +49.3      +26.4      an ``INVx1`` between the result register and
+                                                              its port buffer drives a longer wire (10.8
+                                                              fF against 7.7 fF in 1.2); the held port
+                                                              cells are the buffers and reset gates only
+shortest clock tree path (``clk``)      -41.4      -27.6      the SLVT tree
+``presetn`` to ``apb_pready``           +33.6      +23.6      not traced (the path that sign-off's timing
+                                                              reports is 4.7 ps longer than 1.2's at SS)
+output transitions (``apb_prdata``,     +22.0      +23.2      as the clock to output above
+``scan_out``)
+minimum period of ``pclk`` in shift     +99.9      +55.3      the longest ``pclk`` register path, not
+                                                              traced; far inside the 10 ns period
+======================================= ========== ========== ==============================================
+
+Other figures of the block's edge:
+
+* Clock latency. The mean arrival at the registers is 202.2 ps at SS and
+  127.4 ps at FF for ``clk``, and 103.6 ps and 64.9 ps for ``pclk``.
+  Balance your tree against the clock-tree arcs of the 1.3 views.
+* Power. 35.17 mW at SS on the bench's workload at 833 ps, of which 24.0 mW
+  is the macros' mission figure. The block's static IR drop is 0.63% (4.0
+  mV) on ``VDD`` and 0.57% on ``VSS``, which leaves 1.37% of the 2% for your
+  grid and bumps.
+* The minimum reset pulse is still three cycles of the reset's own clock,
+  and the reset sequence, CORE_READY and the register map are unchanged.
+
+Each arc in the table is met inside the block's budgets at sign-off, and
+the block's own hold at every port passes at FF. Time your top with the 1.3
+views. Where your top met 1.2's output hold with little margin, an output
+can reach your flops up to about 99 ps sooner at SS and 52 ps at FF.
 
 Release 1.2
 -----------
