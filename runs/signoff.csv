@@ -42,3 +42,18 @@ bhola_acq-1.2,standard_cell_power_mw,8.37118
 bhola_acq-1.2,synth_cells,48400
 bhola_acq-1.2,timed_endpoints,60569
 bhola_acq-1.2,wire_length_um,430497
+bhola_acq-1.3,bench_combine_cycles,14336
+bhola_acq-1.3,cell_area_um2,10012.6
+bhola_acq-1.3,core_area_um2,40104.5
+bhola_acq-1.3,die_area_um2,41877.9
+bhola_acq-1.3,excepted_endpoints,4442
+bhola_acq-1.3,exceptions,23
+bhola_acq-1.3,hold_slack_ns,0.002101
+bhola_acq-1.3,max_delays_ns,10.833
+bhola_acq-1.3,period_ns,0.833
+bhola_acq-1.3,power_mw,35.1685
+bhola_acq-1.3,setup_slack_ns,0.010205
+bhola_acq-1.3,standard_cell_power_mw,8.79212
+bhola_acq-1.3,synth_cells,52833
+bhola_acq-1.3,timed_endpoints,60663
+bhola_acq-1.3,wire_length_um,460045
