@@ -215,6 +215,47 @@ written at its start, were read with ``scripts/drc_windows.py`` and the run
 then stopped, for seeds 19906, 25439, 171837, 4, 5 and 11, before the four
 chosen ones ran whole.
 
+DRC windows of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of release 1.3 ran the deck with the default seed and
+found no marker in its 90 windows (46,078 markers in stock rules, not
+judged). On the 1.3 layout (DEF sha256 089de3d9...) seed 19906 alone read 6
+of the 14 pin windows and 8 of the 10 SRAM pin edges, so the window files of
+seeds 25439, 171837, 11, 4, 5, 21, 22 and 23 were read at the start of their
+runs, which were then stopped, and the smallest set that reads everything
+was the four seeds of 1.2 again. Their four runs of ``--only drc`` found no
+marker judged (43,072, 45,222, 45,789 and 46,490 markers in stock rules for
+seeds 19906, 25439, 171837 and 11), and together they read every pin window
+and every SRAM pin edge (``scripts/drc_windows.py --pins`` with the four
+runs)::
+
+    drc windows: 204 windows read by the 4 runs together
+    drc windows: 10 of 10 SRAM pin edges read
+    drc windows: 14 of 14 pin windows read
+
+=====  ========  =====  ==================================================  ==========================
+edge   window    pins   ports                                               read by seed
+=====  ========  =====  ==================================================  ==========================
+east   (24, 16)  41     res_data[16:26] res_data[29:33] res_data[35] re...  19906
+east   (24, 15)  19     res_data[6:15] res_data[27:28] res_data[34] res...  25439
+east   (24, 14)  6      res_data[0:5]                                       171837
+north  (2, 17)   6      scan_in[2:7]                                        171837
+north  (3, 17)   9      apb_pwdata[23:31]                                   25439
+north  (4, 17)   23     apb_prdata[16:31] apb_pwdata[16:22]                 19906, 25439, 11
+north  (5, 17)   8      apb_prdata[14:15] apb_pwdata[8] apb_pwdata[11:15]   19906, 25439, 171837
+north  (6, 17)   21     apb_prdata[1] apb_prdata[3] apb_prdata[5:9] apb...  25439, 11
+north  (7, 17)   26     apb_paddr[0:11] apb_penable apb_prdata[0] apb_p...  19906
+north  (8, 17)   1      clk                                                 19906, 25439, 171837
+north  (12, 17)  8      scan_out[0:7]                                       171837
+north  (24, 17)  2      scan_in[0:1]                                        25439
+west   (0, 13)   31     smp_data[0:8] smp_data[10:31]                       25439, 171837
+west   (0, 12)   3      smp_data[9] smp_ready smp_valid                     19906
+=====  ========  =====  ==================================================  ==========================
+
+Epoch bank 1's pin edge is read by seed 11 alone, bank 2's, 6's and 7's by
+seed 19906 alone.
+
 IR drop and power
 -----------------
 

@@ -262,3 +262,38 @@ between commits and are kept for the decision they supported.
      - 55,819
      - 40,104
      - :doc:`power_1_2`, :doc:`signoff`, :doc:`closure`
+   * - ``speed-1.2-rtl-833``
+     - aa08113 (1.2 RTL, constraints at 833 ps), flow of 1.2
+     - timing ECO with recovery; sign-off power
+     - -148.8 at global placement, +11.7 in the ECO
+     - -3,953.9 at global placement
+     - +1.8 at FF in the ECO
+     - 0
+     - 0
+     - 50,650 placed, 55,263 after the ECO
+     - 40,104
+     - :doc:`speed_1_3`
+   * - ``speed-1.3-first``
+     - 67dcb54 (RTL of 1.3), SLVT tree, held port cells
+     - timing ECO with recovery
+     - +0.2 at global placement, +1.3 in the ECO on sign-off's
+       parasitics
+     - 0
+     - +2.0 at FF
+     - 0
+     - 0
+     - 55,221 placed, 57,618 after the ECO
+     - 40,104
+     - :doc:`speed_1_3`
+   * - ``rel-1.3``
+     - 430d248 (release 1.3; flow of c6c91be)
+     - hold delay cells trimmed in the ECO, recovery, GDS and whole
+       sign-off from a clean checkout
+     - +16.1 in the ECO (+10.2 at sign-off)
+     - 0
+     - +1.4 at FF (+2.1 at sign-off)
+     - 0
+     - 0
+     - 57,893
+     - 40,104
+     - :doc:`speed_1_3`, :doc:`signoff`, :doc:`closure`

@@ -1,6 +1,40 @@
 Whole sign-off runs
 ===================
 
+Whole sign-off of release 1.3
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
+430d248 with an empty ``build/``. It rebuilt release 1.2 from its commit
+(eco DEF sha256 b3e796cb..., as released), built the 1.3 layout (DEF sha256
+089de3d9..., the layout of run ``rel-1.3``, equal to the working build's)
+and ran the whole sign-off of ``signoff/bhola_acq-1.3.toml`` in 41
+minutes::
+
+    PASS  frozen       7 of 7 items passed, 222 s
+    PASS  slack        42 of 42 items passed, 311 s
+    PASS  power        4 of 4 items passed, 950 s
+    PASS  drc          3 of 3 items passed, 1624 s
+    PASS  mutants      2 of 2 items passed, 1756 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 694 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=35.168 period_ns=0.833 setup_slack_ns=0.010205 hold_slack_ns=0.002101 ...
+      standard_cell_power_mw=8.7921
+    SIGNOFF PASS bhola_acq-1.3: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The goals are the period (0.833 ns, at most 0.833), both power bounds
+(35.168 mW at most 37.2, standard cells 8.7921 mW at most 9.6), the die and
+the combine cycles. Mutants: 27 of 30 over all modules and 19 of 20 in
+control logic (``runs/mutants.rst``).
+
+``make signoff`` then ran the project's own checks and stopped at the
+floorplan check, which failed the utilization at the floorplan (54.21%
+against 53% within 1 point). Commits 8038342 and cb82546 list that miss in
+``signoff/pending`` and let the check print it as open. The clean checkout
+was moved to commit 09fee4c, which adds those and the recorded figures, and
+the rest of the own checks ran by hand on the same build.
+
 Release run of release 1.2
 --------------------------
 

@@ -141,3 +141,149 @@ After the placement's repair 4 endpoints were under +50 ps (worst +37.2)
 and 10.2% of 55,221 cells were SLVT. The changes added about 4,600 placed
 cells (9,246 to 9,751 um2 of cells), most of them in the lanes' carry
 selection.
+
+Flow changes
+------------
+
+Clock tree
+    ``make clock-power`` timed the clock stage of the 1.2 RTL at 833 ps with
+    each tree, annotated with the activity of sign-off's workload run on
+    every pin that it names. The SLVT tree was taken:
+
+    ====================== ============= =============
+    figure                 LVT tree      SLVT tree
+    ====================== ============= =============
+    tree cells             1,476 LVT     770 SLVT
+    internal power         1.37 mW       1.07 mW
+    switching power        1.34 mW       1.23 mW
+    leakage                0.08 mW       0.28 mW
+    clock class, total     2.79 mW       2.59 mW
+    ``clk`` mean at SS     261.7 ps      215.7 ps
+    skew at SS             17.3 ps       26.5 ps
+    setup SS after step    +7.2 ps       +23.5 ps
+    hold cells             2,250         2,063
+    ====================== ============= =============
+
+Port buffers
+    The clock step sizes every port buffer to ``BUFx4`` (SLVT on the sample
+    and result ports) and the reset gates of ``smp_ready`` and
+    ``res_valid`` to SLVT, brings back any that its repair made smaller, and
+    holds them. A first version held them before the repair: the repair then
+    put inverter pairs behind the held buffers, and ``smp_ready`` ended at
+    -15.3 ps after the tree. Held after the repair, it met.
+
+Hold delay cells on the sample inputs
+    The first routed layout of the 1.3 RTL (run ``speed-1.3-first``) ended
+    at +1.3 ps at SS on sign-off's parasitics. The 22 lowest endpoints were
+    all in the sample port, 19 of them ``smp_data`` into ``group_data``
+    through three hold delay cells. The budget counts from the mean clock
+    arrival and the derates act on the whole latency on both sides, so at
+    FF those paths need about 35 ps of delay; the clock step, repairing on
+    estimated clock wires, had put in about 49 ps. Every other endpoint was
+    at +20 ps or more, the recovery's floor. The ECO now shrinks those cells
+    where hold keeps its margin: 48 steps down and 12 removals, and the ECO
+    ended at +16.1 ps (+10.2 ps at sign-off).
+
+Recovery margins
+    1.2 kept the slacks of 1.1 (40 ps at SS, 185 ps at FF), which at 833 ps
+    would have held every cell on an FF path. The ECO keeps 20 ps at SS and
+    60 ps at FF. The recovery took SLVT from 6,849 to 2,254 cells and the
+    logic's leakage at SS from 483 to 326 uW.
+
+Timing at 833 ps
+----------------
+
+Sign-off's ``slack`` on the layout of run ``rel-1.3`` (ps, worst of each
+mode and corner):
+
+======== ========= ========= =========
+mode     corner    setup     hold
+======== ========= ========= =========
+func     SS        +10.2     +10.7
+func     TT        +64.6     +6.6
+func     FF        +92.5     +2.1
+shift    SS        +424.1    +10.7
+shift    TT        +550.7    +6.6
+shift    FF        +618.3    +2.1
+======== ========= ========= =========
+
+Ports (``scripts/port_slack.py``, setup at SS, hold at FF, ps):
+
+================== ======== ======== ======== ======== =========
+group              budget   in       out      hold in  hold out
+================== ======== ======== ======== ======== =========
+sample             612 ps   +10.2    +65.2    +6.5     +41.4
+result             425 ps   +78.2    +115.5   +25.1    +56.6
+APB and interrupt  5 ns     +4,047.3 +4,801.1 +3.3     +47.4
+================== ======== ======== ======== ======== =========
+
+The reset-gated outputs keep their one-period bound with the output delay
+inside it: ``rst_n`` to ``smp_ready`` +68.1 ps at global placement and
++89.8 ps after the placement's repair (+56.9 and +61.9 ps for the 1.2 RTL),
+``rst_n`` to ``res_valid`` +136.7 and +223.9 ps. On the routed layout,
+timed by the flow on sign-off's parasitics, ``rst_n`` to ``smp_ready`` has
++65.3 ps (1.2: +161.2 ps at 941 ps).
+
+The clock reaches the flops at 202.2 ps on average at SS (sign-off), skew
+29.9 ps, port skew 9.5 ps, clock slew 41.7 ps. SLVT cells are 3.9% of the
+57,893 cells of the signed-off layout (``make vt-check`` on ``eco.def``).
+
+Power
+-----
+
+Sign-off's power check on the whole workload run at 833 ps (54,418 ns, 0.955
+of 1.2's 56,969 ns), split by ``make power-split``:
+
+=============================== ======== ======== =======================
+figure (mW)                     1.2      1.3      target of 1.3
+=============================== ======== ======== =======================
+``power_mw``                    34.71    35.17    at most 37.2
+macros, fixed per instance      24.00    24.00
+macros, their Liberty power     2.34     2.38
+standard cells                  8.37     8.79     at most 9.6
+  flops                         3.50     3.82
+  clock tree buffers and gates  2.57     2.40
+  other logic                   2.29     2.57
+leakage of standard cells       0.91     1.20
+  of which SLVT cells           0.11     0.42
+=============================== ======== ======== =======================
+
+By unit, each unnamed cell given to the unit of the registers that it
+feeds:
+
+======================= ========== ==========
+unit                    1.2 (mW)   1.3 (mW)
+======================= ========== ==========
+``u_combiner``          2.70       3.03
+clock tree              2.43       2.24
+``u_epoch_store``       2.09       2.14
+``u_front_end``         1.19       1.27
+``u_fft``               1.02       1.10
+``u_corner_turn``       0.43       0.44
+``u_detector``          0.37       0.40
+``u_carrier_nco``       0.13       0.15
+ports and top           0.12       0.14
+``u_sequencer``         0.12       0.13
+``u_sample_port``       0.04       0.05
+``u_result_port``       0.01       0.01
+======================= ========== ==========
+
+The combiner's lanes grew most (the carry selection of each accumulator);
+the clock tree drew less with SLVT buffers. The 1.2 column is the record of
+release 1.2 at 941 ps.
+
+Runs that failed or were left
+-----------------------------
+
+* ``speed-1.3-first``: routed at +1.3 ps at SS on sign-off's parasitics,
+  with the sample inputs over-delayed for hold (above). The ECO's trimming
+  followed.
+* The clock stage with port cells held before its repair: ``smp_ready`` at
+  -15.3 ps after the tree. Holding moved after the repair.
+* The first whole sign-off of the 1.3 layout (in the working build, commit
+  c6c91be's flow) passed every check but ``record``, which needs a row of
+  its own (``--record``).
+* ``make floorplan-check`` fails the utilization at the floorplan, 54.21%
+  against 53% within 1 point. It stands open in ``signoff/pending``.
+* The proof that mutant 90 changes nothing at the combiner's ports did not
+  close (``runs/mutants.rst``).
