@@ -226,19 +226,17 @@ to that size, and all of them are held (``dont_touch``), so the later
 repairs and the power recovery neither shrink nor swap them and the views
 keep their arcs.
 
-The figures below are from run ``macro-gates-lvt-trunk``, with wires
-estimated from the placement. Latencies are those of the flop clock pins.
+The figures below are from run ``rel-1.3``, with wires estimated from the
+placement at the clock stage. Latencies are those of the flop clock pins.
 
 ================================== ============== ==============
 figure                             ``clk``        ``pclk``
 ================================== ============== ==============
-registers                          14,030         431
-tree buffers                       1,166          65
-macro gate buffers                 10
-insertion at SS                    258 to 276 ps  168 to 173 ps
-skew among flops at SS             18.0 ps        4.6 ps
-skew among flops at FF             20.8 ps        3.5 ps
-macro clock ahead of nearby flops  48 to 55 ps
+registers                          14,051         431
+insertion at SS                    201 to 227 ps  102 to 108 ps
+skew among flops at SS             26.8 ps        6.3 ps
+skew among flops at FF             24.6 ps        5.6 ps
+macro clock ahead of the mean flop 38 to 57 ps
 ================================== ============== ==============
 
 The scan chains are stitched by location and not by leaf net, so a shift
@@ -435,25 +433,25 @@ exception.
 Results at placement
 --------------------
 
-The figures below are from run ``routed-slvt-tree`` in ``runs/runs.rst``,
-at the slow corner after detailed placement, with ideal clocks, 5% OCV and
-the uncertainty. Figures through the SRAMs are estimates.
+The figures below are from run ``rel-1.3`` in ``runs/runs.rst``, at the
+slow corner after detailed placement, with ideal clocks, 5% OCV and the
+uncertainty. Figures through the SRAMs are estimates.
 
 ================================== ====================
 figure                             value
 ================================== ====================
-placed cells (no taps)             50,339
+placed cells (no taps)             55,221
 core                               236.90 x 169.29 um
-utilization (cells, taps, macros)  56.6%
-SLVT cells                         9.1% (limit 35%)
-worst setup slack                  +60.7 ps
+utilization (cells, taps, macros)  58.0%
+SLVT cells                         10.2% (limit 35%)
+worst setup slack                  +37.2 ps
 total negative slack               0 ps
-scan flops                         14,387 in 8 chains
+scan flops                         14,476 in 8 chains
 ================================== ====================
 
-The worst path runs from the detector's minimum register to its magnitude
-register. The earlier run ``placed-16-lanes`` ended at +5.5 ps, at the
-constant twiddle products of the second FFT stage.
+Before the placement's repair, at global placement, no endpoint was under
+zero, and the worst (+0.2 ps) ran into the detector's magnitude register.
+The 1.2 RTL at 833 ps had 81 endpoints under zero there (``runs/speed_1_3.rst``).
 
 Target checks
 -------------
@@ -485,16 +483,18 @@ pins are hung ahead of them on purpose, and their lead is listed. You can
 point the check at another stage with ``CLOCK_STAGE``, and
 ``CLOCK_PROPAGATE=0`` keeps the clocks ideal.
 
-The results below are from run ``macro-gates-lvt-trunk``.
+The results below are from run ``rel-1.3``.
 
 =================================== ===============================================================
 run                                 result
 =================================== ===============================================================
-``make vt-check``                   8.6% SLVT of 50,256 placed cells, pass (2.8% of 55,690 after
-                                    the power recovery)
-``make floorplan-check``            pass
-``make clock-check``                ``11_clock_tree``, ``clk`` 257.5 to 275.5 ps, skew 18.0 ps,
-                                    ``pclk`` 168.4 to 173.0 ps, skew 4.6 ps, pass
+``make vt-check``                   on ``eco.def``, the signed-off layout: 3.9% SLVT of 57,893
+                                    cells, pass (``make signoff`` reads that layout; CI reads
+                                    ``placed.def``)
+``make floorplan-check``            pass but for the utilization at the floorplan, 54.21%, which
+                                    ``signoff/pending`` lists as open
+``make clock-check``                ``11_clock_tree``, ``clk`` 200.6 to 227.4 ps, skew 26.8 ps,
+                                    ``pclk`` 101.9 to 108.2 ps, skew 6.3 ps, pass
 =================================== ===============================================================
 
 Arrival counts from the clock port, behind the driving cell that the
