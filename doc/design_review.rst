@@ -365,7 +365,8 @@ the 1.3 sources and layout at the new period.
        group takes a cycle more, so the taps stay as they are.
      - The locked bench bit-exact, ``make stall-check`` with the new
        registers in region 0, and ``make equiv``; fault
-       ``stall_open_on_start`` moved.
+       ``stall_open_on_start`` moved; the abort checker catches the NCO's
+       surviving mutant (``make mutant-survivors``).
    * - R13-3
      - The one-period bounds and the reset-gated outputs stay at 941 ps.
      - serious
@@ -409,11 +410,14 @@ the 1.3 sources and layout at the new period.
      - minor
      - The register takes one slot of the stage's delay line, so each loop
        stays 32 or 16 steps and the offsets and output index stand.
-     - The locked bench bit-exact on the Doppler and workload runs.
+     - The locked bench bit-exact on the Doppler and workload runs,
+       and ``make fft-twiddle-check`` against exact arithmetic with its
+       segment mutants.
    * - R13-9
      - The project's own checks run the testbench at its fallback of
        941 ps.
      - minor
      - The stall check, the four-state reset check and the idle macro model
        are given the period from ``design.json``.
-     - Their logs at 833 ps; the scan shift stays at 10 ns.
+     - Their logs at 833 ps (run record *Own checks at 833 ps*); the scan
+       shift stays at 10 ns.
