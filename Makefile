@@ -560,7 +560,7 @@ mutant-nco_valid_on_abort:
 
 # Survivors 8 and 10, each caught by the unit checkers
 mutant-survivors: mutant-survivors-released mutant-front_end_abort_unheld mutant-nco_valid_on_abort
-	@echo "mutant survivors: survivors 8 and 10 of the draw are caught"
+	@echo "mutant survivors: the two abort mutants that the draw left (9 and 12 at 1.3, 8 and 10 at 1.2) are caught"
 
 # Survivor 90 proved unobservable at the combiner's ports, after the proof set-up passes on the unmutated
 # combiner. The proof has not been decided yet (runs/mutants.rst), so this target fails and stays out of
