@@ -1,6 +1,32 @@
 Whole sign-off runs
 ===================
 
+Release run of release 1.3
+--------------------------
+
+The clean checkout of the whole run below, moved to commit 09fee4c, found
+every stage up to date, so the layout is the one of the whole run. The own
+checks of ``make signoff`` ran on it by hand and passed: the four-state
+reset check on RTL and netlist with its faults, scan shift on the placed and
+routed netlists with the cut chain, SLVT share (3.9% of 57,893 cells in
+``eco.def``), the clock tree, the floorplan check (utilization printed as
+open), the bad cases, 21 fault and mutant patches, the FFT twiddle check and
+its five mutants, the hand-off views and their comparison with 1.2's, the
+stall check on RTL and routed netlist (16 runs STALL PASS) with its four
+faults, the twelve runs with the idle macro model and its fault, the two
+abort mutants, and the power split (after the release run, equal to the
+figures below). ``signoff run signoff/bhola_acq-1.3.toml --release -j 8``
+then ended in SIGNOFF PASS, with the release bars leaving nothing open::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 551 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bhola_acq-1.3: 31 passed; not applicable: antenna, rebuilt, levels
+
+The project's own row in ``signoff/pending`` (``floorplan_utilization``) is
+not one of the sign-off command's checks. CI passed on commit 4fc5720: 23
+passed, 0 failed, in 723 s beside the release run.
+
 Whole sign-off of release 1.3
 -----------------------------
 
