@@ -284,6 +284,14 @@ Runs that failed or were left
   c6c91be's flow) passed every check but ``record``, which needs a row of
   its own (``--record``).
 * ``make floorplan-check`` fails the utilization at the floorplan, 54.21%
-  against 53% within 1 point. It stands open in ``signoff/pending``.
+  against 53% within 1 point (52.93% for the 1.2 RTL at 833 ps). It stands
+  open in ``signoff/pending``. The growth is in the combiner (21,710 to
+  24,308 cells by ``make units``): each of the 128 accumulators now has a
+  3:1 final select, a 2:1 select of its first value by the lane's negate,
+  and the upper bits formed for either carry. One attempt was measured in a
+  scratch copy and not landed: the upper four bits added after the carry
+  (``upper + {4{sign}} + carry``) in place of the two candidates gave 54.08%
+  at the floorplan, with the lanes still at +47.2 ps at global placement.
+  About 85 um2 of synthesized cells must go to reach 54.0%.
 * The proof that mutant 90 changes nothing at the combiner's ports did not
   close (``runs/mutants.rst``).
