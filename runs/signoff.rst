@@ -25,7 +25,8 @@ then ended in SIGNOFF PASS, with the release bars leaving nothing open::
 
 The project's own row in ``signoff/pending`` (``floorplan_utilization``) is
 not one of the sign-off command's checks. CI passed on commit 4fc5720: 23
-passed, 0 failed, in 723 s beside the release run.
+passed, 0 failed, in 723 s beside the release run; and on commit 8b6ba38,
+with the README of the release: 23 passed, 0 failed, in 615 s.
 
 Whole sign-off of release 1.3
 -----------------------------
