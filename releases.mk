@@ -20,6 +20,12 @@ RELEASE_1.2_TARGETS := gds handoff
 RELEASE_1.2_DEF := build/flow/bhola_acq/results/eco.def
 RELEASE_1.2_SHA256 := b3e796cb4ad5a20cf3c041cb2a3c91af50735caa4cfcc4278c6b9c2914a7390e
 
+# Release 1.3: the 833 ps speed grade on a new layout with the 1.2 abstract, with its hand-off views
+RELEASE_1.3_COMMIT := 8b6ba3858a6b0ebac1b6e7ddc93bb8de196c88ed
+RELEASE_1.3_TARGETS := gds handoff
+RELEASE_1.3_DEF := build/flow/bhola_acq/results/eco.def
+RELEASE_1.3_SHA256 := 089de3d911cee60cfa9f7c82e2370e770b693f8e00b15262253dcd3a31caf0cf
+
 # Check the commit out anew when the folder holds another, then run its own make with a clean environment, so
 # that none of this make's variables reach it, and hold its DEF to the released checksum.
 define release_build
@@ -41,4 +47,4 @@ release-$(1):
 	@echo "release-$(1): $(RELEASE_$(1)_DEF) is the released layout, sha256 $(RELEASE_$(1)_SHA256)"
 endef
 
-$(foreach release,1.0 1.1 1.2,$(eval $(call release_build,$(release))))
+$(foreach release,1.0 1.1 1.2 1.3,$(eval $(call release_build,$(release))))
