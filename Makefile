@@ -250,6 +250,18 @@ scan-shift-fails: scan-bench
 	  echo "scan-shift-fails: the cut chain was not caught"; exit 1; fi
 	@echo "scan-shift-fails: the cut chain was caught, as it must be"
 
+# Cell area of the flat synthesized netlist by unit and kind of cell, as the floorplan counts it
+AREA_NETLIST ?= $(FLOW_NETLIST)
+AREA_REPORT ?= $(FLOW_REPORTS)/area_by_unit.txt
+CORE_AREA := $(shell awk '/^set core_width /{w=$$3} /^set core_height /{h=$$3} END{print w*h}' flow/settings.tcl)
+
+.PHONY: area-by-unit
+
+area-by-unit:
+	@mkdir -p $(dir $(AREA_REPORT))
+	python3 scripts/area_by_unit.py --netlist $(AREA_NETLIST) --core-area $(CORE_AREA) --out $(AREA_REPORT) \
+	  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(GDS_SRAMS)
+
 # Setup endpoints by unit at a stage of the flow, with the worst path of each named group
 # (name, start pattern, end pattern), ideal clocks at the slow corner
 UNIT_SLACK_STAGE ?= 10_detail_place
