@@ -98,7 +98,6 @@ module acq_combiner #(
   logic [LANES-1:0]         lane_first;
   logic [GROUPS-1:0]        group_shadow;
   logic [GROUPS-1:0][95:0]  group_data;
-  logic [GROUPS-1:0][103:0] group_negated;
   logic [GROUPS-1:0][3:0]   group_sign;
   logic [LANES-1:0][127:0]  shadow_data;
 
@@ -351,11 +350,6 @@ module acq_combiner #(
 
     assign group_data[g] = data_copy;
     assign group_sign[g] = sign_copy;
-
-    // Negate each field once for the four lanes, which load it on the first epoch
-    for (genvar f = 0; f < 8; f++) begin : g_field
-      assign group_negated[g][13*f +: 13] = 13'd0 - {data_copy[12*f + 11], data_copy[12*f +: 12]};
-    end
   end
 
   // Lanes
@@ -368,7 +362,6 @@ module acq_combiner #(
       .acc_first    (lane_first[l]),
       .acc_negate   (group_sign[l/4][l%4]),
       .word_data    (group_data[l/4]),
-      .word_negated (group_negated[l/4]),
       .shadow_load  (group_shadow[l/4]),
       .shadow_data  (shadow_data[l])
     );

@@ -8,7 +8,6 @@ module acq_lane (
   input  logic         acc_first,
   input  logic         acc_negate,
   input  logic [95:0]  word_data,
-  input  logic [103:0] word_negated,
   input  logic         shadow_load,
   output logic [127:0] shadow_data
 );
@@ -39,9 +38,8 @@ module acq_lane (
   // of the 12-bit fields in the store word.
   for (genvar a = 0; a < 8; a++) begin : g_sum
     logic [11:0] cell_part;
-    logic [12:0] cell_negated;
-    logic [15:0] first_value;
     logic [11:0] operand;
+    logic [15:0] start;
     logic [12:0] lower_sum;
     logic        carry;
     logic [3:0]  upper;
@@ -54,20 +52,21 @@ module acq_lane (
     logic [15:0] sum;
 
     assign cell_part = word_data[12*a +: 12];
-    assign cell_negated = word_negated[13*a +: 13];
 
-    // Start a word from the signed cell alone
-    assign first_value = acc_negate ? {{3{cell_negated[12]}}, cell_negated} : {{4{cell_part[11]}}, cell_part};
+    // Start a word from zero on the first epoch
+    // The clear sits at the head of the loop in place of a select of the
+    // first cell at the end, which saves that select and the negated cell.
+    assign start = accumulator[a] & {16{~acc_first}};
 
     // Add the lower twelve bits, folding the negate in as ~z plus a carry in
     assign operand = cell_part ^ {12{acc_negate}};
-    assign lower_sum = {1'b0, accumulator[a][11:0]} + {1'b0, operand} + {12'd0, acc_negate};
+    assign lower_sum = {1'b0, start[11:0]} + {1'b0, operand} + {12'd0, acc_negate};
     assign carry = lower_sum[12];
 
     // Form the upper nibble and the clip for either carry out of the lower bits
     // The operand's upper bits are all its sign, so the upper nibble moves by
     // one at most and clips only when it would step past either end.
-    assign upper = accumulator[a][15:12];
+    assign upper = start[15:12];
     assign upper_carry = operand[11] ? upper : upper + 4'd1;
     assign upper_no_carry = operand[11] ? upper - 4'd1 : upper;
     assign clip_high = ~operand[11] & (upper == 4'b0111);
@@ -80,8 +79,8 @@ module acq_lane (
     assign clip = carry ? clip_high : clip_low;
     assign limit = {operand[11], {15{~operand[11]}}};
 
-    // Select the first cell, the clipped limit or the sum
-    assign accumulator_next[a] = acc_first ? first_value : (clip ? limit : sum);
+    // Select the clipped limit or the sum
+    assign accumulator_next[a] = clip ? limit : sum;
   end
 
   // Hold the sums complemented
