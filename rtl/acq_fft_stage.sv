@@ -46,6 +46,8 @@ module acq_fft_stage #(
   logic signed [WIDE-1:0] push_im;
   logic signed [WIDE-1:0] line_re [DEPTH];
   logic signed [WIDE-1:0] line_im [DEPTH];
+  logic signed [WIDE-1:0] tail_re;
+  logic signed [WIDE-1:0] tail_im;
 
   acq_clock_gate u_step_gate (
     .clk         (clk),
@@ -155,14 +157,20 @@ module acq_fft_stage #(
   assign push_re = second_half ? difference_re : wide_re;
   assign push_im = second_half ? difference_im : wide_im;
 
+  // Shift the delay line
+  // Odd slots hold the complement, so that each flop's inverted output, the
+  // only output of the kit's flops, feeds the next slot without an inverter.
   always_ff @(posedge step_clk) begin
     line_re[0] <= push_re;
     line_im[0] <= push_im;
     for (int slot = 1; slot < DEPTH; slot++) begin
-      line_re[slot] <= line_re[slot-1];
-      line_im[slot] <= line_im[slot-1];
+      line_re[slot] <= ~line_re[slot-1];
+      line_im[slot] <= ~line_im[slot-1];
     end
   end
+
+  assign tail_re = (DEPTH % 2 == 0) ? ~line_re[DEPTH-1] : line_re[DEPTH-1];
+  assign tail_im = (DEPTH % 2 == 0) ? ~line_im[DEPTH-1] : line_im[DEPTH-1];
 
   // Finish the delay line through the multiplier
   generate
@@ -201,8 +209,8 @@ module acq_fft_stage #(
 
       acq_fft_twiddle #(.BITS(WIDE), .FULL(SPAN == 32)) u_twiddle (
         .clk         (step_clk),
-        .in_re       (line_re[DEPTH-1]),
-        .in_im       (line_im[DEPTH-1]),
+        .in_re       (tail_re),
+        .in_im       (tail_im),
         .scale_odd   (scale_odd),
         .scale_even  (scale_even),
         .select_a    (select_a),
@@ -214,8 +222,8 @@ module acq_fft_stage #(
       );
     end
     else begin : g_plain
-      assign head_re = line_re[DEPTH-1];
-      assign head_im = line_im[DEPTH-1];
+      assign head_re = tail_re;
+      assign head_im = tail_im;
     end
   endgenerate
 
