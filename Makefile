@@ -610,6 +610,16 @@ release-compare: release-1.3 handoff
 	python3 scripts/compare_releases.py --design $(DESIGN) --before $(RELEASE_BUILD)/1.3/build/flow/bhola_acq/handoff \
 	  --after $(FLOW_BUILD)/handoff --out $(FLOW_REPORTS)/release_compare.txt
 
+# The paths behind the arcs that moved, timed in both layouts with this release's view constraints, once with
+# ideal edges at the reset inputs and once with the slew of the views' last table row
+.PHONY: release-trace
+TRACE_ARGS = --design $(DESIGN) --before $(RELEASE_BUILD)/1.3/$(FLOW_BUILD) --after $(FLOW_BUILD) --labels 1.3 1.4 \
+	--constraints $(VIEW_SDC_DIR) --work $(HANDOFF_WORK)/trace --run "$(REPORT_RUN)"
+
+release-trace: release-1.3 handoff
+	python3 scripts/trace_arcs.py $(TRACE_ARGS) --out $(FLOW_REPORTS)/release_trace.txt
+	python3 scripts/trace_arcs.py $(TRACE_ARGS) --input-slew 320 --out $(FLOW_REPORTS)/release_trace_slew.txt
+
 # The pin table of release 1.1, which the pin stage places every pin by (generated, committed)
 .PHONY: frozen-pins
 

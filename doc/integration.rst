@@ -52,8 +52,15 @@ setup of the APB inputs at ``pclk``     +210.0     +119.0     the address decode
                                                               to spare (848 ps from ``apb_paddr[11]`` to
                                                               its deepest flop at SS, 731 ps in 1.2), and
                                                               ``pclk`` arrives about 30 ps earlier
-setup of ``rst_n`` at ``clk`` and       +103.9     +54.5      the earlier trees give about 44 ps (``clk``)
-``pclk`` (+120.8 in shift)                                    and 30 ps (``pclk``); the rest was not traced
+setup of ``rst_n`` at ``clk`` and       +103.9     +54.5      the capture flops are clocked 54 ps (``clk``)
+``pclk`` (+120.8 in shift)                                    and 30 ps (``pclk``) earlier, and the input
+                                                              buffer of ``rst_n`` is a ``BUFx4`` where 1.2's
+                                                              repair had made a ``BUFx6f``, 34 ps slower at
+                                                              the table's 320 ps slew. The path into the
+                                                              FFT's twiddle selects has 12 ps more wire,
+                                                              and in shift the path into the pass counter
+                                                              has two more LVT cells and a smaller buffer
+                                                              (57 ps)
 earliest clock to output of every       -99.2      -51.7      the earlier tree, and the SLVT ``BUFx4``
 ``clk`` output (``res_data``,                                 buffers of the sample and result ports; your
 ``smp_ready``, ``scan_out``)                                  flops see the data sooner, which asks more
@@ -68,13 +75,30 @@ latest clock to output of ``res_data``  +49.3      +26.4      an ``INVx1`` betwe
                                                               fF against 7.7 fF in 1.2); the held port
                                                               cells are the buffers and reset gates only
 shortest clock tree path (``clk``)      -41.4      -27.6      the SLVT tree
-``presetn`` to ``apb_pready``           +33.6      +23.6      not traced (the path that sign-off's timing
-                                                              reports is 4.7 ps longer than 1.2's at SS)
+``presetn`` to ``apb_pready``           +33.6      +23.6      the 1.3 table reaches 184 fF, the limit of
+                                                              the ``BUFx4`` port buffers, where 1.2's
+                                                              stopped at 92 fF. At equal load and slew
+                                                              the arc is slower only below about 10 to 30
+                                                              fF (6.2 ps at 10 fF, in the larger buffers
+                                                              and 1.5 ps of wire) and 59 to 104 ps faster
+                                                              at 92 fF
 output transitions (``apb_prdata``,     +22.0      +23.2      as the clock to output above
 ``scan_out``)
-minimum period of ``pclk`` in shift     +99.9      +55.3      the longest ``pclk`` register path, not
-                                                              traced; far inside the 10 ns period
+minimum period of ``pclk`` in shift     +99.9      +55.3      1.2's longest ``pclk`` path starts at the
+                                                              reset synchronizer (798.8 ps at SS), which
+                                                              shift bypasses, so its shift figure came from
+                                                              the APB write into CODE_DATA_LO (699.2 ps).
+                                                              The 1.3 netlist drives the CARRIER_PHASE
+                                                              write enable through four x1 and x2 LVT
+                                                              cells in a row, with 14 to 19 loads each,
+                                                              where 1.2 had a ``BUFx4`` and an ``INVx2``
+                                                              (812.0 ps against 619.0 ps), and that path
+                                                              sets both modes, far inside the 10 ns period
 ======================================= ========== ========== ==============================================
+
+``make release-trace`` times the paths behind the ``rst_n``, ``presetn`` and
+minimum period rows in both layouts, stage by stage, and writes them to
+``build/flow/bhola_acq/reports/release_trace.txt``.
 
 Other figures of the block's edge:
 
