@@ -158,6 +158,12 @@ SS. What is left is enough for the port buffer and one gate between the port
 and its flop, and for the hold delay cells that the same derates ask for at
 FF, but not for logic.
 
+The reference register is chosen when the constraints are read, from the
+clock arrivals that the timer has then. The routing stages and the ECO
+therefore read the constraints again once their parasitics are loaded.
+Chosen on bare pins, the register can sit several picoseconds from the
+mean, and every port path moves by as much.
+
 The macros need 50 ps of hold on every input at every corner, and their
 typical view is derated by 10%. A flop's earliest clock-to-output at the
 fast corner is well under that, so about 1,300 macro inputs would each need

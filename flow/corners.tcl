@@ -46,6 +46,16 @@ proc add_shift_mode {} {
     define_scene shift_fast -mode shift -liberty $::corner_libraries(fast)
 }
 
+# Read both modes' constraints again on the parasitics just loaded
+# The register that the port budgets count from is chosen as the constraints are read. Chosen before
+# any wire was loaded, it sat 6.4 ps under the mean clock arrival at SS on the routed 1.3 layout.
+proc read_port_budgets {} {
+    global sdc_file shift_sdc_file
+    read_sdc -mode func $sdc_file
+    read_sdc -mode shift $shift_sdc_file
+    set_propagated_clock [all_clocks]
+}
+
 # Print setup and hold of every scene
 proc report_scenes {label} {
     foreach scene {slow fast shift_slow shift_fast} {

@@ -15,6 +15,7 @@ set_thread_count $route_threads
 # Stop on overflow or a far setup miss on the global routes, both of which the router can't mend.
 read_guides $results_dir/12_global_route.guide
 estimate_parasitics -global_routing
+read_port_budgets
 set setup_slack [worst_slack -max -scene slow]
 set overflow [file exists $reports_dir/congestion.rpt]
 puts [format "detail_route: global routes have setup %.1f ps, overflow [expr {$overflow ? {reported} : {none}}]" $setup_slack]
@@ -29,6 +30,7 @@ detailed_route -output_drc $reports_dir/route_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
 read_spef $results_dir/final.spef
+read_port_budgets
 report_scenes "detail_route: routed"
 
 # Mend hold on extracted wires once, because long port wires can lose more than the margin that global routes left.

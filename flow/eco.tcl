@@ -19,6 +19,7 @@ set signoff_parasitics $::env(ECO_PARASITICS)
 foreach {scene corner} {slow SS fast FF shift_slow SS shift_fast FF} {
     read_spef -corner $scene $signoff_parasitics/$corner.spef
 }
+read_port_budgets
 report_scenes "eco: sign-off parasitics"
 
 # Note every cell's master and every net's pins

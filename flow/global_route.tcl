@@ -21,6 +21,7 @@ if {[file exists $reports_dir/congestion.rpt]} {
 
 # Repair hold again on the routed wire lengths
 estimate_parasitics -global_routing
+read_port_budgets
 report_scenes "global_route: before repair"
 global_route -start_incremental
 unset_dont_use $hold_delay_cells

@@ -297,3 +297,15 @@ between commits and are kept for the decision they supported.
      - 57,893
      - 40,104
      - :doc:`speed_1_3`, :doc:`signoff`, :doc:`closure`
+   * - ``eco-budgets``
+     - 430d248 (release 1.3), routed layout of ``rel-1.3``
+     - timing ECO with the constraints read again on sign-off's
+       parasitics; sign-off slack
+     - +19.6 in the ECO (+19.5 at sign-off)
+     - 0
+     - +2.0 at FF (+2.1 at sign-off)
+     - 0
+     - 0
+     - 57,891
+     - 40,104
+     - :doc:`eco_timing`
