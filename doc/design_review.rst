@@ -421,3 +421,68 @@ the 1.3 sources and layout at the new period.
        are given the period from ``design.json``.
      - Their logs at 833 ps (run record *Own checks at 833 ps*); the scan
        shift stays at 10 ns.
+
+Change 1.4
+----------
+
+Release 1.4 takes back the area of the 833 ps speed grade on the 1.3
+abstract, with the function, latency and register map of 1.3. It was
+reviewed against the 1.3 sources, flow and run records. The earlier rows
+stand with the checks named there, run on the 1.4 sources and layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R14-1
+     - Sharing lane terms per group and per-unit synthesis settings give no
+       area, so 54.0% rests on the lanes and part of the FFT's carry
+       selection.
+     - serious
+     - Each source was budgeted from the flat netlist by unit and kind of
+       cell before it was changed. The lane's first word is cleared at the
+       head of the loop in place of a third select at its end, and the odd
+       slots of each FFT delay line hold the complement, which removes the
+       inverter between slots. The butterflies' carry selection was
+       measured and kept.
+     - ``make area-by-unit`` on the 1.3 and 1.4 netlists and ``make
+       floorplan-check`` without the pending row (run record *Area
+       recovery at 833 ps*).
+   * - R14-2
+     - The lane faults and the FFT twiddle segment mutants patch lines that
+       the change rewrites.
+     - minor
+     - ``lane_no_negate`` and ``lane_no_saturation`` are moved onto the new
+       lane. The twiddle unit is not rewritten, so its mutants stand.
+     - ``make fault-patches``, sign-off's ``faults`` and ``make
+       fft-twiddle-mutants``.
+   * - R14-3
+     - A margin kept at global placement is lost again in the placement's
+       repair on the lane loop.
+     - minor
+     - The margin is judged after the placement's repair, on the changed
+       paths themselves.
+     - ``make unit-slack`` at global placement and after the repair, with
+       the groups ``lane_loop``, ``lane_from_word`` and ``fft_butterfly``.
+   * - R14-4
+     - Taking 85 um2 from the rounded 54.21% can leave the check just
+       failing.
+     - minor
+     - The amount was taken from the cell area in the floorplan report
+       (8,397.02 um2 against 8,313.9 um2 allowed), and the change removes
+       about four times that.
+     - The floorplan report and ``make floorplan-check``.
+   * - R14-5
+     - The ECO reads more setup on the sample inputs than sign-off does,
+       and the gap is not one of parasitics.
+     - minor
+     - The port budgets count from a reference register that is chosen
+       when the constraints are read. The routing stages and the ECO read
+       the constraints again once the parasitics are loaded.
+     - The ECO's and sign-off's slack by port group (run record *ECO
+       timing against sign-off*).

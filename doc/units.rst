@@ -149,7 +149,10 @@ stages with a twiddle (spans 16 and 8), the twiddle's sums are registered
 before rounding inside the stage's feedback loop, in place of one slot of
 its delay line, so each loop still takes 32 or 16 steps and the stage
 offsets and the output index are unchanged. Their products and the
-butterfly adds are built from 6-bit segments formed for either carry in. It writes
+butterfly adds are built from 6-bit segments formed for either carry in.
+The odd slots of each delay line hold the complement of the value, so
+that each flop's inverted output drives the next slot without an inverter,
+and the tail is taken back to true form where the depth is even. It writes
 through a 4 x 4 transpose into ``acq_epoch_store``, which holds
 ``u_epoch_bank[0]`` to ``u_epoch_bank[7]`` with one write register for each
 bank pair in the pair's channel. ``store_done`` (a level, cleared by
@@ -170,9 +173,10 @@ reads the store word by word with the epoch inner, and broadcasts each word
 to its ``LANES`` ``acq_lane`` instances. Each lane's accumulate is one
 cycle: the lower 12 bits of the sum come from one add, and the upper four
 bits and the clip test are formed beside it for either carry, since the
-operand's upper bits are its sign. The first word of a coherent sum is
-chosen in the final select with the clipped limit and the sum, and its
-negated value comes from the group, formed once for its lanes. It counts the cycles of the combine
+operand's upper bits are its sign. On the first epoch of a coherent sum
+the accumulator enters the add as zero, so the first word passes through
+the same negate and add as the rest, and the final select takes the
+clipped limit or the sum. It counts the cycles of the combine
 phase in ``combine_cycles[31:0]``, from the first store read to the end of
 the last word's W-cycle slot, so the count is 128 x W x R without stalls
 even when E < W (held cycles are not counted). ``acq_detector`` takes D cells a cycle and keeps
