@@ -118,6 +118,7 @@ signoff: release-1.3 gds
 	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
 	$(MAKE) -j3 macro-idle-check
 	$(MAKE) -j3 mutant-survivors
+	$(MAKE) mutant-combiner-proof
 	$(MAKE) macro-idle-fails
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_RESULTS)/eco.v
 
@@ -506,11 +507,9 @@ fft-twiddle-mutants:
 	@echo "fft-twiddle-mutants: all $(words $(FFT_TWIDDLE_MUTANTS)) mutants were caught"
 
 # Survivors of the sign-off mutant draw, each applied to a copy of the RTL and
-# caught by the unit checkers in the reset check's passes or proved equal to
-# the released unit at its ports
+# caught by the unit checkers in the reset check's passes or proved
+# unobservable at the ports of its unit
 MUTANT_BUILD ?= build/mutants
-MUTANT_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*))
-COMBINER_RTL := rtl/acq_combiner.sv rtl/acq_lane.sv rtl/acq_clock_gate.sv
 
 .PHONY: mutant-survivors mutant-survivors-released mutant-front_end_abort_unheld mutant-nco_valid_on_abort \
 	mutant-combiner-proof
@@ -539,22 +538,6 @@ define mutant_caught
 	@echo "mutant survivors: $(1) was caught, as it must be"
 endef
 
-# Prove the sources $(3) of the unit $(2) equal to the released ones at its ports, in the folder $(1)
-define mutant_proof
-	@echo "mutant survivors: $(1), proof against the released $(2)"
-	@$(MUTANT_PROOF_RUN) --top $(2) --rtl $(COMBINER_RTL) --mutant $(3) --lib $(MUTANT_LIBS) --work $(1)/proof \
-	  > $(1)/proof.log 2>&1; echo $$? > $(1)/proof.status
-	@grep '^mutant proof: $(2)' $(1)/proof.log
-endef
-
-# Require mutant $(1) of the combiner proved equal to the released combiner
-define mutant_proved
-	$(call mutant_copy,$(1))
-	$(call mutant_proof,$(MUTANT_BUILD)/$(1),acq_combiner,$(addprefix $(MUTANT_BUILD)/$(1)/,$(COMBINER_RTL)))
-	@if [ "$$(cat $(MUTANT_BUILD)/$(1)/proof.status)" != 0 ]; then echo "mutant survivors: $(1) was not proved"; exit 1; fi
-	@echo "mutant survivors: $(1) was proved unobservable at the ports of the combiner"
-endef
-
 # The released RTL passes the unit checkers
 mutant-survivors-released:
 	@mkdir -p $(MUTANT_BUILD)/released
@@ -574,15 +557,65 @@ mutant-nco_valid_on_abort:
 mutant-survivors: mutant-survivors-released mutant-front_end_abort_unheld mutant-nco_valid_on_abort
 	@echo "mutant survivors: the two abort mutants that the draw left (9 and 12 at 1.3, 8 and 10 at 1.2) are caught"
 
-# Survivor 90 proved unobservable at the combiner's ports, after the proof set-up passes on the unmutated
-# combiner. The proof has not been decided yet (runs/mutants.rst), so this target fails and stays out of
-# make signoff and CI.
+# Survivor 90 proved unobservable at the combiner's ports by k-induction on a
+# miter with the released combiner (runs/mutants.rst), after the lane rule that
+# the miter rests on has been proved on the lane. The miter must pass on the
+# released combiner itself and must fail on the control mutant, whose extra
+# cell step the outputs show.
+COMBINER_PROOF_FILES := tests/formal/acq_combiner_miter.sby tests/formal/acq_combiner_miter.sv \
+  tests/formal/acq_lane_free.sv tests/formal/acq_lane_miter.sv tests/formal/acq_clock_toggle.smtc \
+  rtl/acq_lane.sv rtl/acq_clock_gate.sv sim/ICGx1_ASAP7_75t_L.v
+COMBINER_PROOF_TOOLS := sby yosys yosys-smtbmc yices-smt2
+
+# Set up the miter of the released combiner against the combiner source $(2) in the folder $(1)
+define combiner_miter
+	@rm -rf $(1) && mkdir -p $(1)
+	@cp $(COMBINER_PROOF_FILES) $(1)
+	@sed 's/^module acq_combiner /module released_combiner /' rtl/acq_combiner.sv > $(1)/released_combiner.sv
+	@sed 's/^module acq_combiner /module mutant_combiner /' $(2) > $(1)/mutant_combiner.sv
+endef
+
+# Run task $(2) of the miter in the folder $(1), logging to $(1)/$(2).log
+define combiner_miter_run
+	@echo "combiner proof: $(1), task $(2)"
+	@{ cd $(1) && sby -f acq_combiner_miter.sby $(2); echo $$? > $(abspath $(1))/$(2).status; } > $(1)/$(2).log 2>&1
+	@grep 'summary: \(Elapsed clock\|engine_0\|successful\|  failed\|  reached\)\|DONE' $(1)/$(2).log \
+	  || tail -n 5 $(1)/$(2).log
+endef
+
+# Require task $(2) in the folder $(1) to pass
+define combiner_miter_passes
+	$(call combiner_miter_run,$(1),$(2))
+	@if [ "$$(cat $(1)/$(2).status)" != 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(1)/$(2).log; then \
+	  echo "combiner proof: task $(2) in $(1) did not pass"; exit 1; fi
+endef
+
+# Require task $(2) in the folder $(1) to end with a counterexample on the assertion $(3)
+define combiner_miter_fails
+	$(call combiner_miter_run,$(1),$(2))
+	@if [ "$$(cat $(1)/$(2).status)" != 2 ] || ! grep -q 'DONE (FAIL, rc=2)' $(1)/$(2).log \
+	  || ! grep -q 'failed assertion acq_combiner_miter\.$(3)' $(1)/$(2).log; then \
+	  echo "combiner proof: task $(2) in $(1) gave no counterexample on $(3)"; exit 1; fi
+endef
+
 mutant-combiner-proof:
-	@mkdir -p $(MUTANT_BUILD)/released
-	$(call mutant_proof,$(MUTANT_BUILD)/released,acq_combiner,$(COMBINER_RTL))
-	@if [ "$$(cat $(MUTANT_BUILD)/released/proof.status)" != 0 ]; then \
-	  echo "mutant survivors: the proof fails on the released combiner"; exit 1; fi
-	$(call mutant_proved,combiner_first_on_stop)
+	@for tool in $(COMBINER_PROOF_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "combiner proof: $$tool is not installed"; exit 1; }; done
+	$(call combiner_miter,$(MUTANT_BUILD)/released/miter,rtl/acq_combiner.sv)
+	$(call combiner_miter_passes,$(MUTANT_BUILD)/released/miter,lane)
+	@echo "combiner proof: a lane's first-epoch flag is proved unobservable while its accumulator gate is shut"
+	$(call combiner_miter_passes,$(MUTANT_BUILD)/released/miter,prove)
+	@echo "combiner proof: the released combiner is proved equal to itself"
+	$(call mutant_copy,combiner_last_on_stop)
+	$(call combiner_miter,$(MUTANT_BUILD)/combiner_last_on_stop/miter,$(MUTANT_BUILD)/combiner_last_on_stop/rtl/acq_combiner.sv)
+	$(call combiner_miter_fails,$(MUTANT_BUILD)/combiner_last_on_stop/miter,prove,inv_p2_last)
+	$(call combiner_miter_fails,$(MUTANT_BUILD)/combiner_last_on_stop/miter,outputs,out_)
+	@echo "combiner proof: combiner_last_on_stop was refused, as it must be"
+	$(call mutant_copy,combiner_first_on_stop)
+	$(call combiner_miter,$(MUTANT_BUILD)/combiner_first_on_stop/miter,$(MUTANT_BUILD)/combiner_first_on_stop/rtl/acq_combiner.sv)
+	$(call combiner_miter_passes,$(MUTANT_BUILD)/combiner_first_on_stop/miter,reach)
+	$(call combiner_miter_passes,$(MUTANT_BUILD)/combiner_first_on_stop/miter,prove)
+	@echo "combiner proof: combiner_first_on_stop (survivor 90) was proved unobservable at the ports of the combiner"
 
 # Hand-off views
 include flow/handoff.mk

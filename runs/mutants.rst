@@ -350,44 +350,142 @@ a stall included.
 Survivor 90 can't break any rule of the specification, since the stale
 ``p2_first`` moves to ``rd_first`` and ``lane_first`` only with a valid bit
 of 0 beside it, and a lane reads ``acc_first`` only through its accumulator
-gate, which ``acc_valid`` opens. It is therefore left to the equivalence
-checker. The combiner alone is compared, with every input free, so any
-sequence that the rest of the design can give it is covered. The mutant's
-combiner is synthesized, proved against its own RTL, and then proved against
-the released RTL after the ``reset`` input has been held for one edge, with
-``scan_en`` held at 0 and registers without a reset powering up alike in
-both. On the unmutated combiner both proofs pass.
-
-The proof of survivor 90 did not close. The mutant's netlist is proved
-against its own RTL, but against the released RTL the checker pairs
-``p2_first`` with its released twin, finds that the two differ after a stop
-with no port showing it, and then finds no relation between the registers
-that it could prove::
+gate, which ``acc_valid`` opens. It was first left to the equivalence
+checker, on the 1.2 combiner. The mutant's combiner was synthesized, proved
+against its own RTL, and then compared with the released RTL after the
+``reset`` input had been held for one edge. The checker paired ``p2_first``
+with its released twin, found that the two differ after a stop with no port
+showing it, and then found no relation between the registers that it could
+prove::
 
     mutant proof: acq_combiner, netlist proof, exit 0 (equivalent)
     Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1630 s; no-proof no relation between the registers was found
     mutant proof: acq_combiner NOT PROVED
 
-The relation it needs is an implication, not an equality: the two
-``p2_first`` (and after them ``rd_first`` and each ``lane_first``) may differ
-only while the valid bit beside them is 0. Mode ``replace`` (every power-up
-of the mutant acting as one of the released combiner) ended the same way
-without using its 900 s, and mode ``reset`` with 900 s used up its budget.
-Survivor 90 therefore stays open, and ``make mutant-combiner-proof`` fails
-on it until a proof or a hint closes it. That target is kept out of ``make
-signoff`` and CI, which run ``make mutant-survivors``.
+Mode ``replace`` ended the same way without using its 900 s, and mode
+``reset`` with 900 s used up its budget. The relation that is needed is an
+implication, not an equality, so survivor 90 is now proved by induction on
+an invariant that states it.
+
+Proof of survivor 90
+--------------------
+
+``make mutant-combiner-proof`` proves survivor 90 with SymbiYosys, by
+k-induction with Yices. The miter ``tests/formal/acq_combiner_miter.sv``
+holds the released combiner and the mutant's, which the target makes by
+applying the patch to a copy of the RTL in ``build/mutants``. Both copies
+take the same inputs, and every input is free at every step, ``clk``
+included, except ``scan_en``, which is held at 0. Every sequence that the
+rest of the design can give the combiner is therefore covered. Both copies
+have ``LANES`` = 16, as in ``bhola_acq``. The clock gates are the functional
+model of the gate cell (``sim/ICGx1_ASAP7_75t_L.v``), and the solver runs on
+its own global clock, so every edge of every gated clock is modelled.
+``clk`` can change at every step of that clock, so a ``clk`` period takes
+two steps at least.
+
+The miter asserts at every step that the 14 outputs of the two copies are
+equal. It also asserts the invariant below, which makes the proof
+inductive:
+
+=============================  ================================================
+register of the two copies     relation
+=============================  ================================================
+``p2_first``                   equal while ``p2_valid`` is 1
+``rd_first``                   equal while ``rd_valid`` is 1
+``lane_first[l]``              equal while ``group_valid[l/4]`` is 1
+every other register           equal (55 registers, counting each group's
+                               copies, and the 10 clock gate latches)
+=============================  ================================================
+
+The 16 lanes hold 4,096 flip-flops in each copy and are left out. Each lane
+is replaced by ``tests/formal/acq_lane_free.sv``, whose ``shadow_data`` is a
+free input of the miter that both copies of that lane share. This rests on
+one assumption about the lane: two copies of a lane show the same
+``shadow_data`` as long as all their inputs are equal, except ``acc_first``
+while ``~hold & acc_valid`` is 0. A lane reads ``acc_first`` only in the
+clear of ``start`` (``acq_lane.sv`` line 59). Its accumulators load only
+on the edges that ``u_acc_gate`` passes, with the enable ``~hold &
+acc_valid`` (line 24), and its shadow copy loads from them (line 31). The
+miter asserts this rule at the inputs of every lane in every step, and task
+``lane`` proves it on ``acq_lane`` itself, with two copies of the lane whose
+first-epoch flags are free while the gate is shut. A lane's ``shadow_data``
+is a register, so the two copies of a lane can only differ after their
+inputs have broken the rule at an earlier step, which the miter would
+report.
+
+Both copies start from the same power-up state, which is otherwise free.
+Registers without a reset (``cell_i``, for example) would otherwise make the
+outputs of any two copies differ from the first cycle on. No reset is
+required, so the proof also covers the cycles before the first reset. The
+sign-off command's proofs start from zeros, which is one such state.
+
+The target checks the miter itself before it proves the survivor. The
+released combiner must pass against itself. The control mutant
+``combiner_last_on_stop`` sets ``p2_last`` to 1 at a stop instead of 0 and
+must be refused. It fails the invariant at the first edge, and task
+``outputs``, which asserts only the outputs, must find it at a port. In
+that counterexample ``reset`` is high at the first ``clk`` edge, the
+mutant's ``p2_last`` moves through ``rd_last``, ``cp_last`` and
+``shadow_event`` to ``sel_active``, and ``cell_step`` rises in the mutant
+alone at the sixth edge (step 11). Task ``outputs`` lets ``clk`` alternate
+at every step (``acq_clock_toggle.smtc``) to keep the search short, and is
+not part of the proof. Task ``reach`` shows that the survivor's stale flags
+do occur, so the first three rows of the invariant are needed.
+
+==============================  ========  ========================================  ======
+run                             task      result                                    time
+==============================  ========  ========================================  ======
+lane rule on ``acq_lane``       lane      proved by k-induction, depth 4            2 s
+released combiner against       prove     proved by k-induction, depth 4            29 s
+itself
+control                         prove     counterexample, ``inv_p2_last`` at        5 s
+``combiner_last_on_stop``                 step 1
+control                         outputs   counterexample, ``out_cell_step`` at      84 s
+``combiner_last_on_stop``                 step 11
+survivor 90                     reach     ``p2_first`` differs at step 1,           8 s
+``combiner_first_on_stop``                ``rd_first`` at 3, ``lane_first`` at 5
+survivor 90                     prove     proved by k-induction, depth 4            31 s
+``combiner_first_on_stop``
+==============================  ========  ========================================  ======
+
+The whole target took 2 min 44 s (3 min 8 s of user time), and between
+2 min 27 s and 2 min 53 s in the runs before. The solver runs the base case
+and the induction step as two processes, so the target uses two threads at
+most. It ends with::
+
+    combiner proof: build/mutants/combiner_first_on_stop/miter, task prove
+    SBY  8:21:15 [acq_combiner_miter_prove] summary: engine_0 (smtbmc yices) returned pass for basecase
+    SBY  8:21:15 [acq_combiner_miter_prove] summary: engine_0 (smtbmc yices) returned pass for induction
+    SBY  8:21:15 [acq_combiner_miter_prove] summary: successful proof by k-induction.
+    SBY  8:21:15 [acq_combiner_miter_prove] DONE (PASS, rc=0)
+    combiner proof: combiner_first_on_stop (survivor 90) was proved unobservable at the ports of the combiner
+
+The outputs are equal for every input sequence, so the rest of the design
+sees the same combiner, and survivor 90 changes nothing at the ports of
+``bhola_acq``. The target fails when a patch does not apply, when the
+solver or SymbiYosys is not installed, and unless each task ends as stated
+above. ``make signoff`` and CI run it.
+
+The invariant is written for this survivor. Two other mutants of the same
+block, ``p1_first`` or ``p2_valid`` set to 1 at a stop, were run through
+task ``prove`` on scratch copies, and each failed its own row of the
+invariant at step 1 (``inv_p1_first``, ``inv_p2_valid``). Neither was run
+through task ``outputs``, and a proof of either would need its own rows.
 
 ========  =====================================  =========================
 survivor  how it was decided                     outcome
 ========  =====================================  =========================
 8         abort checker, reset check's passes    caught
 10        abort checker, reset check's passes    caught
-90        combiner proof against the released    open, no answer after
-          RTL after its reset                    1630 s
+90        induction proof of the combiner        proved unobservable at
+          against the released RTL               the combiner's ports
 ========  =====================================  =========================
 
-The checks above were first run on the 1.2 RTL (commit aa08113). On the
-1.3 RTL, with the patches moved onto it, ``make -j3 mutant-survivors``
-passes: the unmutated RTL shows 0 faults of the abort checker, and both
-mutants fail it with the lines above. The proof of survivor 90 was run on
-the 1.2 combiner only; its change at 1.3 is in the lanes' operands.
+The checks of survivors 8 and 10 were first run on the 1.2 RTL (commit
+aa08113). On the 1.3 RTL, with the patches moved onto it, ``make -j3
+mutant-survivors`` passes: the unmutated RTL shows 0 faults of the abort
+checker, and both mutants fail it with the lines above. The proof of
+survivor 90 was first run on the combiner and lane of commit 9f09fa6, which
+are those of the 1.3 draw (commit 67dcb54). On the 1.4 combiner and lane,
+whose lanes clear the first word at the head of the loop, the same target
+passed in 2 min 29 s, with every task ending as in the table above.
