@@ -19,9 +19,6 @@ PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(PNR_THREADS)
 # Equivalence of a placed netlist with the RTL, scan held off
 EQUIV_RUN = python3 tools/equivalence.py --synthesis $(SYNTH_TOOL) --checker $(EQUIV_TOOL) --threads $(EQUIV_THREADS)
 
-# Proof that a mutant of one unit acts as the released unit, from its own synthesis
-MUTANT_PROOF_RUN = python3 tools/mutant_proof.py --synthesis $(SYNTH_TOOL) --checker $(EQUIV_TOOL) --threads $(EQUIV_THREADS)
-
 # Four-state simulation of the reset check, on the RTL or on a netlist with cell timing off
 XCHECK_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_reset_xcheck
 XCHECK_NETLIST_RUN = $(SIM_TOOL) sim --threads 4 --top bhola_acq_reset_xcheck -nospecify
