@@ -31,6 +31,25 @@ foreach port [get_ports scan_in*] {
 }
 puts "clock_tree: $scan_buffers scan inputs buffered"
 
+# Place each port buffer at its pin
+# The buffer insertion can leave a port buffer tens of microns inside the block. The wire to the pin then
+# shows in the views as pin capacitance and slower output edges, so each buffer goes to the core edge
+# beside its pin and the legalization below finds it a site there.
+set core [$block getCoreArea]
+set moved_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+    incr moved_buffers
+}
+puts "clock_tree: $moved_buffers port buffers placed at their pins"
+
 # Size the port buffers for the port load
 # The buffer at each port drives the 10 fF load of the port entry, or the logic behind an input. The
 # sample and result ports, with 73% and 51% of the period outside the block, get SLVT; the others LVT.
