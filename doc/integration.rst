@@ -18,7 +18,56 @@ figures at the block's edge beyond what its section below states. Release
 1.2 keeps the abstract and the port budgets, and its section below gives
 each figure of the block's edge that moved, from run ``rel-1.2``. Release
 1.3 keeps them again at 833 ps, and its section gives the figures of run
-``rel-1.3``.
+``rel-1.3``. Release 1.4 keeps the 1.3 abstract and budgets, with the
+figures of run ``rel-1.4``.
+
+Release 1.4
+-----------
+
+Release 1.4 has the function, results bit for bit, register map (ID
+version 0x02), clock and abstract of release 1.3, in a smaller netlist: the
+lanes clear their first word at the head of the accumulate loop, and the
+FFT delay lines alternate the polarity of their slots. It is a new layout.
+``make release-compare`` holds the 1.4 abstract to 1.3's: the same size,
+the same 206 pins with the same shapes, and the same 32 obstruction
+rectangles on 13 layers. The sign-off's ``frozen`` check holds the ports,
+pins, pin order, outline and the M8 and M9 straps to the 1.3 DEF. A
+floorplan, power grid and top-level route made for 1.3 stand.
+
+Every port buffer sits within 4 um of its pin, as in 1.3. The timing views
+were written again, each corner in a session of its own. Taken over each
+port group, the arcs below ask more of the chip than 1.3's. Every other
+group and kind of arc asks at most 4 ps more than 1.3's, or less (``make
+release-compare`` lists every arc).
+
+======================================= ========== ========== ==============================================
+arcs, worst of the group                SS, ps     FF, ps     cause
+======================================= ========== ========== ==============================================
+setup of ``scan_en`` in shift           +428.3     +173.3     the scan enable is held in both of the
+(``clk``; +295.8 at ``pclk``), hold                           block's timed modes, so nothing times its
++71.6 at ``pclk``                                             buffer chain, which the repairs left as
+                                                              ``BUFx2`` to ``BUFx8`` LVT in a row (1.3 had
+                                                              ``BUFx12f``). It needs 1.29 ns of the 10 ns
+                                                              shift period at SS
+hold of ``res_ready``, setup +12.5      +26.6      +11.1      the input buffer is a ``BUFx12f`` SLVT (a
+                                                              ``BUFx4`` in 1.3), sized for the 10.3 fF that
+                                                              it drives (7.3 fF in 1.3), so the shortest
+                                                              path to the stall flop is 21 ps shorter; its
+                                                              pin capacitance is 1.9 fF more
+earliest clock to output of             -18.3      -9.4       paths of other length in the new netlist and
+``apb_pready`` (``scan_out`` -15.9,                           placement. The clock reaches the port
+``res_valid`` -13.9)                                          registers within 3 ps of 1.3's (``clk`` mean
+                                                              213.1 ps against 215.1 ps at the clock step)
+hold of ``apb_penable`` and             +17.0      +6.6       as above
+``apb_psel``, of ``smp_valid`` +14.5
+setup of ``apb_pwdata``                 +12.2      +2.4       as above
+latest clock to output of               +7.3       +1.8       as above
+``apb_prdata``
+hold of ``apb_paddr``                   +6.2       < 0.5      as above
+======================================= ========== ========== ==============================================
+
+Each arc is met inside the block's budgets at sign-off, and the block's own
+hold at every port passes at FF. Time your top with the 1.4 views.
 
 Release 1.3
 -----------

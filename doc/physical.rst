@@ -224,7 +224,13 @@ then about equal. After the tree the port budgets are read again from the
 mean arrival, and setup and hold are repaired with the FF libraries loaded
 beside the SS ones and the shift mode timed beside the functional one.
 
-The clock step also sizes the port buffers for the port load: ``BUFx4`` at
+The clock step first buffers every port and places each port buffer on the
+core edge beside its pin, before the legalization. The buffer insertion
+alone left some result port buffers up to 45 um inside the block, and the
+wire to the pin then showed in the views as pin capacitance and slower
+output edges.
+
+The clock step also sizes the port buffers for the port load: at least ``BUFx4`` at
 every port, SLVT on the sample and result ports and LVT on the others, and
 the reset gates of ``smp_ready`` and ``res_valid`` take SLVT. After the
 step's repairs each of these cells that repair made smaller is brought back
@@ -232,18 +238,20 @@ to that size, and all of them are held (``dont_touch``), so the later
 repairs and the power recovery neither shrink nor swap them and the views
 keep their arcs.
 
-The figures below are from run ``rel-1.3``, with wires estimated from the
+The figures below are from run ``rel-1.4``, with wires estimated from the
 placement at the clock stage. Latencies are those of the flop clock pins.
 
 ================================== ============== ==============
 figure                             ``clk``        ``pclk``
 ================================== ============== ==============
 registers                          14,051         431
-insertion at SS                    201 to 227 ps  102 to 108 ps
-skew among flops at SS             26.8 ps        6.3 ps
-skew among flops at FF             24.6 ps        5.6 ps
-macro clock ahead of the mean flop 38 to 57 ps
+insertion at SS                    199 to 225 ps  100 to 107 ps
+skew among flops at SS             25.9 ps        7.9 ps
+macro clock ahead of the mean flop 15 to 58 ps
 ================================== ============== ==============
+
+The code memory's clock leads by 15 ps in this run (47 ps in ``rel-1.3``)
+and the epoch banks' by 24 to 58 ps. Sign-off reads the skew at 26.4 ps.
 
 The scan chains are stitched by location and not by leaf net, so a shift
 path between neighbouring flops on two leaf nets sees the whole leaf skew
@@ -489,18 +497,17 @@ pins are hung ahead of them on purpose, and their lead is listed. You can
 point the check at another stage with ``CLOCK_STAGE``, and
 ``CLOCK_PROPAGATE=0`` keeps the clocks ideal.
 
-The results below are from run ``rel-1.3``.
+The results below are from run ``rel-1.4``.
 
 =================================== ===============================================================
 run                                 result
 =================================== ===============================================================
-``make vt-check``                   on ``eco.def``, the signed-off layout: 3.9% SLVT of 57,893
+``make vt-check``                   on ``eco.def``, the signed-off layout: 4.2% SLVT of 54,700
                                     cells, pass (``make signoff`` reads that layout; CI reads
-                                    ``placed.def``)
-``make floorplan-check``            pass but for the utilization at the floorplan, 54.21%, which
-                                    ``signoff/pending`` lists as open
-``make clock-check``                ``11_clock_tree``, ``clk`` 200.6 to 227.4 ps, skew 26.8 ps,
-                                    ``pclk`` 101.9 to 108.2 ps, skew 6.3 ps, pass
+                                    ``placed.def``, 10.2% of 51,310)
+``make floorplan-check``            pass, utilization at the floorplan 53.37%
+``make clock-check``                ``11_clock_tree``, ``clk`` 198.7 to 224.6 ps, skew 25.9 ps,
+                                    ``pclk`` 99.5 to 107.4 ps, skew 7.9 ps, pass
 =================================== ===============================================================
 
 Arrival counts from the clock port, behind the driving cell that the
