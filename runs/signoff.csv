@@ -57,3 +57,18 @@ bhola_acq-1.3,standard_cell_power_mw,8.79212
 bhola_acq-1.3,synth_cells,52833
 bhola_acq-1.3,timed_endpoints,60663
 bhola_acq-1.3,wire_length_um,460045
+bhola_acq-1.4,bench_combine_cycles,14336
+bhola_acq-1.4,cell_area_um2,9668.83
+bhola_acq-1.4,core_area_um2,40104.5
+bhola_acq-1.4,die_area_um2,41877.9
+bhola_acq-1.4,excepted_endpoints,4442
+bhola_acq-1.4,exceptions,23
+bhola_acq-1.4,hold_slack_ns,0.001616
+bhola_acq-1.4,max_delays_ns,10.833
+bhola_acq-1.4,period_ns,0.833
+bhola_acq-1.4,power_mw,35.0789
+bhola_acq-1.4,setup_slack_ns,0.019902
+bhola_acq-1.4,standard_cell_power_mw,8.70737
+bhola_acq-1.4,synth_cells,49111
+bhola_acq-1.4,timed_endpoints,60663
+bhola_acq-1.4,wire_length_um,434787
