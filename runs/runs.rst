@@ -309,3 +309,51 @@ between commits and are kept for the decision they supported.
      - 57,891
      - 40,104
      - :doc:`eco_timing`
+   * - ``area-1.4-lane``
+     - snapshot of d22ce6a (lane change only)
+     - detailed placement
+     - -69.9 at global placement on ``res_valid`` before its buffer
+       (lane word side +22.8), no endpoint under +50 after the placement's
+       repair
+     - 0 after the repair
+     -
+     - 0
+     -
+     - 
+     - 40,104
+     - :doc:`area_1_4`
+   * - ``area-1.4-first``
+     - 62d13d4 (1.4 RTL), flow of 1.3
+     - timing ECO with recovery; sign-off slack
+     - +1.2 routed, +20.0 in the ECO (+16.0 at sign-off)
+     - 0
+     - +1.9 at FF in the ECO (+1.3 at sign-off)
+     - 0
+     - 0
+     - 54,175 in the ECO
+     - 40,104
+     - :doc:`area_1_4`
+   * - ``area-1.4-budgets``
+     - cd76195 (port budgets read again on the parasitics)
+     - GDS and whole sign-off from a clean checkout (SIGNOFF PASS, 30
+       passed); views compared with 1.3's
+     - +17.6 routed, +20.0 in the ECO (+19.7 at sign-off)
+     - 0
+     - +1.8 at FF in the ECO (+1.2 at sign-off)
+     - 0
+     - 0
+     - 54,173 in the ECO
+     - 40,104
+     - :doc:`area_1_4`
+   * - ``rel-1.4``
+     - 9739283 (release 1.4)
+     - port buffers at their pins, GDS and whole sign-off from a clean
+       checkout
+     - +18.3 routed, +20.0 in the ECO (+19.9 at sign-off)
+     - 0
+     - +1.6 at FF in the ECO (+1.6 at sign-off)
+     - 0
+     - 0
+     - 51,310 placed, 54,700 after the ECO
+     - 40,104
+     - :doc:`area_1_4`, :doc:`signoff`, :doc:`closure`

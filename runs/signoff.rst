@@ -1,6 +1,66 @@
 Whole sign-off runs
 ===================
 
+Whole sign-off of release 1.4
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
+9739283 with an empty ``build/``, after ``make -j2 release-1.3 gds`` had
+built its two prerequisites side by side. Release 1.3 was rebuilt from its
+commit 8b6ba38 (eco DEF sha256 089de3d9..., as released), and the 1.4
+layout (eco DEF sha256 b5827874..., the layout of run ``rel-1.4``, equal to
+the working build's) went through the whole sign-off of
+``signoff/bhola_acq-1.4.toml`` in 39 minutes::
+
+    PASS  slack        42 of 42 items passed, 274 s
+    PASS  frozen       7 of 7 items passed, 292 s
+    PASS  bench        16 of 16 items passed, 751 s
+    PASS  power        4 of 4 items passed, 887 s
+    PASS  ir           2 of 2 items passed, 1264 s
+    PASS  drc          3 of 3 items passed, 1604 s
+    PASS  mutants      2 of 2 items passed, 1687 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 638 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=9668.8 ... power_mw=35.079 period_ns=0.833 setup_slack_ns=0.019902
+      hold_slack_ns=0.001616 ... standard_cell_power_mw=8.7074
+    SIGNOFF PASS bhola_acq-1.4: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The goals are the period (0.833 ns, at most 0.833), both power bounds
+(35.079 mW at most 37.2, standard cells 8.7074 mW at most 9.6), the die and
+the combine cycles. The ``frozen`` check found 0 changes in the ports, pins,
+pin order, outline and the M8, V8 and M9 layers against the 1.3 eco DEF.
+Mutants: 27 of 30 over all modules and 19 of 20 in control logic, with the
+survivors of 1.3 (9, 12, 27 and 90, ``runs/mutants.rst``). Coverage: 1,308
+of 1,310 lines and 515 of 516 branches. Faults: all twelve caught, the two
+lane faults on their new lines by the ``workload`` and ``detector`` runs.
+
+Worst slack of each mode and corner (extracted wires, 5% OCV, 30 ps setup
+and 8 ps hold uncertainty):
+
+=======  ======  ===========  ==========
+mode     corner  setup (ps)   hold (ps)
+=======  ======  ===========  ==========
+func     SS      +19.9        +7.3
+func     TT      +72.4        +5.2
+func     FF      +96.9        +1.6
+shift    SS      +472.8       +7.3
+shift    TT      +584.6       +5.2
+shift    FF      +644.6       +1.6
+=======  ======  ===========  ==========
+
+``make signoff`` then ran every own check on the same build, and all
+passed, in 49 minutes for the whole target: the four-state reset check on
+the RTL and routed netlist with its faults, scan shift through all eight
+chains on the placed and routed netlists with the cut chain caught, SLVT
+share (10.2% of 51,310 placed cells, 4.2% of 54,700 in ``eco.def``), the
+clock tree, the floorplan check (utilization 53.37%, with no pending row),
+every bad case, 22 fault and mutant patches, the FFT twiddle check and its
+five mutants, the hand-off views and their comparison with 1.3's, the power
+split, the stall check on RTL and routed netlist with its four faults, the
+twelve runs with the idle macro model and its fault, the two abort mutants,
+and the proof of survivor 90.
+
 Release run of release 1.3
 --------------------------
 
