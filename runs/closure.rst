@@ -215,6 +215,25 @@ written at its start, were read with ``scripts/drc_windows.py`` and the run
 then stopped, for seeds 19906, 25439, 171837, 4, 5 and 11, before the four
 chosen ones ran whole.
 
+DRC windows of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of release 1.4 ran the deck with the default seed and
+found no marker in its 90 windows (45,565 markers in stock rules, not
+judged). On the 1.4 layout (DEF sha256 b5827874...) the four seeds of 1.3
+ran whole with ``--only drc``, each on 90 windows, and found no marker
+judged (43,207, 45,566, 44,178 and 46,221 markers in stock rules for seeds
+19906, 25439, 171837 and 11). Together they read every pin window and
+every SRAM pin edge, and seed 171837 alone reads the result port's lowest
+window and the scan pins (``scripts/drc_windows.py --pins`` with the four
+runs)::
+
+    drc windows: 207 windows read by the 4 runs together
+    drc windows: 10 of 10 SRAM pin edges read
+    drc windows: 14 of 14 pin windows read
+
+Epoch bank 2's and bank 7's pin edges are read by seed 19906 alone.
+
 DRC windows of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

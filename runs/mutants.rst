@@ -489,3 +489,23 @@ survivor 90 was first run on the combiner and lane of commit 9f09fa6, which
 are those of the 1.3 draw (commit 67dcb54). On the 1.4 combiner and lane,
 whose lanes clear the first word at the head of the loop, the same target
 passed in 2 min 29 s, with every task ending as in the table above.
+
+Release 1.4
+-----------
+
+The draw over the 1.4 RTL, in the whole sign-off of release 1.4 (commit
+9739283), caught 27 of 30 over all modules and 19 of 20 in control logic,
+with the survivors of the 1.3 draw under the same numbers::
+
+    survivor 9 (all): rtl/acq_front_end.sv:98: u_fft.u_transpose.pass_abort stuck at 0 in 'pass_abort | abort_pending', in the logic of u_front_end.abort_event
+    survivor 12 (all): rtl/acq_carrier_nco.sv:340: u_carrier_nco.abort_event stuck at 0 in '~abort_event', in the logic of u_carrier_nco.table_valid
+    survivor 27 (all): rtl/acq_fft_twiddle.sv:69: bit 0 of a constant inverted in '{1'b0, a_padded[segment*SEGMENT +: SEGMENT]} + {1'b0, b_padded[segment*SEGMENT +: SEGMENT]} + 1'b1', in the logic of u_fft.u_stage_1.g_twiddle.u_twiddle.sum_re
+    survivor 90 (control): rtl/acq_combiner.sv:291: bit 0 of a constant inverted in 'if (stop) begin', in the logic of u_combiner.p2_first
+
+The 1.4 change rewrites the lanes and the FFT stage's delay line, but not
+the lines of these four. In the same ``make signoff``, ``make -j3
+mutant-survivors`` caught 9 and 12 with the abort checker, ``make
+fft-twiddle-mutants`` caught 27's five segment patches, and ``make
+mutant-combiner-proof`` proved 90 unobservable at the combiner's ports.
+The survivor 90 patch moved one line up with the combiner, whose per-group
+negated copies of the word are gone.
