@@ -447,25 +447,28 @@ exception.
 Results at placement
 --------------------
 
-The figures below are from run ``rel-1.3`` in ``runs/runs.rst``, at the
+The figures below are from run ``rel-1.4`` in ``runs/runs.rst``, at the
 slow corner after detailed placement, with ideal clocks, 5% OCV and the
 uncertainty. Figures through the SRAMs are estimates.
 
 ================================== ====================
 figure                             value
 ================================== ====================
-placed cells (no taps)             55,221
+placed cells (no taps)             51,310 (55,221 in ``rel-1.3``)
+cell area                          9,372.7 um2 (9,750.7)
 core                               236.90 x 169.29 um
-utilization (cells, taps, macros)  58.0%
+utilization (cells, taps, macros)  57.0% (58.0%)
 SLVT cells                         10.2% (limit 35%)
-worst setup slack                  +37.2 ps
+worst setup slack                  +19.2 ps
 total negative slack               0 ps
 scan flops                         14,476 in 8 chains
 ================================== ====================
 
 Before the placement's repair, at global placement, no endpoint was under
-zero, and the worst (+0.2 ps) ran into the detector's magnitude register.
-The 1.2 RTL at 833 ps had 81 endpoints under zero there (``runs/speed_1_3.rst``).
+zero, and the worst (+4.3 ps) ran into a correlator's input register. The
+worst after the repair runs into an FFT twiddle product. The 1.2 RTL at
+833 ps had 81 endpoints under zero at global placement
+(``runs/speed_1_3.rst``).
 
 Target checks
 -------------
