@@ -324,11 +324,15 @@ on the sample inputs, whose budgets count from the mean clock arrival with
 the derates on the whole latency, it had put in about 49 ps at FF where
 sign-off's parasitics ask for about 35. Those inputs then ended lowest at SS
 (+1.3 ps); after 48 steps down and 12 removals they ended at +16.1 ps in
-the ECO's own timing.
+the ECO's own timing, which read them 6.7 ps better than sign-off until the
+ECO read the port budgets again on its parasitics (``runs/eco_timing.rst``).
 
 In the 1.3 layout the swap took the SLVT cells from 6,849 to 2,254 (3.9%
 of 57,617 cells) and the leakage of the logic at SS from 483 to 326 uW
-(run ``speed-1.3`` in ``runs/runs.rst``). Smaller cells were tried at 1.2
+(run ``speed-1.3`` in ``runs/runs.rst``). In the 1.4 layout (run
+``rel-1.4``) the ECO made one step down on a hold delay cell, and the swap
+took the SLVT cells from 6,680 to 2,311 (4.2% of 54,424 cells) and the
+leakage of the logic from 454 to 299 uW. Smaller cells were tried at 1.2
 and are not used. One size down on 2,289 cells saved 5 uW of leakage, the
 slower edges that they drive added about as much internal power as their
 smaller inputs saved, and hold at FF fell to -8.1 ps.
