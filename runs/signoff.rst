@@ -1,6 +1,23 @@
 Whole sign-off runs
 ===================
 
+Release run of release 1.4
+--------------------------
+
+The clean checkout of the whole run below, moved to commit fcd7336 (the
+recorded figures and the change's record), found every stage up to date,
+so the layout is the one of the whole run. ``signoff run
+signoff/bhola_acq-1.4.toml --release -j 8`` then ended in SIGNOFF PASS
+after 39 minutes, with the release bars leaving nothing open::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 577 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bhola_acq-1.4: 31 passed; not applicable: antenna, rebuilt, levels
+
+CI passed on commit fcd7336: 24 passed, 0 failed, in 841 s beside the
+release run.
+
 Whole sign-off of release 1.4
 -----------------------------
 
