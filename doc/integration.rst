@@ -66,6 +66,12 @@ latest clock to output of               +7.3       +1.8       as above
 hold of ``apb_paddr``                   +6.2       < 0.5      as above
 ======================================= ========== ========== ==============================================
 
+The three kinds traced for 1.3 below all ask less at 1.4 (``make
+release-trace``, SS): ``presetn`` to ``apb_pready`` 111.3 ps against
+114.1 ps at 10 fF, the longest ``pclk`` register path 731.6 ps against
+812.0 ps (655.3 ps in shift), and ``rst_n`` into ``clk`` 443.2 ps against
+446.8 ps with sharp edges.
+
 Each arc is met inside the block's budgets at sign-off, and the block's own
 hold at every port passes at FF. Time your top with the 1.4 views.
 
