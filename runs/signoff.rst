@@ -16,7 +16,8 @@ after 39 minutes, with the release bars leaving nothing open::
     SIGNOFF PASS bhola_acq-1.4: 31 passed; not applicable: antenna, rebuilt, levels
 
 CI passed on commit fcd7336: 24 passed, 0 failed, in 841 s beside the
-release run.
+release run; and on commit 7462000, with the README of the release: 24
+passed, 0 failed, in 729 s.
 
 Whole sign-off of release 1.4
 -----------------------------
