@@ -48,7 +48,13 @@ to true form where the depth is even (stages 3 and 4).
 
 The butterflies' carry selection was measured and kept: 9-bit segments in
 place of 6-bit ones saved 4.3 um2 in the butterflies, and the netlist as a
-whole grew by 8.0 um2 from the re-mapping elsewhere.
+whole grew by 8.0 um2 from the re-mapping elsewhere. The other speed-grade
+structures were measured the same way, against the 1.2 netlist, and are
+not sources either. The FFT twiddle units grew by 68.8 um2, a third of it
+the flops of the registered sums, and their products are the lowest paths
+after the placement's repair (+19.2 ps), so their segments stay. The NCO's
+three-part phase is 195.36 um2 against 205.13 um2 at 1.2, and the sample
+port's precomputed selects are 23.62 um2 against 23.53 um2.
 
 Area of the flat netlist by unit (um2, ``make area-by-unit``):
 
