@@ -26,6 +26,12 @@ RELEASE_1.3_TARGETS := gds handoff
 RELEASE_1.3_DEF := build/flow/bhola_acq/results/eco.def
 RELEASE_1.3_SHA256 := 089de3d911cee60cfa9f7c82e2370e770b693f8e00b15262253dcd3a31caf0cf
 
+# Release 1.4: area recovery at 833 ps on a new layout with the 1.3 abstract, with its hand-off views
+RELEASE_1.4_COMMIT := 746200033de5de979568d41af610622f6987086e
+RELEASE_1.4_TARGETS := gds handoff
+RELEASE_1.4_DEF := build/flow/bhola_acq/results/eco.def
+RELEASE_1.4_SHA256 := b58278744150a08a87783e50609a0a3a5aa63ce986f829ebcaf8c8f6b3ad2098
+
 # Check the commit out anew when the folder holds another, then run its own make with a clean environment, so
 # that none of this make's variables reach it, and hold its DEF to the released checksum.
 define release_build
@@ -47,4 +53,4 @@ release-$(1):
 	@echo "release-$(1): $(RELEASE_$(1)_DEF) is the released layout, sha256 $(RELEASE_$(1)_SHA256)"
 endef
 
-$(foreach release,1.0 1.1 1.2 1.3,$(eval $(call release_build,$(release))))
+$(foreach release,1.0 1.1 1.2 1.3 1.4,$(eval $(call release_build,$(release))))
