@@ -23,6 +23,35 @@ if {$sites * [$site getWidth] != round($core_width * $dbu) || $rows * [$site get
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
+# Create the spare islands, inputs tied to their own ties and outputs open
+# They are made here so that the utilization below counts them. The taps stage places and fixes them.
+set island_count [expr {$spare_band_columns * $spare_band_rows + $spare_channels * $spare_channel_islands}]
+for {set island 0} {$island < $island_count} {incr island} {
+    set prefix [format "%s%02d_" $spare_prefix $island]
+    set high [odb::dbNet_create $block ${prefix}high]
+    set low [odb::dbNet_create $block ${prefix}low]
+    foreach row $spare_rows {
+        foreach {name cell} $row {
+            set master [[ord::get_db] findMaster ${cell}_ASAP7_75t_$spare_flavor]
+            if {$master eq "NULL"} { error "floorplan: no spare cell $cell" }
+            set inst [odb::dbInst_create $block $master $prefix$name]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    if {$cell eq "TIEHIx1"} { $iterm connect $high }
+                    if {$cell eq "TIELOx1"} { $iterm connect $low }
+                } elseif {[$iterm isInputSignal]} {
+                    $iterm connect [expr {$cell in $spare_high_masters ? $high : $low}]
+                }
+            }
+            # Keep the flops free of dont_touch, which stops the clock tree step
+            if {![[$inst getMaster] isSequential]} { $inst setDoNotTouch 1 }
+        }
+    }
+    $high setDoNotTouch 1
+    $low setDoNotTouch 1
+}
+puts "floorplan: $island_count spare islands created"
+
 # Report the utilization that the outline gives this netlist
 lassign [instance_areas $block] cell_area macro_area
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

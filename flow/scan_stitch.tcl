@@ -61,10 +61,10 @@ proc first_stage {flop domain} {
     return 0
 }
 
-# Sort the scan flops by clock
+# Sort the scan flops by clock, leaving the spare flops off the chains
 set flops [dict create clk {} pclk {}]
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match $spare_prefix* [$inst getName]]} {
         set domain [clock_port [$inst findITerm CLK]]
         if {![dict exists $flops $domain]} {
             error "scan flop [$inst getName] is clocked from $domain"

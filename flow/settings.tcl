@@ -22,6 +22,25 @@ set floorplan_utilization 0.53
 set floorplan_utilization_tolerance 0.01
 set floorplan_aspect 1.4
 
+# Spare islands
+# One island holds the mix below in four rows, about 2.9 um2, in LVT. The band above the south-row macros
+# takes a grid of 12 by 4 islands and each channel between them a column of 3, so every site lies within
+# 25 um (x plus y) of a spare of each kind. The physical notes derive the pitch and the count.
+set spare_prefix spare_
+set spare_flavor L
+set spare_rows {
+    {flop_0 SDFHx1 flop_1 SDFHx1}
+    {nand2_0 NAND2x1 nand2_1 NAND2x1 nand2_2 NAND2x1 nand2_3 NAND2x1 nor2_0 NOR2x1 nor2_1 NOR2x1 nor2_2 NOR2x1 nor2_3 NOR2x1}
+    {aoi22_0 AOI22x1 aoi22_1 AOI22x1 oai22_0 OAI22x1 oai22_1 OAI22x1 inv_0 INVx1 inv_1 INVx1}
+    {aoi21 AOI21x1 oai21 OAI21x1 xor2 XOR2x2 xnor2 XNOR2x2 buf BUFx2 inv_large INVx4 tie_high TIEHIx1 tie_low TIELOx1}
+}
+# Inputs of NAND, AOI and OAI gates are held high, all others low, which shares the load between the two ties.
+set spare_high_masters {NAND2x1 AOI22x1 OAI22x1 AOI21x1 OAI21x1}
+set spare_band_columns 12
+set spare_band_rows 4
+set spare_channels 5
+set spare_channel_islands 3
+
 # Macro placement
 set macro_channel_min 12.0
 set macro_halo_x 1.08
