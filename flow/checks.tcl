@@ -85,6 +85,25 @@ if {$slvt_share > $slvt_limit_pct} {
     lappend failures [format "SLVT share %.1f%% is over %g%%" $slvt_share $slvt_limit_pct]
 }
 
+# Spares fixed, gates and ties dont_touch, flops free for the clock step
+set spares 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match $spare_prefix* $name]} continue
+    incr spares
+    if {![$inst isFixed]} {
+        lappend failures "spare $name is [$inst getPlacementStatus]"
+    }
+    set flop [[$inst getMaster] isSequential]
+    if {[$inst isDoNotTouch] == $flop} {
+        lappend failures "spare $name [expr {$flop ? {is a flop under dont_touch} : {is not under dont_touch}}]"
+    }
+}
+puts "checks: $spares spare cells"
+if {$spares == 0} {
+    lappend failures "no spare cells"
+}
+
 foreach failure $failures {
     puts "checks: FAIL $failure"
 }

@@ -142,7 +142,7 @@ foreach name [late_instances [dict remove $recovery_setup_margin slow]] {
 set candidates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {![string match *_SL $master] || [$inst isDoNotTouch]} continue
+    if {![string match *_SL $master] || [$inst isDoNotTouch] || [string match $spare_prefix* [$inst getName]]} continue
     set clock_net 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
