@@ -1,5 +1,5 @@
 include = "signoff/bhola_acq.limits.toml"
-name = "bhola_acq-1.4"
+name = "bhola_acq-1.5"
 design = "design.json"
 
 # Read the layout after the ECO. The ECO's own parasitics run reads the routed layout with -D layout=final.
@@ -11,19 +11,19 @@ synth = "build/flow/bhola_acq/synth/bhola_acq.v"
 def = "build/flow/bhola_acq/results/$layout.def"
 gds = "build/flow/bhola_acq/results/$layout.gds"
 
-# Chip integration keeps the abstract of release 1.3, which is rebuilt from its own commit (make release-1.3).
+# Chip integration keeps the abstract of release 1.4, which is rebuilt from its own commit (make release-1.4).
 [frozen]
-start = "build/release/1.3/build/flow/bhola_acq/results/eco.def"
+start = "build/release/1.4/build/flow/bhola_acq/results/eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "release 1.4 takes back the area of the 833 ps speed grade on a new layout, and chip integration keeps the ports, pin places and order, outline and supply straps (M8 and M9) of release 1.3"
+reason = "release 1.5 adds spare islands for metal-only changes on a new layout, and chip integration keeps the ports, pin places and order, outline and supply straps (M8 and M9) of release 1.4"
 
-# Core clock of the 1.2 GHz speed grade of release 1.3, below the specification's ceiling of 941 ps
+# Core clock of the 1.2 GHz speed grade of releases 1.3 and 1.4, below the specification's ceiling of 941 ps
 [[goal]]
 figure = "period_ns"
 max = 0.833
 
-# Power on the whole workload run at 833 ps, the bounds of release 1.3
+# Power on the whole workload run at 833 ps, the bounds of release 1.3 and 1.4
 [[goal]]
 figure = "power_mw"
 max = 37.2
