@@ -136,19 +136,23 @@ report: stage-detail_place
 picture: stage-detail_place
 	@QT_QPA_PLATFORM=offscreen $(STAGE) --name picture --stamp $(STAMPS)/picture --log $(LOGS)/picture.log \
 	  --inputs flow/picture.tcl flow/settings.tcl $(FLOW_RESULTS)/placed.def \
-	  --outputs $(FLOW_REPORTS)/placed.png -- openroad -no_splash -exit flow/picture.tcl
+	  --outputs $(FLOW_REPORTS)/placed.png $(FLOW_REPORTS)/placed.scale -- openroad -no_splash -exit flow/picture.tcl
+	python3 scripts/mark_islands.py --def $(FLOW_RESULTS)/placed.def --picture $(FLOW_REPORTS)/placed.png \
+	  --scale $(FLOW_REPORTS)/placed.scale --out $(FLOW_REPORTS)/placed_islands.png
 
 place: report picture
 
 picture-routed: gds
 	@QT_QPA_PLATFORM=offscreen PICTURE_STAGE=eco $(STAGE) --name picture-routed --stamp $(STAMPS)/picture-routed \
 	  --log $(LOGS)/picture-routed.log --inputs flow/picture.tcl flow/settings.tcl $(FLOW_RESULTS)/eco.def \
-	  --env PICTURE_STAGE --outputs $(FLOW_REPORTS)/eco.png -- openroad -no_splash -exit flow/picture.tcl
+	  --env PICTURE_STAGE --outputs $(FLOW_REPORTS)/eco.png $(FLOW_REPORTS)/eco.scale -- openroad -no_splash -exit flow/picture.tcl
+	python3 scripts/mark_islands.py --def $(FLOW_RESULTS)/eco.def --picture $(FLOW_REPORTS)/eco.png \
+	  --scale $(FLOW_REPORTS)/eco.scale --out $(FLOW_REPORTS)/eco_islands.png
 
 # Small copies of the layout pictures for the run records
 runs-picture: picture picture-routed
-	convert $(FLOW_REPORTS)/placed.png -resize 600x -colors 64 runs/placed.png
-	convert $(FLOW_REPORTS)/eco.png -resize 600x -colors 64 runs/routed.png
+	convert $(FLOW_REPORTS)/placed_islands.png -resize 600x -colors 64 runs/placed.png
+	convert $(FLOW_REPORTS)/eco_islands.png -resize 600x -colors 64 runs/routed.png
 
 # Equivalence of the placed netlist with the RTL
 LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \

@@ -20,4 +20,14 @@ set hidden {}
 foreach kind {Power Ground} {
     lappend hidden -display_option [list Nets/$kind false]
 }
-save_image -width 1200 {*}$hidden $reports_dir/$picture_stage.png
+# Draw the die with a margin for the pins, at a scale that the island marks are drawn in afterwards
+set die [[ord::get_db_block] getDieArea]
+set microns [[ord::get_db_block] getDbUnitsPerMicron]
+set margin 4.0
+set area [list [expr {[$die xMin] / double($microns) - $margin}] [expr {[$die yMin] / double($microns) - $margin}] \
+    [expr {[$die xMax] / double($microns) + $margin}] [expr {[$die yMax] / double($microns) + $margin}]]
+set resolution [expr {([lindex $area 2] - [lindex $area 0]) / 1200.0}]
+save_image -area $area -resolution $resolution {*}$hidden $reports_dir/$picture_stage.png
+set scale [open $reports_dir/$picture_stage.scale w]
+puts $scale "$area $resolution"
+close $scale

@@ -63,6 +63,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="folder of a sign-off run with its power check")
     parser.add_argument("--netlist", required=True, help="netlist of the layout that the run read")
     parser.add_argument("--out", help="report to write as well")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells")
     args = parser.parse_args()
 
     folder = pathlib.Path(args.signoff)
@@ -137,12 +138,14 @@ def main():
     by_class = collections.Counter()
     by_unit = collections.defaultdict(collections.Counter)
     leakage = collections.Counter()
+    spares = collections.Counter()
     missing = 0
     for name, (cell, leak, total) in power.items():
         if cell.startswith(("FILLER", "TAPCELL", "DECAP")) and total == 0.0:
             continue
         kind = cell_class(cell, clock_cells, name)
-        unit = unit_of(name) or (feeds(name) if name in instances else None) or "(ports and top)"
+        spare = name.startswith(args.spare_prefix)
+        unit = "(spares)" if spare else unit_of(name) or (feeds(name) if name in instances else None) or "(ports and top)"
         if name not in instances:
             missing += 1
         if kind == "clock":
@@ -151,6 +154,10 @@ def main():
         by_unit[unit][kind] += total
         if kind != "macro":
             leakage["SLVT" if cell.endswith("_SL") else "other"] += leak
+        if spare:
+            spares["cells"] += 1
+            spares["total"] += total
+            spares["leakage"] += leak
 
     # Each clock gate's open time, from the toggle rate of its output against the free clock
     clock_rate = activity.get("clk")
@@ -204,6 +211,8 @@ def main():
                  f"{cells:>18.2f}")
     lines.append(f"{'leakage of standard cells':<28}{sum(leakage.values()) * 1e3:>9.2f}")
     lines.append(f"{'  of which SLVT cells':<28}{leakage['SLVT'] * 1e3:>9.2f}")
+    lines.append(f"{'spare cells, all power':<28}{spares['total'] * 1e3:>9.4f}   ({spares['cells']} cells)")
+    lines.append(f"{'spare cells, leakage':<28}{spares['leakage'] * 1e3:>9.4f}")
     lines.append("")
     lines.append("Macro figure = the instances' Liberty power above plus the fixed figure of each instance.")
     lines.append("")
