@@ -113,7 +113,7 @@ SIGNOFF_ARGS ?=
 signoff: release-1.4 gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) xcheck xcheck-fails xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check \
-	  check-cases fault-patches fft-twiddle-check fft-twiddle-mutants handoff release-compare power-split
+	  spare-check-routed check-cases fault-patches fft-twiddle-check fft-twiddle-mutants handoff release-compare power-split
 	$(MAKE) vt-check VT_DEF=$(FLOW_RESULTS)/eco.def
 	$(MAKE) stall-check stall-check-netlist stall-check-fails STALL_NETLIST=$(FLOW_RESULTS)/eco.v
 	$(MAKE) -j3 macro-idle-check
@@ -174,7 +174,38 @@ floorplan-check: stage-detail_place
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl --pending signoff/pending \
 	  --floorplan $(FLOW_RESULTS)/1_floorplan.def --placed $(FLOW_RESULTS)/placed.def
 
-ci-flow: place checks equiv floorplan-check
+# Spare islands on the placed and the routed layout, each held to the mix, its ties and its places, with the
+# reach of each kind of spare, and the listing of every island that runs/ keeps
+SPARE_CHECK = python3 scripts/check_spares.py --settings flow/settings.tcl \
+	--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(GDS_SRAMS)
+SPARE_BUILD ?= build/spares
+
+.PHONY: spare-check spare-check-routed spare-list spare-check-fails
+
+spare-check: stage-detail_place
+	$(SPARE_CHECK) --def $(FLOW_RESULTS)/placed.def
+
+spare-check-routed: stage-eco
+	$(SPARE_CHECK) --def $(FLOW_RESULTS)/eco.def
+
+spare-list: stage-detail_place
+	$(SPARE_CHECK) --def $(FLOW_RESULTS)/placed.def --listing runs/spare_islands.txt
+
+# The placed layout without the middle island of the centre channel, which leaves the cells around it out of reach
+SPARE_DROPPED := spare_55
+
+spare-check-fails: stage-detail_place
+	@mkdir -p $(SPARE_BUILD)
+	python3 tests/cases/drop_spare_island.py --def $(FLOW_RESULTS)/placed.def --island $(SPARE_DROPPED) \
+	  --out $(SPARE_BUILD)/placed_without_$(SPARE_DROPPED).def
+	@{ $(SPARE_CHECK) --def $(SPARE_BUILD)/placed_without_$(SPARE_DROPPED).def; echo $$? > $(SPARE_BUILD)/dropped.status; } 2>&1 \
+	  | tee $(SPARE_BUILD)/dropped.log
+	@if [ "$$(cat $(SPARE_BUILD)/dropped.status)" = 0 ] || ! grep -q 'FAIL islands of the fixed mix: island $(SPARE_DROPPED) is missing' \
+	  $(SPARE_BUILD)/dropped.log || ! grep -q 'FAIL every standard cell within' $(SPARE_BUILD)/dropped.log; then \
+	  echo "spare-check-fails: the layout without $(SPARE_DROPPED) was not refused"; exit 1; fi
+	@echo "spare-check-fails: the layout without $(SPARE_DROPPED) was refused, as it must be"
+
+ci-flow: place checks equiv floorplan-check spare-check spare-check-fails
 
 # Lock, design, bench, coverage and mutants, as the sign-off command judges them
 function:
@@ -329,6 +360,8 @@ check-cases: stage-detail_place
 	@mkdir -p $(SCAN_BUILD)/cases
 	$(call expect_failure,bad_floorplan,python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/bad_floorplan_start.def --placed tests/cases/bad_floorplan_placed.def,FAIL utilization)
+	$(call expect_failure,bad_floorplan_spare,python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan tests/cases/bad_floorplan_start.def --placed tests/cases/bad_floorplan_placed.def,spare_00_flop_1 SE is on scan_en)
 	$(call expect_failure,bad_aspect,python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/bad_aspect_start.def --placed tests/cases/bad_floorplan_placed.def,FAIL core aspect)
 	$(call expect_failure,bad_vt_mix,python3 scripts/check_vt_mix.py --settings flow/settings.tcl \

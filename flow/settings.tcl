@@ -25,7 +25,7 @@ set floorplan_aspect 1.4
 # Spare islands
 # One island holds the mix below in four rows, about 2.9 um2, in LVT. The band above the south-row macros
 # takes a grid of 12 by 4 islands and each channel between them a column of 3, so every site lies within
-# 25 um (x plus y) of a spare of each kind. The physical notes derive the pitch and the count.
+# the reach (um, x plus y) of a spare of each kind. The physical notes derive the pitch and the count.
 set spare_prefix spare_
 set spare_flavor L
 set spare_rows {
@@ -40,6 +40,7 @@ set spare_band_columns 12
 set spare_band_rows 4
 set spare_channels 5
 set spare_channel_islands 3
+set spare_reach 25
 
 # Macro placement
 set macro_channel_min 12.0

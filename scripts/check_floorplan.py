@@ -12,15 +12,24 @@ SRAM_MASTERS = ("fakeram_256x64", "fakeram_256x128")
 
 
 def read_settings(path):
-    """Read the plain 'set name value' lines of the flow settings."""
+    """Read the plain 'set name value' lines of the flow settings, where a braced value may span lines."""
     settings = {}
+    statement = ""
     for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", line)
+        if not statement and not line.lstrip().startswith("set "):
+            continue
+        statement += line
+        if statement.count("{") > statement.count("}"):
+            continue
+        match = re.match(r"\s*set\s+(\w+)\s+(.*?)\s*$", statement, re.S)
+        statement = ""
         if match:
             value = match.group(2)
             if value.startswith("{") and value.endswith("}"):
                 value = value[1:-1]
             settings[match.group(1)] = value
+    if statement:
+        raise ValueError(f"{path}: the braces of '{statement.split(None, 2)[1]}' are not closed")
     return settings
 
 
@@ -192,13 +201,20 @@ def main():
     aspect = float(settings["floorplan_aspect"])
     check(abs(width / height - aspect) <= 0.01 * aspect, "core aspect",
           f"{width:.2f} x {height:.2f} um is {width / height:.3f}:1, target {aspect}:1")
-    area = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
-               for c in floorplan["components"].values())
+
+    # Count the spare islands with the cells, since the floorplan stage makes them
+    def area_of(components):
+        return sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1] for c in components)
+
+    prefix = settings["spare_prefix"]
+    area = area_of(floorplan["components"].values())
+    spares = [c for n, c in floorplan["components"].items() if n.startswith(prefix)]
     utilization = float(settings["floorplan_utilization"])
     tolerance = float(settings["floorplan_utilization_tolerance"])
     check(abs(area / (width * height) - utilization) <= tolerance, "utilization at floorplan",
-          f"{100 * area / (width * height):.2f}% of the core, target {100 * utilization:.0f}% "
-          f"within {100 * tolerance:.0f} point", key="floorplan_utilization")
+          f"{100 * area / (width * height):.2f}% of the core with {len(spares)} spare cells "
+          f"({area_of(spares):.2f} um2), target {100 * utilization:.0f}% within {100 * tolerance:.0f} point, "
+          f"limit {100 * (utilization + tolerance):.1f}%", key="floorplan_utilization")
     check(floorplan["die"] == placed["die"], "outline kept", f"die {placed['die']}")
 
     # Macros: orientation, pins facing a channel, keep-outs
@@ -327,7 +343,7 @@ def main():
                     todo.append(net_of.get((component, "Y")))
         return found, ends_here
 
-    flops = {n for n, c in placed["components"].items() if c["master"].startswith("SDFH")}
+    flops = {n for n, c in placed["components"].items() if c["master"].startswith("SDFH") and not n.startswith(prefix)}
     stitched = set()
     for chain in range(chain_count):
         want = "pclk" if chain == pclk_chain else "clk"
@@ -353,6 +369,23 @@ def main():
         check(not first_stage(members[-1], want), f"chain {chain} ends on no synchronizer's first stage", members[-1])
         stitched.update(members)
     check(stitched == flops, "every scan flop on a chain", f"{len(flops - stitched)} left out of {len(flops)}")
+
+    # Spare flops off the chains, with QN open and CLK, SE and SI tied low
+    spare_flops = sorted(n for n, c in placed["components"].items()
+                         if c["master"].startswith("SDFH") and n.startswith(prefix))
+    faults = []
+    for name in spare_flops:
+        output = net_of.get((name, "QN"))
+        if output is not None and len(placed["nets"][output]["ends"]) > 1:
+            faults.append(f"{name} QN drives {output}")
+        for pin in ("CLK", "SE", "SI"):
+            net = net_of.get((name, pin))
+            kind, source = driver(net)
+            if kind != "cell" or not placed["components"][source]["master"].startswith("TIELO"):
+                faults.append(f"{name} {pin} is on {net or 'no net'}, which no tie-low cell drives")
+    check(not faults, "spare flops on no chain, QN open, CLK, SE and SI tied low",
+          f"{len(faults)} of {4 * len(spare_flops)} pins wrong, such as {', '.join(faults[:3])}" if faults
+          else f"{len(spare_flops)} flops")
 
     if checker.failures:
         print(f"{checker.failures} checks failed, {checker.open} open")

@@ -587,7 +587,7 @@ ROW ROW_579 asap7sc7p5t 2160 158490 FS DO 4083 BY 1 STEP 54 0 ;
 ROW ROW_580 asap7sc7p5t 2160 158760 N DO 4083 BY 1 STEP 54 0 ;
 ROW ROW_581 asap7sc7p5t 2160 159030 FS DO 4083 BY 1 STEP 54 0 ;
 ROW ROW_582 asap7sc7p5t 2160 159300 N DO 4083 BY 1 STEP 54 0 ;
-COMPONENTS 21 ;
+COMPONENTS 24 ;
     - u_corner_turn_mem.u_macro fakeram_256x128 + FIRM ( 16160 2160 ) N ;
     - u_epoch_bank\[0\].u_macro fakeram_256x128 + FIRM ( 32880 2160 ) FN ;
     - u_epoch_bank\[1\].u_macro fakeram_256x128 + FIRM ( 63600 2160 ) N ;
@@ -609,6 +609,9 @@ COMPONENTS 21 ;
     - u_core_gate.u_icg ICGx1_ASAP7_75t_L + PLACED ( 59994 109890 ) N ;
     - u_apb_gate.u_icg ICGx1_ASAP7_75t_L + PLACED ( 150012 109890 ) N ;
     - u_intruder BUFx24_ASAP7_75t_L + PLACED ( 15552 39960 ) N ;
+    - spare_00_flop_0 SDFHx1_ASAP7_75t_L + FIXED ( 40014 125280 ) N ;
+    - spare_00_flop_1 SDFHx1_ASAP7_75t_L + FIXED ( 41364 125280 ) N ;
+    - spare_00_tie_low TIELOx1_ASAP7_75t_L + FIXED ( 42714 125280 ) N ;
 END COMPONENTS
 PINS 22 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
@@ -700,12 +703,12 @@ PINS 22 ;
         + LAYER M5 ( -12 -12 ) ( 12 12 )
         + PLACED ( 93000 161730 ) N ;
 END PINS
-NETS 21 ;
+NETS 22 ;
     - clk ( PIN clk ) ( u_core_gate.u_icg CLK ) + USE SIGNAL ;
     - pclk ( PIN pclk ) ( u_apb_gate.u_icg CLK ) + USE SIGNAL ;
     - core_gclk ( u_core_gate.u_icg GCLK ) ( u_chain0.q_reg CLK ) ( u_chain1.q_reg CLK ) ( u_chain2.q_reg CLK ) ( u_chain3.q_reg CLK ) ( u_chain4.q_reg CLK ) ( u_chain5.q_reg CLK ) ( u_chain6.q_reg CLK ) ( u_chain7.q_reg CLK ) + USE SIGNAL ;
     - apb_gclk ( u_apb_gate.u_icg GCLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_chain0.q_reg SE ) ( u_chain1.q_reg SE ) ( u_chain2.q_reg SE ) ( u_chain3.q_reg SE ) ( u_chain4.q_reg SE ) ( u_chain5.q_reg SE ) ( u_chain6.q_reg SE ) ( u_chain7.q_reg SE ) ( u_core_gate.u_icg SE ) ( u_apb_gate.u_icg SE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_chain0.q_reg SE ) ( u_chain1.q_reg SE ) ( u_chain2.q_reg SE ) ( u_chain3.q_reg SE ) ( u_chain4.q_reg SE ) ( u_chain5.q_reg SE ) ( u_chain6.q_reg SE ) ( u_chain7.q_reg SE ) ( u_core_gate.u_icg SE ) ( u_apb_gate.u_icg SE ) ( spare_00_flop_1 SE ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_chain0.q_reg SI ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_chain0.q_reg QN ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_chain1.q_reg SI ) + USE SIGNAL ;
@@ -722,5 +725,6 @@ NETS 21 ;
     - scan_out[6] ( PIN scan_out[6] ) ( u_chain6.q_reg QN ) + USE SIGNAL ;
     - scan_in[7] ( PIN scan_in[7] ) ( u_chain7.q_reg SI ) + USE SIGNAL ;
     - scan_out[7] ( PIN scan_out[7] ) ( u_chain7.q_reg QN ) + USE SIGNAL ;
+    - spare_00_low ( spare_00_flop_0 CLK ) ( spare_00_flop_0 D ) ( spare_00_flop_0 SE ) ( spare_00_flop_0 SI ) ( spare_00_flop_1 CLK ) ( spare_00_flop_1 D ) ( spare_00_flop_1 SI ) ( spare_00_tie_low L ) + USE SIGNAL ;
 END NETS
 END DESIGN
