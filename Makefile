@@ -370,6 +370,12 @@ check-cases: stage-detail_place
 	  --report tests/cases/bad_clock_arrival.txt,FAIL clk skew 65.9 ps)
 	$(call expect_failure,bad_outline,python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/bad_outline_start.def --placed $(FLOW_RESULTS)/placed.def,FAIL outline frozen)
+	$(PNR_RUN) tests/cases/bad_spare_state.tcl > $(SCAN_BUILD)/cases/bad_spare_state_write.log 2>&1 \
+	  || { cat $(SCAN_BUILD)/cases/bad_spare_state_write.log; exit 1; }
+	$(call expect_failure,bad_spare_state,env FLOW_CHECK_STAGE=bad_spare_state $(PNR_RUN) flow/checks.tcl,spare spare_00_flop_0 is a flop under dont_touch)
+	@grep -q 'spare spare_00_inv_0 is not under dont_touch' $(SCAN_BUILD)/cases/bad_spare_state.log \
+	  && grep -q 'spare spare_00_nand2_0 is PLACED' $(SCAN_BUILD)/cases/bad_spare_state.log \
+	  || { echo "check-cases: bad_spare_state was not caught in full"; exit 1; }
 	@echo "check-cases: every bad case was caught"
 
 # Stall hold by region, in bench runs with a checker bound into the design
