@@ -486,3 +486,83 @@ stand with the checks named there, run on the 1.4 sources and layout.
        the constraints again once the parasitics are loaded.
      - The ECO's and sign-off's slack by port group (run record *ECO
        timing against sign-off*).
+
+Change 1.5
+----------
+
+Release 1.5 is 1.4 with spare islands for metal-only changes and the stage
+that makes such a change. It was reviewed against the 1.4 sources, flow and
+macro places. The earlier rows stand with the checks named there, run on
+the 1.5 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R15-1
+     - The scan stitching and the floorplan check take every ``SDFH`` cell
+       as a chain flop, so the tied spare flops stop both.
+     - serious
+     - Island cells share the prefix ``spare_``, which both skip. The
+       floorplan check holds instead that every spare flop is on no chain,
+       with ``QN`` open and ``CLK``, ``SE`` and ``SI`` on a tie-low net.
+     - ``make scan-shift``, ``make floorplan-check`` and ``make
+       spare-check`` on the 1.5 layout, and the bad case
+       ``bad_floorplan_spare`` in ``make check-cases``.
+   * - R15-2
+     - A dont_touch spare flop stops the clock tree step.
+     - serious
+     - Spare gates and ties are dont_touch, the spare flops are not. The
+       ECO's Vt recovery skips the prefix, and the hold trim and the port
+       sizing reach only cells on timed paths or at ports, which the spare
+       flops, with their clock tied, are not.
+     - The 1.5 clock step's log, ``make checks`` (spares fixed, gates and
+       ties dont_touch, flops not) with its bad case
+       ``bad_spare_state``, and ``make clock-check``.
+   * - R15-3
+     - A plain grid leaves the channels between the south-row macros out of
+       reach, and the island count was not derived from this floorplan.
+     - serious
+     - A 12 by 4 grid over the band and three islands on each channel's
+       centre line, 63 islands derived in "Physical design", section
+       *Spare cells*. The spare area (182.8 um2) stays within the
+       252.9 um2 that 54.0% leaves.
+     - ``make spare-check`` (worst 22.95 um of 25) and its failing case
+       without island 55, and ``make floorplan-check`` (53.83%).
+   * - R15-4
+     - A retired cell left with floating inputs and an unclocked register
+       fails the structure and constrained checks.
+     - serious
+     - The change stage ties every input of a retired cell, its clock
+       among them, to the nearest island's tie cell.
+     - The drill's whole sign-off (run record *Spare cells and the
+       metal-only drill*).
+   * - R15-5
+     - The router moves untouched wires and clock trunks when it routes a
+       change, with 1.6 ps of hold at FF.
+     - serious
+     - The changed nets are routed in a scratch session in which every
+       other net is held as special wiring, and the new wiring is spliced
+       into the patched DEF. The stage compares every untouched net's
+       wiring with the released one and fails on a difference.
+     - The drill's record: nets rerouted, untouched nets changed, and hold
+       at FF before and after.
+   * - R15-6
+     - The floorplan check counts the cells of the floorplan's DEF only.
+     - minor
+     - The islands are created in the floorplan stage.
+     - ``make floorplan-check`` reports the spares in its utilization
+       line.
+   * - R15-7
+     - The scan bench reads the chain report, and a spare flop stitched
+       between leaf nets of different clock gates adds a short shift path.
+     - minor
+     - The stage clocks a used spare flop from a leaf net of its stall
+       region's clock gate, stitches it between two flops of that leaf net
+       and rewrites the chain report.
+     - Scan shift through the drill's netlist with its rewritten report.

@@ -448,6 +448,127 @@ that layout off with the same locked limits and a ``[frozen]`` table that
 holds ports, pins, pin order, outline and placement to the 1.0 DEF with no
 exception.
 
+Spare cells
+-----------
+
+The layout carries islands of spare cells, so that a later fix of function
+or timing can be made in the metal and via layers alone. Every island holds
+the same mix in four abutted rows, all LVT, the design's main flavor, so
+that a rewired path can still meet 833 ps.
+
+============================ ===== ========================================
+cells                        count use in a fix
+============================ ===== ========================================
+``SDFHx1``                   2     a register or a bit of one, in scan
+``NAND2x1``, ``NOR2x1``      4, 4  any logic, and the enables of a register
+``INVx1``, ``INVx4``         2, 1  polarity, and one stronger driver
+``AOI22x1``, ``OAI22x1``     2, 2  a 2:1 select with an inverter
+``AOI21x1``, ``OAI21x1``     1, 1  a set or clear term
+``XOR2x2``, ``XNOR2x2``      1, 1  a compare, a parity or a sum bit
+``BUFx2``                    1     a drive or a short delay
+``TIEHIx1``, ``TIELOx1``     1, 1  the island's own input levels
+============================ ===== ========================================
+
+That is 24 cells and 2.90 um\ :sup:`2` an island. The spares' inputs are
+held by the island's ties (NAND2, AOI and OAI inputs high, the others low),
+their outputs are open, and the flops' ``CLK``, ``SE`` and ``SI`` are tied
+low, so they carry no clock power and no timed path. Every island cell is
+fixed and its name starts with ``spare_`` (``spare_NN_kind``). The gates and
+ties are also dont_touch. The flops are not, because a dont_touch flop stops
+the clock tree step, and the flow's own sizing, Vt and buffer loops skip the
+prefix instead. The scan stitching and the floorplan check skip the spare
+flops, and the check holds instead that each is on no chain with ``CLK``,
+``SE`` and ``SI`` tied.
+
+Islands are created in the floorplan stage, so the floorplan's utilization
+counts them and the placer plans around them, and are placed and fixed
+after the taps (``flow/taps.tcl``), clear of the macro halos and the port
+buffers. An island that meets a tap or a row end moves a site at a time to
+the east, or else to the west.
+
+Grid
+~~~~
+
+Reach is measured along the routing directions, x plus y, from a cell's
+centre to the centre of the nearest spare of each kind, and must be 25 um or
+less for every standard cell. The standard-cell area outside the macro
+halos is about 25,800 um\ :sup:`2`. It is the band above the south macro
+row (236.9 um wide and 84.2 um high, about 19,180 um\ :sup:`2` without the
+code memory) and the five channels of 17.28 um between and beside the
+south-row macros (15.1 um inside the halos, 85 um deep, centres 50.7 um
+apart).
+
+A plain grid over the core leaves the channels out of reach, because their
+centres are 50.7 um apart and a column of the grid falls in only some of
+them. The islands are therefore a grid over the band and a column on each
+channel's centre line.
+
+==================================== ============== ==================================
+quantity                             value          derivation
+==================================== ============== ==================================
+band grid                            12 by 4        pitch 19.74 x 21.05 um
+worst point of the band grid         20.4 um        19.74 / 2 + 21.05 / 2
+channel column                       3 islands      at 1/6, 1/2 and 5/6 of 85 um,
+                                                    28.1 um apart
+worst point of a channel             21.6 um        28.1 / 2 + 15.1 / 2
+spread of the kinds in an island     up to 3 um     an island is 2.97 x 1.08 um
+islands                              63             48 + 5 x 3
+spare cells                          1,512          24 an island, 126 flops
+spare area                           182.8 um2      63 x 2.90 um2
+==================================== ============== ==================================
+
+Eleven columns would put the worst band point at 21.3 um and leave under
+4 um for the spread of the kinds and for islands moved past taps, row ends
+and the code memory, where islands 24 and 36 move east of the macro. Twelve
+columns leave about 4.6 um. The count is a little above the 55 to 60 of the
+first estimate, because the estimate did not allow for the spread inside an
+island.
+
+The spares take 182.8 um\ :sup:`2` of the 252.9 um\ :sup:`2` that the
+utilization limit of 54.0% leaves. The floorplan check reports 53.83% with
+the spares and 8,243.7 um\ :sup:`2` of cells, against 53.37% and
+8,060.9 um\ :sup:`2` without them, which is the 1.4 figure, since the
+netlist is unchanged.
+
+Spare check
+~~~~~~~~~~~
+
+You check the islands with::
+
+    make spare-check          # the placed layout
+    make spare-check-routed   # the layout after the ECO
+    make spare-list           # writes runs/spare_islands.txt
+    make spare-check-fails    # the placed layout without island 55, must fail
+
+``scripts/check_spares.py`` holds every island to the mix of
+``flow/settings.tcl``, every island cell LVT and fixed, every spare input on
+its own island's tie net, every output open and the flops' ``CLK``, ``SE``
+and ``SI`` tied low. It measures the largest distance by kind from every
+standard cell (taps, fill, decap and macros aside) and fails where one is
+over 25 um. It also prints, for each unit, the fewest spares of each kind
+within 25 um of any one of the unit's cells, and the pool within 25 um of
+at least one of them. ``runs/spare_islands.txt`` is its listing of every
+island and cell, generated from the placed layout.
+
+On the placed layout the worst distance is 22.95 um (the tie cells, at the
+foot of the west strip beside the corner-turn buffer), and 20.84 to 22.95 um
+over the kinds. Without island 55, the middle one of the centre channel,
+every kind is 34.0 to 36.4 um from the cells around it, and the check fails.
+
+Size of a fix
+~~~~~~~~~~~~~
+
+Every standard cell has at least one island's worth of spares within reach,
+so a fix anywhere in any unit can count on two registers, eight two-input
+gates, three inverters, six complex gates, two exclusive gates and a
+buffer. That is enough for a changed enable, an added or inverted term, a
+mux, or a one-bit or two-bit register with its next-state logic. A larger
+fix takes spares from the neighbouring islands, at about 20 um more wire for
+each pitch of the grid. The pool within reach of at least one cell of a
+unit is much larger (82 flops for ``u_combiner``, 72 for
+``u_epoch_store``, 18 for ``u_apb_regs``), and the integration notes give
+the count of each kind for every unit.
+
 Results at placement
 --------------------
 
