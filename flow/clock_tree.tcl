@@ -36,7 +36,7 @@ puts "clock_tree: $scan_buffers scan inputs buffered"
 # shows in the views as pin capacitance and slower output edges, so each buffer goes to the core edge
 # beside its pin and the legalization below finds it a site there.
 set core [$block getCoreArea]
-set moved_buffers 0
+set pin_buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
@@ -46,9 +46,9 @@ foreach bterm [$block getBTerms] {
     set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
     set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
     $inst setLocation $x $y
-    incr moved_buffers
+    lappend pin_buffers $inst
 }
-puts "clock_tree: $moved_buffers port buffers placed at their pins"
+puts "clock_tree: [llength $pin_buffers] port buffers placed at their pins"
 
 # Size the port buffers for the port load
 # The buffer at each port drives the 10 fF load of the port entry, or the logic behind an input. The
@@ -57,7 +57,7 @@ puts "clock_tree: $moved_buffers port buffers placed at their pins"
 # handshake outputs, take the port's flavor. After the clock step's repairs they are held, so that
 # later repairs and the power recovery neither shrink nor swap them and the views keep these arcs.
 proc port_cells {} {
-    global block port_buffer_cell port_buffer_flavor fast_port_patterns reset_gated_outputs
+    global block port_buffer_cell port_buffer_flavor fast_port_patterns reset_gated_outputs port_buffer_sizes
     set cells {}
     foreach port [get_ports *] {
         set name [get_full_name $port]
@@ -69,6 +69,9 @@ proc port_cells {} {
             if {[string match $pattern $name]} { set flavor SL }
         }
         set sized ${port_buffer_cell}_ASAP7_75t_$flavor
+        if {[dict exists $port_buffer_sizes $name]} {
+            set sized [dict get $port_buffer_sizes $name]_ASAP7_75t_$flavor
+        }
         if {[$bterm getIoType] eq "OUTPUT"} {
             set driver [$net getFirstOutput]
             while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
@@ -157,10 +160,14 @@ foreach {sram gate} $sram_gates {
 }
 puts "clock_tree: [expr {[llength $sram_gates] / 2}] SRAM clock gates taken off the clock and sized to $sram_gate_cell"
 
-# Legalize the gates where they stand and hold them there, because repair moves cells towards their loads.
+# Legalize the gates and port buffers where they stand and hold them there, because repair moves cells towards
+# their loads. Setup repair once took result port buffers up to 43 um from their pins.
 detailed_placement
 foreach {sram gate} $sram_gates {
     $gate setPlacementStatus FIRM
+}
+foreach inst $pin_buffers {
+    $inst setPlacementStatus FIRM
 }
 
 # Build the trees

@@ -104,6 +104,9 @@ set port_buffer_cell BUFx4
 set port_buffer_flavor L
 set fast_port_patterns {smp_* res_*}
 set reset_gated_outputs {smp_ready res_valid}
+# The snapshot memory samples smp_ready through its own logic in the same cycle, so its buffer starts at the
+# drive that the repairs of releases 1.3 and 1.4 chose for it.
+set port_buffer_sizes {smp_ready BUFx6f}
 # Size each SRAM's own clock gate to drive the 25 fF clock pin within the slew limit (about 45 ps at SS).
 set sram_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_gate_clock_pin CLK
