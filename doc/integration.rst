@@ -19,7 +19,106 @@ figures at the block's edge beyond what its section below states. Release
 each figure of the block's edge that moved, from run ``rel-1.2``. Release
 1.3 keeps them again at 833 ps, and its section gives the figures of run
 ``rel-1.3``. Release 1.4 keeps the 1.3 abstract and budgets, with the
-figures of run ``rel-1.4``.
+figures of run ``rel-1.4``, and release 1.5 keeps them again, with the
+figures of run ``rel-1.5``.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with spare cells designed in, so that a later
+fix of function or timing can be made in metal and via layers alone once
+the chip's base masks exist. Function and results bit for bit, register map
+(ID version 0x02), clock, ports, pin places and order, outline and supply
+straps are those of 1.4. It is a new layout. ``make release-compare`` holds
+the 1.5 abstract to 1.4's: the same size, the same 206 pins with the same
+shapes, and the same 32 obstruction rectangles on 13 layers. The sign-off's
+``frozen`` check holds the ports, pins, pin order, outline and the M8 and
+M9 straps to the 1.4 DEF, so a floorplan, power grid and top-level route
+made for 1.4 stand.
+
+Every port buffer sits within 3.7 um of its pin, and ``smp_ready`` keeps
+the ``BUFx6f`` of 1.4. The timing views were written again, each corner in
+a session of its own. Taken over each port group, the arcs below ask more
+of the chip than 1.4's. Every other arc asks at most 36.4 ps more than
+1.4's at SS (clock to ``scan_out[5]``, for the cause of ``scan_out[3]``),
+or less, in both modes (``make release-compare`` lists every arc). The
+sample port's largest change is 42.4 ps less setup on ``smp_data[6]``, and
+its hold arcs ask up to 27.1 ps more.
+
+======================================= ========== ========== ==============================================
+arcs, worst of the group                SS, ps     FF, ps     cause
+======================================= ========== ========== ==============================================
+setup of ``apb_paddr[4]`` at ``pclk``   +114.2     +56.8      the address input buffers are ``BUFx4``,
+(the other address bits up to +88.0)                          where the 1.4 repairs had sized them up to
+                                                              ``BUFx6f``, and the decode reaches the read
+                                                              data registers 785 ps after the pin, against
+                                                              704 ps at 1.4. The APB budget leaves about
+                                                              4.1 ns over
+setup of ``rst_n`` at ``clk``           +87.7      +58.2      ``rst_n``'s input buffer is a ``BUFx4`` (1.4:
+                                                              ``BUFx6f``), and repair put an inverter pair
+                                                              on the path to the FFT's twiddle selects,
+                                                              which is 492.1 ps long with sharp edges
+                                                              against 443.2 ps (``make release-trace``)
+``rst_n`` to ``res_valid``,             +48.0      +30.7      the same ``rst_n`` buffer, 20 ps slower into
+combinational                                                 the reset gate
+clock to ``scan_out[3]``                +45.7      +25.3      the chain's last flop is another one in the
+                                                              new placement, 20.2 um from the port buffer
+                                                              (1.4: 12.5 um)
+======================================= ========== ========== ==============================================
+
+The ``pclk`` register path that the view's minimum period follows is
+710.3 ps against 731.6 ps at 1.4, and ``presetn`` to ``apb_pready`` is
+112.4 ps against 111.3 ps at 10 fF. Each arc is met inside the block's
+budgets at sign-off, and the block's own hold at every port passes at FF.
+Time your top with the 1.5 views.
+
+Spare cells
+~~~~~~~~~~~
+
+63 islands of 24 LVT cells lie on a 12 by 4 grid over the band above the
+south macro row and in a column of three on the centre line of each of the
+five channels between and beside the south-row macros.
+``runs/spare_islands.txt`` lists every island and cell with its place, and
+"Physical design", section *Spare cells*, gives the mix and the grid. Every
+standard cell lies within 25 um (x plus y) of a spare of each kind (worst
+22.95 um). The spares' inputs are tied to their island's tie cells, their
+outputs are open and the spare flops' ``CLK``, ``SE`` and ``SI`` are tied
+low, so they draw leakage only (0.016 mW at SS) and carry no timed path.
+
+A metal-only change may rewire every layer from M1 to M7 and the vias
+between them (V1 to V6), and nothing else. Cells keep their masters and
+places, fill and taps stay, and M8, V8, M9 and the pins stay as released,
+so the abstract, the supply straps and the pin places do not change. The
+views and the netlist change with the function that the change makes.
+
+The table gives, for each unit, the fewest spares of each kind within reach
+of any one of its cells, which a change anywhere in the unit can count on,
+and the pool within reach of at least one of its cells (``make
+spare-check``, placed layout of run ``rel-1.5``).
+
+================= ====== ============== ===== =========== ============ =====================
+unit              cells  fewest islands flops NAND2, NOR2 INVx1, INVx4 complex and exclusive
+================= ====== ============== ===== =========== ============ =====================
+``u_combiner``    19,365 1              82    165, 164    82, 41       331
+``u_front_end``   10,756 1              46    92, 91      46, 23       184
+``u_fft``         8,140  1              60    123, 120    60, 30       242
+``u_epoch_store`` 3,634  1              72    144, 144    72, 36       288
+``u_detector``    3,278  1              48    96, 95      46, 24       190
+``u_corner_turn`` 1,879  1              48    96, 96      48, 24       192
+``u_carrier_nco`` 1,417  1              25    52, 48      24, 12       100
+``u_apb_regs``    1,255  1              18    36, 36      18, 9        73
+``u_sequencer``   893    1              26    52, 52      26, 13       104
+``u_result_port`` 240    2              27    52, 54      28, 14       104
+``u_sample_port`` 146    1              26    52, 52      26, 13       104
+================= ====== ============== ===== =========== ============ =====================
+
+"Fewest islands" is one island's worth (2 flops, 4 NAND2, 4 NOR2, 2
+small inverters and a large one, 2 AOI22, 2 OAI22, an AOI21, an OAI21, an
+XOR2, an XNOR2 and a ``BUFx2``) for every unit but the result port, which
+has two. The other columns are the pool. The complex and exclusive column
+counts AOI22, OAI22, AOI21, OAI21, XOR2 and XNOR2 together. The smaller
+units (handshakes, stall, reset synchronizers) have at least one island's
+worth too, and the spare check prints them all.
 
 Release 1.4
 -----------
