@@ -41,3 +41,6 @@ REPORT_RUN = $(PNR_TOOL) -exit -no_splash -threads 4
 
 # Options of the layout tool beyond OpenROAD's, which the flow's stages take from here
 export PNR_HOOKS := tools/pnr_hooks.tcl
+
+# Options of the layout tool for the metal-only change stage
+export PNR_METAL_HOOKS := tools/metal_hooks.tcl
