@@ -660,6 +660,73 @@ mutant-combiner-proof:
 	$(call combiner_miter_passes,$(MUTANT_BUILD)/combiner_first_on_stop/miter,prove)
 	@echo "combiner proof: combiner_first_on_stop (survivor 90) was proved unobservable at the ports of the combiner"
 
+# Metal-only change of the released layout (make metal-change PATCH=FILE NAME=NAME), in a folder of its own
+# The steps read the released layout's files and never run its stages, so that the change applies to the
+# layout that was signed off and leaves it as it was.
+METAL_BUILD := $(FLOW_BUILD)/metal
+METAL_DIR = $(METAL_BUILD)/$(NAME)
+METAL_RELEASED := $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/14_eco.odb $(FLOW_RESULTS)/eco.spef $(FLOW_REPORTS)/scan_chains.txt
+METAL_INPUTS := flow/settings.tcl flow/common.tcl flow/corners.tcl flow/metal_common.tcl tools/pnr_hooks.tcl \
+	tools/metal_hooks.tcl $(SDC)
+METAL_STAGE = METAL_DIR=$(METAL_DIR) METAL_PATCH=$(PATCH) $(STAGE)
+
+.PHONY: metal-change metal-equiv metal-drill metal-drill-gds metal-drill-equiv metal-drill-scan
+
+metal-change:
+	@test -n "$(PATCH)" && test -n "$(NAME)" || { echo "metal-change: give PATCH=FILE and NAME=NAME"; exit 1; }
+	@for file in $(METAL_RELEASED); do \
+	  test -f $$file || { echo "metal-change: no $$file, so the released layout is not built"; exit 1; }; done
+	@mkdir -p $(METAL_DIR)/stamps
+	@$(METAL_STAGE) --name metal-patch --stamp $(METAL_DIR)/stamps/patch --log $(METAL_DIR)/patch.log \
+	  --inputs flow/metal_change.tcl $(METAL_INPUTS) $(PATCH) $(METAL_RELEASED) --env METAL_DIR METAL_PATCH \
+	  --outputs $(METAL_DIR)/patched.def $(METAL_DIR)/touched.txt $(METAL_DIR)/scan_chains.txt -- \
+	  $(PNR_RUN) flow/metal_change.tcl
+	@$(METAL_STAGE) --name metal-before --stamp $(METAL_DIR)/stamps/before --log $(METAL_DIR)/before.log \
+	  --inputs flow/metal_before.tcl $(METAL_INPUTS) $(METAL_RELEASED) $(METAL_DIR)/touched.txt --env METAL_DIR \
+	  --outputs $(METAL_DIR)/timing_before.txt -- $(PNR_RUN) flow/metal_before.tcl
+	@$(METAL_STAGE) --name metal-route --stamp $(METAL_DIR)/stamps/route --log $(METAL_DIR)/route.log \
+	  --inputs flow/metal_route.tcl $(METAL_INPUTS) $(METAL_DIR)/patched.def $(METAL_DIR)/touched.txt --env METAL_DIR \
+	  --outputs $(METAL_DIR)/routed.def -- $(PNR_RUN) flow/metal_route.tcl
+	@$(METAL_STAGE) --name metal-splice --stamp $(METAL_DIR)/stamps/splice --log $(METAL_DIR)/splice.log \
+	  --inputs scripts/metal_splice.py $(FLOW_RESULTS)/eco.def $(METAL_DIR)/patched.def $(METAL_DIR)/routed.def \
+	  $(METAL_DIR)/touched.txt --outputs $(METAL_DIR)/metal.def $(METAL_DIR)/wiring.json -- \
+	  python3 scripts/metal_splice.py --released $(FLOW_RESULTS)/eco.def --patched $(METAL_DIR)/patched.def \
+	  --routed $(METAL_DIR)/routed.def --touched $(METAL_DIR)/touched.txt --out $(METAL_DIR)/metal.def \
+	  --report $(METAL_DIR)/wiring.json
+	@$(METAL_STAGE) --name metal-check --stamp $(METAL_DIR)/stamps/check --log $(METAL_DIR)/check.log \
+	  --inputs flow/metal_check.tcl $(METAL_INPUTS) $(METAL_DIR)/metal.def $(METAL_DIR)/touched.txt --env METAL_DIR \
+	  --outputs $(METAL_DIR)/metal.v $(METAL_DIR)/metal.spef $(METAL_DIR)/timing_after.txt -- $(PNR_RUN) flow/metal_check.tcl
+	@python3 scripts/metal_summary.py --folder $(METAL_DIR) --patch $(PATCH) --released $(FLOW_RESULTS)/eco.def
+
+# Equivalence of the change's netlist with the RTL
+metal-equiv:
+	@test -n "$(NAME)" || { echo "metal-equiv: give NAME=NAME of a metal-only change"; exit 1; }
+	@$(STAGE) --name metal-equiv --stamp $(METAL_DIR)/stamps/equiv --log $(METAL_DIR)/equiv.log \
+	  --inputs tools/equivalence.py $(RTL_COPY) $(METAL_DIR)/metal.v -- \
+	  $(EQUIV_RUN) --top $(DESIGN) --rtl $(RTL_COPY) --netlist $(METAL_DIR)/metal.v \
+	  --stages $(FLOW_BUILD)/synth/stages --lib $(LIBERTY) --clock clk pclk --work $(METAL_DIR)/equiv \
+	  $(if $(SYNTH_LANES),--param LANES=$(SYNTH_LANES))
+
+# The drill: a cone of the detector's control rebuilt from spares of every kind (tests/cases/metal/drill.rst)
+DRILL_DIR := $(METAL_BUILD)/drill
+
+metal-drill:
+	$(MAKE) metal-change PATCH=tests/cases/metal/drill.patch NAME=drill
+
+metal-drill-gds: metal-drill
+	@$(STAGE) --name metal-drill-gds --stamp $(DRILL_DIR)/stamps/gds --log $(DRILL_DIR)/gds.log \
+	  --inputs scripts/merge_gds.py $(DRILL_DIR)/metal.def --outputs $(DRILL_DIR)/metal.gds -- \
+	  klayout -zz -r scripts/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(DRILL_DIR)/metal.def \
+	  -rd out_file=$(DRILL_DIR)/metal.gds -rd lefs="$(GDS_LEFS)" -rd srams="$(GDS_SRAMS)"
+
+metal-drill-equiv: metal-drill
+	$(MAKE) metal-equiv NAME=drill
+
+# Scan shift through the drill's netlist and rewritten chains, and the cut of its changed chain that must fail
+metal-drill-scan: metal-drill
+	$(MAKE) scan-shift scan-shift-fails SCAN_NETLIST=$(DRILL_DIR)/metal.v SCAN_CHAINS=$(DRILL_DIR)/scan_chains.txt \
+	  SCAN_BUILD=build/scan_drill
+
 # Hand-off views
 include flow/handoff.mk
 
