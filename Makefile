@@ -670,7 +670,7 @@ METAL_INPUTS := flow/settings.tcl flow/common.tcl flow/corners.tcl flow/metal_co
 	tools/metal_hooks.tcl $(SDC)
 METAL_STAGE = METAL_DIR=$(METAL_DIR) METAL_PATCH=$(PATCH) $(STAGE)
 
-.PHONY: metal-change metal-equiv metal-drill metal-drill-gds metal-drill-equiv metal-drill-scan
+.PHONY: metal-change metal-equiv metal-drill metal-drill-gds metal-drill-equiv metal-drill-scan metal-drill-splice-fails
 
 metal-change:
 	@test -n "$(PATCH)" && test -n "$(NAME)" || { echo "metal-change: give PATCH=FILE and NAME=NAME"; exit 1; }
@@ -721,6 +721,18 @@ metal-drill-gds: metal-drill
 
 metal-drill-equiv: metal-drill
 	$(MAKE) metal-equiv NAME=drill
+
+# The drill's splice with one touched net left off the list, which must be refused as an untouched net that changed
+metal-drill-splice-fails: metal-drill
+	@mkdir -p $(DRILL_DIR)/splice_fails
+	tail -n +2 $(DRILL_DIR)/touched.txt > $(DRILL_DIR)/splice_fails/touched.txt
+	@python3 scripts/metal_splice.py --released $(FLOW_RESULTS)/eco.def --patched $(DRILL_DIR)/patched.def \
+	  --routed $(DRILL_DIR)/routed.def --touched $(DRILL_DIR)/splice_fails/touched.txt \
+	  --out $(DRILL_DIR)/splice_fails/metal.def --report $(DRILL_DIR)/splice_fails/wiring.json \
+	  > $(DRILL_DIR)/splice_fails/splice.log 2>&1; status=$$?; cat $(DRILL_DIR)/splice_fails/splice.log; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL .*untouched nets' $(DRILL_DIR)/splice_fails/splice.log; then \
+	    echo "metal-drill-splice-fails: the net left off the list was not caught"; exit 1; fi
+	@echo "metal-drill-splice-fails: the net left off the list was caught, as it must be"
 
 # Scan shift through the drill's netlist and rewritten chains, and the cut of its changed chain that must fail
 metal-drill-scan: metal-drill
