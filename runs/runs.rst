@@ -357,3 +357,37 @@ between commits and are kept for the decision they supported.
      - 51,310 placed, 54,700 after the ECO
      - 40,104
      - :doc:`area_1_4`, :doc:`signoff`, :doc:`closure`
+   * - ``spares-1.5-first``
+     - 636994d (1.4 RTL, 63 spare islands)
+     - GDS; sign-off's logic, timing and layout groups
+     - +20.0 in the ECO (+18.0 at sign-off)
+     - 0
+     - +1.6 at FF in the ECO (+1.6 at sign-off)
+     - 0
+     - 0
+     - 52,974 placed
+     - 40,104
+     - :doc:`spares_1_5`
+   * - ``spares-1.5-firm``
+     - port buffers FIRM at their pins
+     - GDS; views compared with 1.4's
+     - +20.2 routed, +20.0 in the ECO
+     - 0
+     - +1.7 at FF in the ECO
+     - 0
+     - 0
+     - 52,974 placed
+     - 40,104
+     - :doc:`spares_1_5`
+   * - ``rel-1.5``
+     - 2989c1e (release 1.5)
+     - ``smp_ready`` buffer at ``BUFx6f``, GDS and whole sign-off from a
+       clean checkout
+     - +16.6 routed, +20.0 in the ECO (+18.0 at sign-off)
+     - 0
+     - +1.8 at FF in the ECO (+1.8 at sign-off)
+     - 0
+     - 0
+     - 52,974 placed, 56,309 after the ECO
+     - 40,104
+     - :doc:`spares_1_5`, :doc:`signoff`

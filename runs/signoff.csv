@@ -72,3 +72,18 @@ bhola_acq-1.4,standard_cell_power_mw,8.70737
 bhola_acq-1.4,synth_cells,49111
 bhola_acq-1.4,timed_endpoints,60663
 bhola_acq-1.4,wire_length_um,434787
+bhola_acq-1.5,bench_combine_cycles,14336
+bhola_acq-1.5,cell_area_um2,9914.81
+bhola_acq-1.5,core_area_um2,40104.5
+bhola_acq-1.5,die_area_um2,41877.9
+bhola_acq-1.5,excepted_endpoints,4442
+bhola_acq-1.5,exceptions,23
+bhola_acq-1.5,hold_slack_ns,0.001814
+bhola_acq-1.5,max_delays_ns,10.833
+bhola_acq-1.5,period_ns,0.833
+bhola_acq-1.5,power_mw,35.125
+bhola_acq-1.5,setup_slack_ns,0.018037
+bhola_acq-1.5,standard_cell_power_mw,8.754
+bhola_acq-1.5,synth_cells,49111
+bhola_acq-1.5,timed_endpoints,60663
+bhola_acq-1.5,wire_length_um,437612
