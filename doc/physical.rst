@@ -21,10 +21,11 @@ when the content of its inputs has changed::
     make place        # global placement, scan stitching, repair, detailed placement
     make checks       # constraints, endpoints, macros and supplies of the placed design
     make equiv        # placed netlist against the RTL, scan held off
-    make ci-flow      # all of the above and the floorplan check
+    make ci-flow      # all of the above, the floorplan check and the spare check
     make route        # clock trees, global and detailed routing
     make eco          # sign-off's extraction of the routed layout, the timing ECO and the power recovery
     make gds          # the GDS of the layout after the ECO
+    make metal-change PATCH=FILE NAME=NAME   # a metal-only change of that layout
     make unit-slack   # setup endpoints by unit and band at a stage, with each unit's worst path
     make clock-power  # power at a stage with the activity of a sign-off power run
 
@@ -569,31 +570,81 @@ unit is much larger (82 flops for ``u_combiner``, 72 for
 ``u_epoch_store``, 18 for ``u_apb_regs``), and the integration notes give
 the count of each kind for every unit.
 
+Metal-only changes
+------------------
+
+``make metal-change PATCH=FILE NAME=NAME`` applies a patch to the
+signed-off layout (``14_eco.odb`` and ``eco.def``) and writes its results
+under ``build/flow/bhola_acq/metal/NAME``, so the released files stay as
+they were. The README gives the patch's edits. The stage runs in five
+steps:
+
+=================== =========================================================
+step                what it does
+=================== =========================================================
+patch               applies the edits in file order and the flop hand-overs
+                    last, ties every input of a retired cell to the nearest
+                    island's tie cell (high for NAND, AOI and OAI, low for the
+                    rest), and stops on a net with no driver or several, or a
+                    new open input
+timing before       times the release at both corners in both modes
+route               opens the patched DEF in a scratch session, holds every
+                    untouched net as special wiring, and routes the touched
+                    nets on M2 to M7
+splice              joins the touched nets' new wiring to the patched DEF,
+                    holds every cell, tap and fill cell to its master and
+                    place, and compares every net with the release
+check               checks antennas and the router's DRC over the whole
+                    layout, extracts, times and writes ``metal.v``
+=================== =========================================================
+
+The router moves the wires beside those that it routes, clock trunks too,
+whatever their wire type, and FIXED wires stall it. Hold at FF has under
+2 ps, and a metal-only change can't add delay cells, so the change's nets
+are routed with every other net held. The session is opened from the DEF,
+because holding nets this way crashes one opened from the database.
+
+A spare flop in use takes its clock from the leaf net of its register's
+clock gate that lies nearest the island, and joins its scan chain between
+two flops of that leaf net, since a link between leaf nets of different
+gates would be a short shift path with little hold margin. The stage then
+closes the chain where the retired register left it, rewrites
+``scan_chains.txt``, and swaps the two names, because the sign-off's
+equivalence check pairs registers by name. The stage times on its own
+extraction, which reads hold at FF about 1.4 ps better than sign-off's, so
+a change's hold rests on its sign-off run.
+
+The drill (``tests/cases/metal/drill.patch``) tries the stage on the 1.5
+layout with a patch that keeps the function, and its sign-off has its own
+configuration, ``signoff/bhola_acq-1.5-drill.toml``, frozen against the 1.5
+DEF with ``base_layers`` kept. ``runs/spares_1_5.rst`` gives its figures.
+
 Results at placement
 --------------------
 
-The figures below are from run ``rel-1.4`` in ``runs/runs.rst``, at the
+The figures below are from run ``rel-1.5`` in ``runs/runs.rst``, at the
 slow corner after detailed placement, with ideal clocks, 5% OCV and the
 uncertainty. Figures through the SRAMs are estimates.
 
 ================================== ====================
 figure                             value
 ================================== ====================
-placed cells (no taps)             51,310 (55,221 in ``rel-1.3``)
-cell area                          9,372.7 um2 (9,750.7)
+placed cells (no taps)             52,974, of them 1,512 spares (51,310 in
+                                   ``rel-1.4``)
+cell area                          9,610.3 um2 (9,372.7)
 core                               236.90 x 169.29 um
-utilization (cells, taps, macros)  57.0% (58.0%)
-SLVT cells                         10.2% (limit 35%)
-worst setup slack                  +19.2 ps
+utilization (cells, taps, macros)  57.6% (57.0%)
+SLVT cells                         12.4% (limit 35%)
+worst setup slack                  +39.3 ps
 total negative slack               0 ps
-scan flops                         14,476 in 8 chains
+scan flops                         14,476 in 8 chains, 126 spare flops off
+                                   the chains
 ================================== ====================
 
-Before the placement's repair, at global placement, no endpoint was under
-zero, and the worst (+4.3 ps) ran into a correlator's input register. The
-worst after the repair runs into an FFT twiddle product. The 1.2 RTL at
-833 ps had 81 endpoints under zero at global placement
-(``runs/speed_1_3.rst``).
+At global placement one endpoint was under zero, a detector register at
+-0.3 ps. After the placement's repair the only endpoint under +50 ps is an
+FFT twiddle product at +45.8 ps. Release 1.4 had 25 endpoints under +50 ps
+after its repair (``runs/spares_1_5.rst``).
 
 Target checks
 -------------
@@ -609,7 +660,14 @@ target                   make target                limit                      b
 SLVT share               ``make vt-check``          35% of placed cells        ``bad_vt_mix.def``
 frozen outline           ``make floorplan-check``   die and core as set        ``bad_outline_start.def``
 outline aspect           ``make floorplan-check``   1.4:1 within 1%            ``bad_aspect_start.def``
-utilization at floorplan ``make floorplan-check``   53% within one point       ``bad_floorplan_start.def``
+utilization at floorplan ``make floorplan-check``   53% within one point, at   ``bad_floorplan_start.def``
+                                                    most 54.0% with spares
+spare flops off chains   ``make floorplan-check``   CLK, SE, SI tied low, QN   ``bad_floorplan_placed.def``
+                                                    open, on no chain
+spare islands and reach  ``make spare-check``       the mix, fixed, tied, each ``make spare-check-fails``
+                                                    kind within 25 um          (island 55 taken out)
+spare state in the flow  ``make checks``            fixed, gates and ties      ``bad_spare_state.tcl``
+                                                    dont_touch, flops not
 clock skew               ``make clock-check``       50 ps among the flops      ``bad_clock_arrival.txt``
 insertion delay          ``make clock-check``       300 ps at the latest flop  ``bad_clock_arrival.txt``
 ======================== ========================== ========================== ===========================
@@ -625,17 +683,19 @@ pins are hung ahead of them on purpose, and their lead is listed. You can
 point the check at another stage with ``CLOCK_STAGE``, and
 ``CLOCK_PROPAGATE=0`` keeps the clocks ideal.
 
-The results below are from run ``rel-1.4``.
+The results below are from run ``rel-1.5``.
 
 =================================== ===============================================================
 run                                 result
 =================================== ===============================================================
-``make vt-check``                   on ``eco.def``, the signed-off layout: 4.2% SLVT of 54,700
+``make vt-check``                   on ``eco.def``, the signed-off layout: 3.7% SLVT of 56,309
                                     cells, pass (``make signoff`` reads that layout; CI reads
-                                    ``placed.def``, 10.2% of 51,310)
-``make floorplan-check``            pass, utilization at the floorplan 53.37%
-``make clock-check``                ``11_clock_tree``, ``clk`` 198.7 to 224.6 ps, skew 25.9 ps,
-                                    ``pclk`` 99.5 to 107.4 ps, skew 7.9 ps, pass
+                                    ``placed.def``, 12.4% of 52,974)
+``make floorplan-check``            pass, utilization at the floorplan 53.83% with 1,512 spare
+                                    cells (182.79 um2), 126 spare flops off the chains
+``make spare-check``                pass, 63 islands, worst reach 22.95 um of 25
+``make clock-check``                ``11_clock_tree``, ``clk`` 210.7 to 238.7 ps, skew 27.9 ps,
+                                    ``pclk`` 100.7 to 107.8 ps, skew 7.1 ps, pass
 =================================== ===============================================================
 
 Arrival counts from the clock port, behind the driving cell that the
