@@ -215,6 +215,25 @@ written at its start, were read with ``scripts/drc_windows.py`` and the run
 then stopped, for seeds 19906, 25439, 171837, 4, 5 and 11, before the four
 chosen ones ran whole.
 
+DRC windows of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of release 1.5 ran the deck with the default seed and
+found no marker judged in its 90 windows (45,860 markers in stock rules,
+not judged). On the 1.5 layout (DEF sha256 321fc87c...) the four seeds of
+1.4 ran whole with ``--only drc``, each on 90 windows, and found no marker
+judged (44,059, 46,323, 45,444 and 46,889 markers in stock rules for seeds
+19906, 25439, 171837 and 11). Together they read every pin window and every
+SRAM pin edge (``scripts/drc_windows.py --pins`` with the four runs)::
+
+    drc windows: 212 windows read by the 4 runs together
+    drc windows: 10 of 10 SRAM pin edges read
+    drc windows: 14 of 14 pin windows read
+
+The first three seeds alone read all of them. Seed 171837 alone reads the
+result port's lowest window, ``scan_in[2:7]`` and ``scan_out``, and seed
+19906 alone reads the pin edges of banks 0, 2, 6 and 7.
+
 DRC windows of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
