@@ -1,6 +1,86 @@
 Whole sign-off runs
 ===================
 
+Whole sign-off of release 1.5
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
+2989c1e with an empty ``build/``. Release 1.4 was rebuilt from its commit
+7462000 (eco DEF sha256 b5827874..., as released), and the 1.5 layout (eco
+DEF sha256 321fc87c..., the layout of run ``rel-1.5``, equal to the working
+build's) went through the whole sign-off of ``signoff/bhola_acq-1.5.toml``
+in 30 minutes::
+
+    PASS  slack        42 of 42 items passed, 336 s
+    PASS  frozen       7 of 7 items passed, 346 s
+    PASS  bench        16 of 16 items passed, 339 s
+    PASS  power        4 of 4 items passed, 1092 s
+    PASS  ir           2 of 2 items passed, 1491 s
+    PASS  drc          3 of 3 items passed, 1638 s
+    PASS  mutants      2 of 2 items passed, 1773 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 561 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=9914.8 ... power_mw=35.125 period_ns=0.833 setup_slack_ns=0.018037
+      hold_slack_ns=0.001814 ... standard_cell_power_mw=8.754
+    SIGNOFF PASS bhola_acq-1.5: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The goals are the period (0.833 ns, at most 0.833), both power bounds
+(35.125 mW at most 37.2, standard cells 8.754 mW at most 9.6), the die and
+the combine cycles. The ``frozen`` check found 0 changes in the ports, pins,
+pin order, outline and the M8, V8 and M9 layers against the rebuilt 1.4 eco
+DEF. ``structure`` passed with the spares' open outputs and tie cells, and
+``constrained`` with the spare flops' tied clocks. Mutants: 27 of 30 over
+all modules and 19 of 20 in control logic, with the survivors of 1.4 (9,
+12, 27 and 90, ``runs/mutants.rst``). Coverage: 1,308 of 1,310 lines and
+515 of 516 branches. Faults: all twelve caught.
+
+Worst slack of each mode and corner (extracted wires, 5% OCV, 30 ps setup
+and 8 ps hold uncertainty):
+
+=======  ======  ===========  ==========
+mode     corner  setup (ps)   hold (ps)
+=======  ======  ===========  ==========
+func     SS      +18.0        +12.6
+func     TT      +69.2        +5.8
+func     FF      +91.9        +1.8
+shift    SS      +471.2       +12.6
+shift    TT      +583.4       +5.8
+shift    FF      +644.4       +1.8
+=======  ======  ===========  ==========
+
+Power by class on the ``workload`` run at 833 ps, SS (``make power-split``
+on the same run), against the 1.4 layout's own power check (``make
+power-split-1.4``):
+
+============================== ========== ==========
+class                          1.4 (mW)   1.5 (mW)
+============================== ========== ==========
+macros                         26.37      26.37
+flops                          3.69       3.70
+clock tree                     2.50       2.49
+other logic                    2.51       2.57
+standard cells                 8.71       8.75
+leakage of standard cells      1.17       1.19
+of it SLVT cells               0.43       0.41
+spare cells, all of it leakage none       0.016
+in all                         35.08      35.12
+============================== ========== ==========
+
+``make signoff`` then ran every own check on the same build, and all
+passed, in 66 minutes for the whole target with the 1.4 rebuild and the
+layout: the four-state reset check on the RTL and routed netlist with its
+faults, scan shift through all eight chains on the placed and routed
+netlists with the cut chain caught, SLVT share (12.4% of 52,974 placed
+cells, 3.7% of 56,309 in ``eco.def``), the clock tree, the floorplan check
+(utilization 53.83% with the spares, every spare flop off the chains), the
+spare check on the routed layout, every bad case (the spare state case
+among them), 22 fault and mutant patches, the FFT twiddle check and its
+five mutants, the hand-off views and their comparison with 1.4's, the power
+split, the stall check on RTL and routed netlist with its four faults, the
+twelve runs with the idle macro model and its fault, the two abort mutants,
+and the proof of survivor 90.
+
 Release run of release 1.4
 --------------------------
 

@@ -175,9 +175,9 @@ name = "scan_bypass_removed"
 patch = "tests/cases/faults/scan_bypass_removed.patch"
 fails = "bench"
 
-# The crossings check reads the routed DEF, so the flow is run again to routing and that layout takes the ECO's name.
+# The crossings check reads the drill's DEF, so the flow is run again to routing and that layout takes the drill's name.
 [[fault]]
 name = "reset_sync_one_stage"
 patch = "tests/cases/faults/reset_sync_one_stage.patch"
-build = "make stage-detail_route && cp build/flow/bhola_acq/results/final.def build/flow/bhola_acq/results/eco.def"
+build = "make stage-detail_route && mkdir -p build/flow/bhola_acq/metal/drill && cp build/flow/bhola_acq/results/final.def build/flow/bhola_acq/metal/drill/metal.def"
 fails = "crossings"
