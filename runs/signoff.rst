@@ -1,6 +1,24 @@
 Whole sign-off runs
 ===================
 
+Release run of release 1.5
+--------------------------
+
+The clean checkout of the whole run below, moved to commit e8be47d (the
+recorded figures, the change's record and the drill's configuration), held
+the layout of the whole run. The commits between add the metal-only change
+stage and its tool option, and in the working build at e8be47d synthesis
+ran again to the same netlist and every layout stage stayed up to date. ``signoff run signoff/bhola_acq-1.5.toml --release -j 8`` then ended
+in SIGNOFF PASS after 38 minutes, with the release bars leaving nothing
+open::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 508 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bhola_acq-1.5: 31 passed; not applicable: antenna, rebuilt, levels
+
+CI passed on commit b48d4a2: 26 passed, 0 failed, in 797 s.
+
 Whole sign-off of release 1.5
 -----------------------------
 
