@@ -391,3 +391,15 @@ between commits and are kept for the decision they supported.
      - 52,974 placed, 56,309 after the ECO
      - 40,104
      - :doc:`spares_1_5`, :doc:`signoff`
+   * - ``drill-1.5``
+     - e8be47d (metal-only change of ``rel-1.5``)
+     - drill patch, whole sign-off of its own configuration (SIGNOFF PASS,
+       30 passed)
+     - +18.0 at sign-off, unchanged
+     - 0
+     - +1.6 at FF at sign-off (+1.8 before)
+     - 0
+     - 0
+     - 56,309, none moved
+     - 40,104
+     - :doc:`spares_1_5`

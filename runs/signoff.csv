@@ -87,3 +87,18 @@ bhola_acq-1.5,standard_cell_power_mw,8.754
 bhola_acq-1.5,synth_cells,49111
 bhola_acq-1.5,timed_endpoints,60663
 bhola_acq-1.5,wire_length_um,437612
+bhola_acq-1.5-drill,bench_combine_cycles,14336
+bhola_acq-1.5-drill,cell_area_um2,9914.81
+bhola_acq-1.5-drill,core_area_um2,40104.5
+bhola_acq-1.5-drill,die_area_um2,41877.9
+bhola_acq-1.5-drill,excepted_endpoints,4442
+bhola_acq-1.5-drill,exceptions,23
+bhola_acq-1.5-drill,hold_slack_ns,0.00161
+bhola_acq-1.5-drill,max_delays_ns,10.833
+bhola_acq-1.5-drill,period_ns,0.833
+bhola_acq-1.5-drill,power_mw,35.1252
+bhola_acq-1.5-drill,setup_slack_ns,0.018037
+bhola_acq-1.5-drill,standard_cell_power_mw,8.75425
+bhola_acq-1.5-drill,synth_cells,49111
+bhola_acq-1.5-drill,timed_endpoints,60663
+bhola_acq-1.5-drill,wire_length_um,437668
