@@ -17,7 +17,8 @@ open::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS bhola_acq-1.5: 31 passed; not applicable: antenna, rebuilt, levels
 
-CI passed on commit b48d4a2: 26 passed, 0 failed, in 797 s.
+CI passed on commit b48d4a2: 26 passed, 0 failed, in 797 s; and on commit
+2af2b7d, with the README of the release: 26 passed, 0 failed, in 714 s.
 
 Whole sign-off of release 1.5
 -----------------------------
