@@ -32,6 +32,12 @@ RELEASE_1.4_TARGETS := gds handoff
 RELEASE_1.4_DEF := build/flow/bhola_acq/results/eco.def
 RELEASE_1.4_SHA256 := b58278744150a08a87783e50609a0a3a5aa63ce986f829ebcaf8c8f6b3ad2098
 
+# Release 1.5: spare cells for metal-only changes on a new layout with the 1.4 abstract, with its hand-off views
+RELEASE_1.5_COMMIT := 2af2b7de1fd308567824540477b4b649e5d1c865
+RELEASE_1.5_TARGETS := gds handoff
+RELEASE_1.5_DEF := build/flow/bhola_acq/results/eco.def
+RELEASE_1.5_SHA256 := 321fc87c4d14a34ac4c547ed2a4ef18ed9b75778dfa6a61146e9e7234fe77a79
+
 # Check the commit out anew when the folder holds another, then run its own make with a clean environment, so
 # that none of this make's variables reach it, and hold its DEF to the released checksum.
 define release_build
@@ -53,4 +59,4 @@ release-$(1):
 	@echo "release-$(1): $(RELEASE_$(1)_DEF) is the released layout, sha256 $(RELEASE_$(1)_SHA256)"
 endef
 
-$(foreach release,1.0 1.1 1.2 1.3 1.4,$(eval $(call release_build,$(release))))
+$(foreach release,1.0 1.1 1.2 1.3 1.4 1.5,$(eval $(call release_build,$(release))))
