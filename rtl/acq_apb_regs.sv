@@ -22,6 +22,7 @@ module acq_apb_regs #(
   // Core state
   input  logic        core_reset,
   input  logic        core_reset_pclk,
+  output logic        core_down,
   input  logic        pass_busy,
   input  logic [15:0] pass_count,
 
@@ -41,6 +42,7 @@ module acq_apb_regs #(
   output logic        command_launch,
   output logic        command_cancel,
   output logic [73:0] command_payload,
+  input  logic        command_open,
   input  logic        command_busy,
   input  logic        command_done,
   input  logic        command_outcome,
@@ -127,9 +129,9 @@ module acq_apb_regs #(
   logic        done_event;
 
   // Follow the core's reset and busy state
-  // The pclk reset synchronizer of rst_n lowers CORE_READY at once, however
-  // short the pulse; the synchronized core reset keeps it low until the clk
-  // side is out of reset.
+  // The pclk copy of rst_n lowers CORE_READY within two pclk edges of the
+  // fall, however short the pulse, and the synchronized core reset keeps it
+  // low until the clk side is out of reset.
   acq_sync #(
     .WIDTH (1)
   ) u_core_reset_sync (
@@ -147,6 +149,7 @@ module acq_apb_regs #(
   );
 
   assign core_ready = ~core_reset_pclk & ~core_reset_sync;
+  assign core_down = ~core_ready;
 
   // Mask BUSY with DONE, so both change at the edge that takes the done event
   assign busy_status = busy_sync & ~done_q & core_ready;
@@ -205,7 +208,10 @@ module acq_apb_regs #(
   assign core_command = command_kind != COMMAND_NONE;
 
   // Launch a request once the crossing is free, or drop it when the core resets
-  assign command_launch = (apb_state_q == APB_COMMAND) & ~command_launched_q & ~command_busy & core_ready;
+  // A core reset that this side has not seen yet can end before the request
+  // arrives, so the crossing holds the clk side refusing until this side has
+  // seen the reset, and opens again only after that.
+  assign command_launch = (apb_state_q == APB_COMMAND) & ~command_launched_q & ~command_busy & core_ready & command_open;
   assign command_cancel = (apb_state_q == APB_COMMAND) & command_launched_q & ~command_done & ~core_ready;
   assign command_payload = {apb_pwdata, code_data_lo_q, code_addr_q, command_kind_q};
 

@@ -3,7 +3,8 @@
 module acq_cdc_handshake #(
   parameter int WIDTH = 1,
   parameter bit OUTCOME = 1'b1,
-  parameter bit HOLD_REQUEST = 1'b0
+  parameter bit HOLD_REQUEST = 1'b0,
+  parameter bit HOLD_AFTER_RESET = 1'b0
 ) (
   input  logic             scan_en,
 
@@ -13,6 +14,8 @@ module acq_cdc_handshake #(
   input  logic             src_launch,
   input  logic             src_cancel,
   input  logic [WIDTH-1:0] src_payload,
+  input  logic             src_dst_down,
+  output logic             src_open,
   output logic             src_busy,
   output logic             src_done,
   output logic             src_outcome,
@@ -40,6 +43,7 @@ module acq_cdc_handshake #(
   logic             request_sync;
   logic [1:0]       dst_state_q;
   logic             acknowledge_q;
+  logic             dst_hold;
 
   // Raise the request and drop it on the acknowledge
   // A new request waits until the previous acknowledge has fallen, so a
@@ -86,6 +90,63 @@ module acq_cdc_handshake #(
     assign request_kept = 1'b0;
   end
 
+  // Refuse requests after a destination reset until the source has seen it
+  // The source can launch a request after the destination's reset has ended
+  // and before its own view of that reset has fallen, so the destination
+  // keeps refusing until the source's view has risen and fallen again. The
+  // source launches only once it has seen the destination take requests
+  // again, which orders the two at any clock ratio.
+  if (HOLD_AFTER_RESET) begin : g_hold_after_reset
+    logic src_down_q;
+    logic src_down_sync;
+    logic dst_hold_q;
+    logic down_seen_q;
+    logic dst_hold_sync;
+
+    // Register the source's view before it crosses
+    always_ff @(posedge src_clk) begin
+      src_down_q <= src_dst_down;
+    end
+
+    acq_sync #(
+      .WIDTH (1)
+    ) u_src_down_sync (
+      .clk      (dst_clk),
+      .async_in (src_down_q),
+      .sync_out (src_down_sync)
+    );
+
+    // Hold from the reset until the view has risen and fallen
+    // The view falls only after the synchronized destination reset has, so
+    // its rise is never missed.
+    always_ff @(posedge dst_clk) begin
+      if (dst_reset) begin
+        dst_hold_q <= 1'b1;
+        down_seen_q <= 1'b0;
+      end else if (src_down_sync) begin
+        down_seen_q <= 1'b1;
+      end else if (down_seen_q) begin
+        dst_hold_q <= 1'b0;
+        down_seen_q <= 1'b0;
+      end
+    end
+
+    // Return the hold to the source
+    acq_sync #(
+      .WIDTH (1)
+    ) u_dst_hold_sync (
+      .clk      (src_clk),
+      .async_in (dst_hold_q),
+      .sync_out (dst_hold_sync)
+    );
+
+    assign dst_hold = dst_hold_q;
+    assign src_open = ~dst_hold_sync;
+  end else begin : g_no_hold
+    assign dst_hold = 1'b0;
+    assign src_open = 1'b1;
+  end
+
   // Signal the acknowledge one cycle after it arrives
   always_ff @(posedge src_clk) begin
     if (src_reset) begin
@@ -128,7 +189,8 @@ module acq_cdc_handshake #(
 
   // Answer each request once
   // After its own reset the destination refuses a request that is still
-  // raised, because the request may have been taken before the reset.
+  // raised, because the request may have been taken before the reset, and
+  // it goes on refusing while it holds.
   always_ff @(posedge dst_clk) begin
     if (dst_reset) begin
       dst_state_q <= STALE;
@@ -139,7 +201,7 @@ module acq_cdc_handshake #(
           if (request_sync) begin
             acknowledge_q <= 1'b1;
             dst_state_q <= ANSWERED;
-          end else begin
+          end else if (~dst_hold) begin
             dst_state_q <= IDLE;
           end
         end
@@ -159,7 +221,7 @@ module acq_cdc_handshake #(
         default: begin
           if (~request_sync) begin
             acknowledge_q <= 1'b0;
-            dst_state_q <= IDLE;
+            dst_state_q <= dst_hold ? STALE : IDLE;
           end
         end
       endcase

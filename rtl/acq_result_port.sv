@@ -62,11 +62,12 @@ module acq_result_port (
   // cycles late and a report taken in that time would be offered again.
   assign load = taken | ~out_valid;
 
-  // Clock the output register only when a report may enter it or is taken
-  // res_data keeps its last report while res_valid is low, where the port
-  // defines no value. The start and abort terms of offer are left out,
-  // because start_event reads hold and this register must not wait on the stall.
-  assign report_load = taken | (~out_valid & best_ready & ~rank[2]);
+  // Clock the output register only when a report enters it
+  // res_data keeps the last report while res_valid is low, so a take with no
+  // next report, after the fourth or at an abort, leaves it. The start term
+  // of offer is left out, because start_event reads hold and this register
+  // must not wait on the stall. A start comes only with rank at 4.
+  assign report_load = load & best_ready & ~rank[2] & ~abort_event;
 
   acq_clock_gate u_output_gate (
     .clk         (clk),

@@ -42,6 +42,7 @@ module bhola_acq #(
   logic                 reset;
   logic                 preset;
   logic                 core_reset_pclk;
+  logic                 core_down;
 
   // Stall
   logic                 stall_port;
@@ -61,6 +62,7 @@ module bhola_acq #(
   logic                 command_launch;
   logic                 command_cancel;
   logic [73:0]          command_payload;
+  logic                 command_open;
   logic                 command_busy;
   logic                 command_done;
   logic                 command_outcome;
@@ -164,7 +166,7 @@ module bhola_acq #(
     .reset     (preset)
   );
 
-  // Bring rst_n into the pclk domain as well, so CORE_READY falls however short the pulse
+  // Bring rst_n into the pclk domain as well, so CORE_READY falls within two pclk edges however short the pulse
   acq_reset_sync u_core_reset_pclk_sync (
     .clk       (pclk),
     .rst_n_raw (rst_n),
@@ -202,6 +204,7 @@ module bhola_acq #(
     .irq              (irq),
     .core_reset       (reset),
     .core_reset_pclk  (core_reset_pclk),
+    .core_down        (core_down),
     .pass_busy        (pass_busy),
     .pass_count       (pass_count),
     .primary_length   (setting_primary_length),
@@ -217,6 +220,7 @@ module bhola_acq #(
     .command_launch   (command_launch),
     .command_cancel   (command_cancel),
     .command_payload  (command_payload),
+    .command_open     (command_open),
     .command_busy     (command_busy),
     .command_done     (command_done),
     .command_outcome  (command_outcome),
@@ -227,23 +231,26 @@ module bhola_acq #(
 
   // Carry starts, aborts and code words to the clk side
   acq_cdc_handshake #(
-    .WIDTH (74)
+    .WIDTH            (74),
+    .HOLD_AFTER_RESET (1'b1)
   ) u_command_handshake (
-    .scan_en     (scan_en),
-    .src_clk     (pclk),
-    .src_reset   (preset),
-    .src_launch  (command_launch),
-    .src_cancel  (command_cancel),
-    .src_payload (command_payload),
-    .src_busy    (command_busy),
-    .src_done    (command_done),
-    .src_outcome (command_outcome),
-    .dst_clk     (clk),
-    .dst_reset   (reset),
-    .dst_request (command_request),
-    .dst_payload (command_fields),
-    .dst_respond (command_respond),
-    .dst_outcome (command_result)
+    .scan_en      (scan_en),
+    .src_clk      (pclk),
+    .src_reset    (preset),
+    .src_launch   (command_launch),
+    .src_cancel   (command_cancel),
+    .src_payload  (command_payload),
+    .src_dst_down (core_down),
+    .src_open     (command_open),
+    .src_busy     (command_busy),
+    .src_done     (command_done),
+    .src_outcome  (command_outcome),
+    .dst_clk      (clk),
+    .dst_reset    (reset),
+    .dst_request  (command_request),
+    .dst_payload  (command_fields),
+    .dst_respond  (command_respond),
+    .dst_outcome  (command_result)
   );
 
   // Carry the done event and its counts back, through a core reset as well
@@ -252,21 +259,23 @@ module bhola_acq #(
     .OUTCOME      (1'b0),
     .HOLD_REQUEST (1'b1)
   ) u_done_handshake (
-    .scan_en     (scan_en),
-    .src_clk     (clk),
-    .src_reset   (reset),
-    .src_launch  (done_launch),
-    .src_cancel  (1'b0),
-    .src_payload ({over_count, pass_count, combine_cycles}),
-    .src_busy    (done_busy),
-    .src_done    (done_acknowledged),
-    .src_outcome (),
-    .dst_clk     (pclk),
-    .dst_reset   (preset),
-    .dst_request (done_request),
-    .dst_payload (done_payload),
-    .dst_respond (done_respond),
-    .dst_outcome (1'b1)
+    .scan_en      (scan_en),
+    .src_clk      (clk),
+    .src_reset    (reset),
+    .src_launch   (done_launch),
+    .src_cancel   (1'b0),
+    .src_payload  ({over_count, pass_count, combine_cycles}),
+    .src_dst_down (1'b0),
+    .src_open     (),
+    .src_busy     (done_busy),
+    .src_done     (done_acknowledged),
+    .src_outcome  (),
+    .dst_clk      (pclk),
+    .dst_reset    (preset),
+    .dst_request  (done_request),
+    .dst_payload  (done_payload),
+    .dst_respond  (done_respond),
+    .dst_outcome  (1'b1)
   );
 
   // Sequence the pass
