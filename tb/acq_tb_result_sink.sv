@@ -46,6 +46,8 @@ module acq_tb_result_sink (
   int          take_limit = 4;
   realtime     last_report_time = 0;
   longint      pulses = 0;
+  logic [63:0] offered_data = '0;
+  bit          offered_seen = 0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s", reason);
@@ -89,6 +91,12 @@ module acq_tb_result_sink (
     res_ready = 0;
   endfunction
 
+  // Drop res_ready at the next falling edge, whatever the last rising edge decided
+  function automatic void drop_at_fall();
+    mode = READY_LOW;
+    next_ready = 0;
+  endfunction
+
   // Draw a gap for 30% low duty, half single cycles and half 2 to 10 cycles
   function automatic bit random_low();
     if (gap_left > 0) begin
@@ -120,6 +128,21 @@ module acq_tb_result_sink (
       if (res_data !== held_data)
         fail($sformatf("res_data changed from 0x%016h to 0x%016h while res_ready was low",
                        held_data, res_data));
+    end
+
+    // Check that res_data keeps the last offered report while res_valid is 0
+    // A core reset restarts the check, because rst_n hides at once a report
+    // that entered the register at the edge before it fell.
+    if (!reset_seen && rst_n) begin
+      if (res_valid === 1'b1) begin
+        offered_data = res_data;
+        offered_seen = 1;
+      end else if (offered_seen && res_data !== offered_data) begin
+        fail($sformatf("res_data changed from 0x%016h to 0x%016h while res_valid was 0, %0d reports taken",
+                       offered_data, res_data, count));
+      end
+    end else if (offered_seen) begin
+      offered_data = res_data;
     end
     reset_seen = 0;
 

@@ -700,6 +700,9 @@ module bhola_acq_tb;
 
     // Hold rst_n low for the minimum pulse at five phases
     test_core_reset_pulses();
+
+    // Pulse rst_n while a START, a code write or an ABORT is under way
+    test_commands_across_core_reset();
   endtask
 
   // Slow the core clock to 64 ns, below the APB clock
@@ -832,6 +835,145 @@ module bhola_acq_tb;
     phases = '{0.05, 0.25, 0.45, 0.65, 0.85};
     foreach (phases[k])
       core_reset_pulse(phases[k]);
+  endtask
+
+  // Commands across a short core reset
+  // rst_n falls within the pclk cycle after a command's setup edge and rises
+  // three to eleven clk cycles later. CORE_READY can still read 1 at the
+  // first access edge, so the request may reach a clk side that has already
+  // left its reset. The source offers groups throughout, so a pass that
+  // starts takes them.
+
+  // Write address with its setup edge at the next pclk edge and pulse rst_n
+  // for cycles clk cycles from fall ns after that edge. The master holds the
+  // access until apb_pready.
+  task automatic access_across_core_reset(input logic [11:0] address, input logic [31:0] data,
+                                          input real fall, input int cycles);
+    realtime base;
+    @(posedge pclk);
+    base = $realtime;
+    fork
+      begin
+        #1;
+        u_apb.run(APB_ACCESS, 1, address, data, 32'hFFFF_FFFF, 300, 1);
+      end
+      begin
+        #(10.0 + fall);
+        rst_n = 0;
+        passes_since_reset = 0;
+        #(cycles * period_ns);
+        rst_n = 1;
+      end
+    join
+    if (u_apb.last_setup_time < base + 9.999 || u_apb.last_setup_time > base + 10.001)
+      fail($sformatf("setup edge of the %s write at %0.3f ns, planned %0.3f ns", register_name(address),
+                     u_apb.last_setup_time, base + 10.0));
+  endtask
+
+  // A START either ends with pslverr and no pass runs after the reset, or
+  // completes and its pass runs. After a refusal a retry must run a whole pass.
+  task automatic start_across_core_reset(input real fall, input int cycles, output bit accepted);
+    logic [31:0] status;
+    string       when;
+    when = $sformatf("rst_n low %0d cycles from %0.1f ns after the setup edge", cycles, fall);
+    u_source.arm(cfg[12], 0, 0);
+    u_sink.allowed = 0;
+    u_sink.set_mode(READY_HIGH);
+    access_across_core_reset(CONTROL, 32'h1, fall, cycles);
+    accepted = !u_apb.error;
+
+    // Completed: its pass runs as configured
+    if (accepted) begin
+      passes_since_reset++;
+      u_sink.expect_pass();
+      note($sformatf("START with %s completed without pslverr, its pass runs", when));
+      finish_pass();
+      return;
+    end
+
+    // Refused: BUSY stays 0 and no group is taken once CORE_READY is back
+    if (u_source.transfers != 0)
+      fail($sformatf("START with %s ended with pslverr, but a pass took %0d groups", when, u_source.transfers));
+    wait_core_ready($sformatf("after the START with %s", when));
+    for (int i = 0; i < 8; i++) begin
+      reg_read(STATUS, status);
+      if (status[BUSY])
+        fail($sformatf("STATUS 0x%02h after the START with %s ended with pslverr", status[4:0], when));
+    end
+    if (u_source.transfers != 0)
+      fail($sformatf("START with %s ended with pslverr, but a pass took %0d groups after the reset", when,
+                     u_source.transfers));
+    reg_expect(IRQ_STATUS, 32'h0, 32'h1);
+    reg_expect(PASS_COUNT, 0);
+    expect_over_count_kept($sformatf("after the START with %s ended with pslverr", when));
+    reg_write(IRQ_STATUS, 32'h3);
+    u_source.refuse();
+    note($sformatf("START with %s ended with pslverr, no pass ran after the reset", when));
+
+    // Retry at once
+    start_pass();
+    finish_pass();
+  endtask
+
+  // A code write ends with pslverr and leaves CODE_ADDR. It writes the word
+  // that word 0 already holds, so the memory is right whether it lands or not.
+  task automatic code_write_across_core_reset(input real fall, input int cycles);
+    string when;
+    when = $sformatf("rst_n low %0d cycles from %0.1f ns after the setup edge", cycles, fall);
+    u_source.offer_only(cfg[12]);
+    u_sink.allowed = 0;
+    reg_write(CODE_ADDR, 0);
+    reg_write(CODE_DATA_LO, code[0][31:0]);
+    access_across_core_reset(CODE_DATA_HI, code[0][63:32], fall, cycles);
+    if (!u_apb.error)
+      fail($sformatf("code write with %s completed without pslverr", when));
+    wait_core_ready($sformatf("after the code write with %s", when));
+    u_apb.run(APB_EXPECT, 0, CODE_ADDR, 32'h0, 32'hFFFF_FFFF, 1000, 0,
+              $sformatf(" after the code write with %s", when));
+    note($sformatf("code write with %s ended with pslverr, CODE_ADDR unchanged", when));
+  endtask
+
+  // An ABORT while idle completes and starts nothing
+  task automatic abort_across_core_reset(input real fall, input int cycles);
+    string when;
+    when = $sformatf("rst_n low %0d cycles from %0.1f ns after the setup edge", cycles, fall);
+    u_source.offer_only(cfg[12]);
+    u_sink.allowed = 0;
+    access_across_core_reset(CONTROL, 32'h2, fall, cycles);
+    if (u_apb.error)
+      fail($sformatf("ABORT while idle with %s returned pslverr", when));
+    wait_core_ready($sformatf("after the ABORT with %s", when));
+    wait_clk(300);
+    expect_status(5'b10000, 5'b11001, $sformatf("after the ABORT while idle with %s", when));
+    reg_expect(PASS_COUNT, 0);
+    note($sformatf("ABORT while idle with %s completed, no pass started", when));
+  endtask
+
+  task automatic test_commands_across_core_reset();
+    real falls [0:4];
+    int  lengths [0:2];
+    bit  accepted;
+    int  accepted_count;
+    int  refused_count;
+    load_case("one_epoch");
+    load_code_words();
+    configure();
+    falls = '{0.5, 2.5, 4.5, 6.5, 8.5};
+    lengths = '{3, 6, 11};
+    accepted_count = 0;
+    refused_count = 0;
+    foreach (lengths[i])
+      foreach (falls[k]) begin
+        start_across_core_reset(falls[k], lengths[i], accepted);
+        if (accepted)
+          accepted_count++;
+        else
+          refused_count++;
+        code_write_across_core_reset(falls[k], lengths[i]);
+        abort_across_core_reset(falls[k], lengths[i]);
+      end
+    note($sformatf("START across a short rst_n pulse: %0d ended with pslverr and ran no pass, %0d completed and ran it",
+                   refused_count, accepted_count));
   endtask
 
   task automatic test_reset_apb();
@@ -1374,6 +1516,135 @@ module bhola_acq_tb;
     reg_write(OVER_COUNT, ~over_count);
     expect_over_count_kept("after a write of its inverse to it");
     note($sformatf("writes to OVER_COUNT ignored, it holds %0d", over_count));
+
+    // Abort at the take of report 1 and of report 2
+    test_abort_meets_take();
+  endtask
+
+  // ABORT at the takes of the reports
+  // The first report is held with res_ready low, and res_ready rises for good
+  // at clk edge R, delay edges after the ABORT's first access edge, so the
+  // reports are taken at R, R+1 and on. An offered report stays offered and
+  // the others are dropped, so the count taken shows the take that the ABORT
+  // met: two at the take of report 1 (R+1), three at report 2 (R+2). One
+  // means the ABORT came at R or before, four at R+3 or after.
+  task automatic abort_meets_take(input int delay, output int taken);
+    realtime     base;
+    longint      first_edge;
+    logic [31:0] status;
+    string       when;
+
+    // Hold the first report
+    start_pass();
+    for (int i = 0; res_valid !== 1'b1; i++) begin
+      if (i > 4 * cfg[11] + 40000)
+        fail("first report never offered");
+      @(posedge clk);
+      #0.1;
+    end
+    u_sink.drop_at_fall();
+    if (u_sink.count != 0)
+      fail("first report taken before res_ready fell");
+    wait_clk(20);
+
+    // Write ABORT and raise res_ready at R
+    @(posedge pclk);
+    base = $realtime;
+    fork
+      begin
+        #1;
+        u_apb.run(APB_ACCESS, 1, CONTROL, 32'h2, 32'hFFFF_FFFF, 300, 1);
+      end
+      begin
+        #20.001;
+        first_edge = u_sink.cycle + delay;
+        u_sink.window_start = u_sink.cycle;
+        u_sink.window_end = first_edge - 1;
+        u_sink.set_mode(READY_WINDOW);
+      end
+    join
+    when = $sformatf("res_ready high from clk edge %0d after the ABORT's first access edge", delay);
+    if (u_apb.last_setup_time < base + 9.999 || u_apb.last_setup_time > base + 10.001)
+      fail($sformatf("setup edge of the ABORT at %0.3f ns, planned %0.3f ns", u_apb.last_setup_time, base + 10.0));
+    if (u_apb.error)
+      fail($sformatf("ABORT with a report offered returned pslverr (%s)", when));
+    while (u_sink.cycle < first_edge + 20)
+      @(posedge clk);
+
+    // Check the reports taken, at consecutive edges from R
+    taken = u_sink.count;
+    if (taken == 0)
+      fail($sformatf("offered report not taken (%s)", when));
+    for (int i = 0; i < taken; i++) begin
+      if (u_sink.report_cycles[i] != first_edge + i)
+        fail($sformatf("report %0d taken at clk cycle %0d, expected %0d (%s)", i, u_sink.report_cycles[i],
+                       first_edge + i, when));
+      if (!report_matches(i, u_sink.reports[i], cfg[9][7:0]))
+        fail($sformatf("report %0d differs from the expected one (%s)", i, when));
+    end
+
+    // Check STATUS: aborted, or with all four taken either outcome
+    for (int i = 0; i < 100; i++) begin
+      reg_read(STATUS, status);
+      if (!status[BUSY])
+        break;
+    end
+    if (status[BUSY])
+      fail($sformatf("BUSY still 1 after the ABORT (%s)", when));
+    wait_clk(300);
+    if (u_sink.count != taken)
+      fail($sformatf("report taken after the ABORT had completed (%s)", when));
+    if (taken < 4) begin
+      expect_status(5'b11000, 5'b11111, $sformatf("after ABORT with %0d reports taken (%s)", taken, when));
+      reg_expect(IRQ_STATUS, 32'h0, 32'h1);
+      expect_over_count_kept($sformatf("after ABORT with %0d reports taken", taken));
+    end else begin
+      reg_read(STATUS, status);
+      if (status[DONE] == status[ABORTED])
+        fail($sformatf("STATUS 0x%02h after ABORT at the end of a pass, expected DONE or ABORTED (%s)",
+                       status[4:0], when));
+      if (status[DONE])
+        check_over_count($sformatf("after DONE of a pass that met an ABORT (%s)", when));
+      else
+        expect_over_count_kept($sformatf("after ABORT at the end of a pass (%s)", when));
+    end
+    reg_expect(PASS_COUNT, passes_since_reset);
+    reg_write(IRQ_STATUS, 32'h3);
+    u_sink.allowed = 0;
+    u_sink.set_mode(READY_HIGH);
+    note($sformatf("ABORT with %s: %0d of the four reports taken", when, taken));
+  endtask
+
+  // Move R by two edges until the ABORT meets the take of report 1 or 2,
+  // then by one for the other. At the first delay the ABORT reaches the
+  // result port one edge after R.
+  task automatic test_abort_meets_take();
+    int delay;
+    int taken;
+    bit first_met;
+    bit second_met;
+    delay = 16;
+    first_met = 0;
+    second_met = 0;
+    for (int tries = 0; !(first_met && second_met); tries++) begin
+      if (tries == 10)
+        fail("ABORT did not meet the takes of both report 1 and report 2 in 10 passes");
+      abort_meets_take(delay, taken);
+      case (taken)
+        1: delay -= 2;
+        2: begin
+          first_met = 1;
+          note("ABORT reached the result port at the edge that took report 1");
+          delay -= 1;
+        end
+        3: begin
+          second_met = 1;
+          note("ABORT reached the result port at the edge that took report 2");
+          delay += 1;
+        end
+        default: delay += 2;
+      endcase
+    end
   endtask
 
   task automatic test_doppler();
