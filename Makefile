@@ -7,7 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD := build/flow/$(DESIGN)
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
-SIGNOFF_CONFIG := signoff/$(DESIGN)-1.5.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)-1.6.toml
 
 # Core clock period of the functional mode, which the project's own runs of the bench are given
 CLK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
@@ -106,11 +106,11 @@ gds: stage-eco
 	  klayout -zz -r scripts/merge_gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(FLOW_RESULTS)/eco.def \
 	  -rd out_file=$(FLOW_RESULTS)/eco.gds -rd lefs="$(GDS_LEFS)" -rd srams="$(GDS_SRAMS)"
 
-# Whole sign-off on the layout after the timing ECO, from the 1.4 layout that it keeps the abstract of, then the
+# Whole sign-off on the layout after the timing ECO, from the 1.5 layout that it keeps the abstract of, then the
 # project's own checks
 SIGNOFF_ARGS ?=
 
-signoff: release-1.4 gds
+signoff: release-1.5 gds
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) xcheck xcheck-fails xcheck-netlist scan-shift scan-shift-fails vt-check clock-check floorplan-check \
 	  spare-check-routed check-cases fault-patches fft-twiddle-check fft-twiddle-mutants handoff release-compare power-split
@@ -325,7 +325,7 @@ unit-slack:
 
 # Power at a stage of the flow with the activity of a sign-off power run, to compare clock trees
 CLOCK_POWER_STAGE ?= 11_clock_tree
-CLOCK_POWER_ACTIVITY ?= build/signoff/bhola_acq-1.5/activity/activity.tcl
+CLOCK_POWER_ACTIVITY ?= build/signoff/bhola_acq-1.6/activity/activity.tcl
 
 .PHONY: clock-power
 
@@ -743,35 +743,35 @@ metal-drill-scan: metal-drill
 include flow/handoff.mk
 
 # Power by cell class, by unit and by clock gate, from a sign-off run's power check and activity
-POWER_SIGNOFF ?= build/signoff/bhola_acq-1.5
+POWER_SIGNOFF ?= build/signoff/bhola_acq-1.6
 POWER_NETLIST ?= $(FLOW_RESULTS)/eco.v
 POWER_REPORT ?= $(FLOW_REPORTS)/power_split.txt
 
-.PHONY: power-split power-split-1.4
+.PHONY: power-split power-split-1.5
 
 power-split:
 	python3 scripts/power_split.py --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) --out $(POWER_REPORT)
 
-# The same for release 1.4, from its own power check on its rebuilt layout
-power-split-1.4: release-1.4
-	cd $(RELEASE_BUILD)/1.4 && signoff run signoff/$(DESIGN)-1.4.toml --only power --out build/signoff/power -j 8
-	$(MAKE) power-split POWER_SIGNOFF=$(RELEASE_BUILD)/1.4/build/signoff/power \
-	  POWER_NETLIST=$(RELEASE_BUILD)/1.4/build/flow/bhola_acq/results/eco.v POWER_REPORT=$(FLOW_REPORTS)/power_split_1.4.txt
+# The same for release 1.5, from its own power check on its rebuilt layout
+power-split-1.5: release-1.5
+	cd $(RELEASE_BUILD)/1.5 && signoff run signoff/$(DESIGN)-1.5.toml --only power --out build/signoff/power -j 8
+	$(MAKE) power-split POWER_SIGNOFF=$(RELEASE_BUILD)/1.5/build/signoff/power \
+	  POWER_NETLIST=$(RELEASE_BUILD)/1.5/build/flow/bhola_acq/results/eco.v POWER_REPORT=$(FLOW_REPORTS)/power_split_1.5.txt
 
-# The views of this layout against those of release 1.4: abstract pins and obstructions, and arcs by port group
+# The views of this layout against those of release 1.5: abstract pins and obstructions, and arcs by port group
 .PHONY: release-compare
 
-release-compare: release-1.4 handoff
-	python3 scripts/compare_releases.py --design $(DESIGN) --before $(RELEASE_BUILD)/1.4/build/flow/bhola_acq/handoff \
+release-compare: release-1.5 handoff
+	python3 scripts/compare_releases.py --design $(DESIGN) --before $(RELEASE_BUILD)/1.5/build/flow/bhola_acq/handoff \
 	  --after $(FLOW_BUILD)/handoff --out $(FLOW_REPORTS)/release_compare.txt
 
 # The paths behind the arcs that moved, timed in both layouts with this release's view constraints, once with
 # ideal edges at the reset inputs and once with the slew of the views' last table row
 .PHONY: release-trace
-TRACE_ARGS = --design $(DESIGN) --before $(RELEASE_BUILD)/1.4/$(FLOW_BUILD) --after $(FLOW_BUILD) --labels 1.4 1.5 \
+TRACE_ARGS = --design $(DESIGN) --before $(RELEASE_BUILD)/1.5/$(FLOW_BUILD) --after $(FLOW_BUILD) --labels 1.5 1.6 \
 	--constraints $(VIEW_SDC_DIR) --work $(HANDOFF_WORK)/trace --run "$(REPORT_RUN)"
 
-release-trace: release-1.4 handoff
+release-trace: release-1.5 handoff
 	python3 scripts/trace_arcs.py $(TRACE_ARGS) --out $(FLOW_REPORTS)/release_trace.txt
 	python3 scripts/trace_arcs.py $(TRACE_ARGS) --input-slew 320 --out $(FLOW_REPORTS)/release_trace_slew.txt
 

@@ -1,5 +1,5 @@
 include = "signoff/bhola_acq.limits.toml"
-name = "bhola_acq-1.5"
+name = "bhola_acq-1.6"
 design = "design.json"
 
 # Read the layout after the ECO. The ECO's own parasitics run reads the routed layout with -D layout=final.
@@ -11,12 +11,12 @@ synth = "build/flow/bhola_acq/synth/bhola_acq.v"
 def = "build/flow/bhola_acq/results/$layout.def"
 gds = "build/flow/bhola_acq/results/$layout.gds"
 
-# Chip integration keeps the abstract of release 1.4, which is rebuilt from its own commit (make release-1.4).
+# Chip integration keeps the abstract of release 1.5, which is rebuilt from its own commit (make release-1.5).
 [frozen]
-start = "build/release/1.4/build/flow/bhola_acq/results/eco.def"
+start = "build/release/1.5/build/flow/bhola_acq/results/eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "release 1.5 adds spare islands for metal-only changes on a new layout, and chip integration keeps the ports, pin places and order, outline and supply straps (M8 and M9) of release 1.4"
+reason = "release 1.6 mends two faults of the command crossing and the result port on a new layout, and chip integration keeps the ports, pin places and order, outline and supply straps (M8 and M9) of release 1.5"
 
 # Core clock of the 1.2 GHz speed grade of releases 1.3 and 1.4, below the specification's ceiling of 941 ps
 [[goal]]
@@ -82,8 +82,8 @@ reason = "the synchronized core reset reaches pclk through the two-flop synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_command_handshake.request_q", "u_command_handshake.acknowledge_q", "u_done_handshake.request_q", "u_done_handshake.acknowledge_q", "u_sequencer.pass_busy_q", "u_done_handshake.g_hold_request.dst_reset_q"]
-reason = "four-phase request and acknowledge of the command and done handshakes, the busy flag, and the registered APB reset that lets the done handshake drop a request it holds through a core reset, each through a two-flop synchronizer"
+from = ["u_command_handshake.request_q", "u_command_handshake.acknowledge_q", "u_done_handshake.request_q", "u_done_handshake.acknowledge_q", "u_sequencer.pass_busy_q", "u_done_handshake.g_hold_request.dst_reset_q", "u_command_handshake.g_hold_after_reset.src_down_q", "u_command_handshake.g_hold_after_reset.dst_hold_q"]
+reason = "four-phase request and acknowledge of the command and done handshakes, the busy flag, the registered APB reset that lets the done handshake drop a request it holds through a core reset, and the registered pclk view of the core reset and the clk side's refusal hold that follows it after a core reset, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -171,6 +171,16 @@ fails = "bench"
 [[fault]]
 name = "res_valid_ungated"
 patch = "tests/cases/faults/res_valid_ungated.patch"
+fails = "bench"
+
+[[fault]]
+name = "start_across_core_reset"
+patch = "tests/cases/faults/start_across_core_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "res_data_load_on_take"
+patch = "tests/cases/faults/res_data_load_on_take.patch"
 fails = "bench"
 
 [[fault]]
