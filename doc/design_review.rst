@@ -566,3 +566,69 @@ the 1.5 layout.
        region's clock gate, stitches it between two flops of that leaf net
        and rewrites the chain report.
      - Scan shift through the drill's netlist with its rewritten report.
+
+Change 1.6
+----------
+
+Release 1.6 mends two faults of the 1.5 RTL, in the command crossing and in
+the result port, on a new layout with the 1.5 abstract. The mend of the
+crossing was reviewed by working ``rst_n`` pulses and clock ratios through
+it edge by edge. The earlier rows stand with the checks named there, run on
+the 1.6 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R16-1
+     - A START whose setup edge is followed within one ``pclk`` cycle by
+       an ``rst_n`` pulse of three to about eleven ``clk`` cycles is
+       launched after the ``clk`` side has left its reset. The ``clk`` side
+       takes it as new and runs the pass, while the access ends with
+       ``apb_pslverr``. A code write and an ABORT take the same path.
+     - serious
+     - The ``clk`` side of the command crossing refuses every request from
+       its reset until it has seen the ``pclk`` side's registered view of
+       the core reset rise and fall, and the register file launches only
+       once the hold has come back released ("Bhola-ACQ specification",
+       section *Clock domain crossings*).
+     - The bench's START, code write and ABORT across ``rst_n`` pulses of
+       3, 6 and 11 ``clk`` cycles falling at five points of the ``pclk``
+       cycle after the setup edge (run ``reset_core``), and the fault
+       ``start_across_core_reset``, which sign-off's ``faults`` check must
+       see fail.
+   * - R16-2
+     - A hold released on the ``clk`` side only when it sees the ``pclk``
+       view fall can meet the next request in the same ``clk`` cycle at a
+       ``clk`` slower than about a third of ``pclk``, and refuse a
+       legitimate start.
+     - serious
+     - The hold returns to the ``pclk`` side through its own synchronizer,
+       and the register file launches only after it reads the hold
+       released, so the release always arrives first.
+     - The START issued as soon as CORE_READY reads 1 with the core clock
+       at 64 ns in run ``reset_core``.
+   * - R16-3
+     - A mend that lets the asynchronous reset output reach the command
+       path directly (a launch gated by the raw ``rst_n`` or by a reset
+       synchronizer's first stages) lets flops of that path see one reset
+       edge differently.
+     - serious
+     - Each new crossing samples a single flop through a two-flop
+       synchronizer and is listed as one in the sign-off configuration.
+     - Sign-off's ``crossings`` check.
+   * - R16-4
+     - The result port's output register loads at every take, so
+       ``res_data`` shows the rank-0 fields after the fourth report, or a
+       report that an abort dropped.
+     - minor
+     - The register loads only when a report enters it.
+     - The result sink's check that ``res_data`` keeps the last offered
+       report while ``res_valid`` is 0, in every run. Run ``apb`` takes a
+       report after an abort and meets the takes of reports 1 and 2 with
+       an abort. The fault ``res_data_load_on_take``.

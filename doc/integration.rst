@@ -19,8 +19,58 @@ figures at the block's edge beyond what its section below states. Release
 each figure of the block's edge that moved, from run ``rel-1.2``. Release
 1.3 keeps them again at 833 ps, and its section gives the figures of run
 ``rel-1.3``. Release 1.4 keeps the 1.3 abstract and budgets, with the
-figures of run ``rel-1.4``, and release 1.5 keeps them again, with the
-figures of run ``rel-1.5``.
+figures of run ``rel-1.4``, release 1.5 keeps them again, with the figures
+of run ``rel-1.5``, and so does release 1.6, with the figures of run
+``rel-1.6``.
+
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of the 1.5 RTL. A START, code write or ABORT
+whose request met a short ``rst_n`` pulse could reach a ``clk`` side that
+had already left its reset, so a START ended with ``apb_pslverr`` while its
+pass ran. Now such a write ends with ``apb_pslverr`` and nothing runs
+after the reset ("Bhola-ACQ interface", row "``rst_n`` low during a
+start"). And ``res_data`` changed after the last report of a pass was
+taken, or after an abort; it now keeps the last report offered. The
+register map (ID version 0x02), clock, ports, pin places and order, outline
+and supply straps are those of 1.5, and so is the spare island plan. It is a
+new layout. ``make release-compare`` finds the 1.6 abstract equal to
+1.5's in size, in its 206 pins and in its 32 obstruction rectangles, and
+the sign-off's ``frozen`` check holds the ports, pins, pin order, outline
+and the M8 and M9 straps to the 1.5 DEF.
+
+One behaviour at the ports changed beyond the two mends. A START or code
+write issued as soon as CORE_READY reads 1 after ``rst_n`` is held with
+wait states until the ``clk`` side takes requests again, which follows the
+rise of CORE_READY through two synchronizers, where 1.5 launched it at once.
+
+Taken over each port group, the arcs below ask more of the chip than 1.5's
+(``make release-compare`` lists every arc). Only the ``pclk`` minimum
+period was traced (``make release-trace``). The others follow the new
+placement, and their paths were not traced.
+
+======================================= ========== ========== ==============================================
+arcs, worst of the group                SS, ps     FF, ps     cause
+======================================= ========== ========== ==============================================
+``pclk`` minimum period                 +82.8      +53.6      the synchronized ``presetn`` reaches the
+                                                              settings registers through four rebuffer
+                                                              cells, 793.4 ps of the 10 ns period
+                                                              against 710.3 ps at 1.5
+hold of ``scan_en`` at ``clk`` in       +77.1      +51.0      up to 236.7 ps at SS (below)
+shift
+setup of ``presetn`` in shift           +72.5      +41.7      not traced
+earliest ``pclk`` to ``apb_prdata[0]``  -48.0      -22.7      earlier output, so more hold at the chip
+setup of ``apb_pwdata[1]``              +44.1      +31.2      not traced, inside the 5 ns budget
+earliest ``clk`` to ``scan_out[3]``     -38.4      -24.1      earlier output
+earliest ``rst_n`` to ``res_valid``     -28.9      -16.1      earlier output
+``clk`` to ``res_data[44]``             +24.7      +5.1       later output, inside the 425 ps budget
+setup of ``smp_data[9]``                +20.1      +10.1      inside the 612 ps budget (``smp_data[6]``
+                                                              +10.9 at FF)
+======================================= ========== ========== ==============================================
+
+Each arc is met inside the block's budgets at sign-off, and the block's own
+hold at every port passes at FF. Time your top with the 1.6 views.
 
 Release 1.5
 -----------
@@ -484,7 +534,7 @@ fourth edge after it rises. The handshake outputs (``smp_ready``,
 ``res_valid`` and ``apb_pready``) fall as soon as their reset is asserted,
 without a clock edge, and stay low until the synchronized reset ends, so no
 transfer completes while the logic behind a port is in reset. Hold each reset
-low for at least three cycles of its clock (3 ns for ``rst_n``, 30 ns for
+low for at least three cycles of its clock (2.5 ns for ``rst_n``, 30 ns for
 ``presetn``), because a shorter pulse can let a port complete a transfer
 before the logic behind it is reset.
 
@@ -506,7 +556,7 @@ before the logic behind it is reset.
 ``presetn`` alone
   The registers return to their reset values and ``irq`` falls. A pass in
   progress on ``clk`` runs to its end and sends its reports, but its DONE
-  event is lost if it arrives during the reset. A code write or a start in
+  event can be lost, as "Bhola-ACQ specification" gives under Resets. A code write or a start in
   flight may or may not have reached the ``clk`` side. An access in the first
   cycle after ``presetn`` rises is held with wait states until the register
   file is out of reset, and then completes normally.
@@ -577,28 +627,29 @@ drives both resets directly. Eight chains run from ``scan_in[i]`` to
 ``clk`` flops, so no chain crosses a domain. Every scan flop has an inverted
 output, so a chain delivers its input inverted or true as the table gives.
 The lengths come from ``reports/scan_chains.txt`` of the build of
-``eco-hold3``, and the polarities from ``make scan-shift`` on the hand-off
+``rel-1.6``, and the polarities from ``make scan-shift`` on its final
 netlist, which passed on all eight chains.
 
 =====  ========  ======  ========
 chain  clock     flops   output
 =====  ========  ======  ========
-0      ``clk``   1,997   inverted
-1      ``clk``   1,998   true
-2      ``clk``   1,998   true
-3      ``clk``   1,997   inverted
-4      ``clk``   1,998   true
-5      ``clk``   1,998   true
-6      ``clk``   1,998   true
-7      ``pclk``  407     inverted
+0      ``clk``   2,007   inverted
+1      ``clk``   2,008   true
+2      ``clk``   2,007   inverted
+3      ``clk``   2,008   true
+4      ``clk``   2,007   inverted
+5      ``clk``   2,008   true
+6      ``clk``   2,008   true
+7      ``pclk``  430     true
 =====  ========  ======  ========
 
 Tie ``scan_mode`` and ``scan_en`` low in mission mode. ``scan_mode`` has no
 timing arcs, so it must be settled before the first shift and held for the
 whole test. ``scan_en`` is timed against both clocks in the shift views.
-At SS and the least input slew it needs 667 ps of setup and 185 ps of hold
-at ``clk``, because it fans out to every scan flop and clock gate, so change
-it well away from the shift edges.
+In the 1.6 shift views at SS and the least slews it needs 560 ps of setup
+and 212 ps of hold at ``clk`` (595 and 237 ps at the largest slews),
+because it fans out to every scan flop and clock gate, so change it well
+away from the shift edges.
 
 Timing views
 ------------

@@ -48,7 +48,9 @@ laid out as :doc:`specification` describes under Samples and Reports.
 
 The engine accepts exactly E x N/2 sample transfers in a pass and none
 outside a pass. ``smp_ready`` is 0 in every cycle in which no pass owes
-samples. The result sink must drive ``res_ready`` without waiting for
+samples. While no pass owes samples (after the last transfer, an ABORT or
+``rst_n``), the source may withdraw or change its group. A group still
+offered when the next pass asks for samples is that pass's first. The result sink must drive ``res_ready`` without waiting for
 ``res_valid``, since ``res_ready`` low stalls the whole engine, as
 ``smp_valid`` low does while samples are owed.
 
@@ -67,41 +69,49 @@ with ``apb_pslverr`` set, writes nothing and reads zero.
 Registers
 ---------
 
-=======  ==================  ====  ============  ================================
-offset   name                type  reset         content
-=======  ==================  ====  ============  ================================
-0x000    ID                  RO    see below     bits 31:16 0x4143, 15:8 version
-                                                 0x02 (0x01 in release 1.0),
-                                                 7:0 LANES
-0x004    CONTROL             WO    0             bit 0 START, bit 1 ABORT (write
-                                                 1 to act; reads 0)
-0x008    STATUS              RO    0             bit 0 BUSY, 1 DONE, 2
-                                                 START_ERROR, 3 ABORTED, 4
-                                                 CORE_READY
-0x00C    IRQ_STATUS          W1C   0             bit 0 DONE event, bit 1 ERROR
-                                                 event
-0x010    IRQ_ENABLE          RW    0             bits 1:0, as IRQ_STATUS
-0x020    PRIMARY_LENGTH      RW    1023          bits 13:0, N
-0x024    SECONDARY_LENGTH    RW    1             bits 10:0, S
-0x028    SECONDARY_BASE      RW    160           bits 7:0, B
-0x02C    EPOCHS              RW    16            bits 4:0, E
-0x030    CODE_PHASE          RW    0             bits 14:0, H
-0x034    CARRIER_STEP        RW    0             F
-0x038    CARRIER_PHASE       RW    0             P0
-0x03C    FFT_SHIFT           RW    0             bits 3:0, K
-0x040    THRESHOLD           RW    0             bits 15:0, T
-0x044    PASS_TAG            RW    0             bits 7:0
-0x050    CODE_ADDR           RW    0             bits 7:0, next code word
-0x054    CODE_DATA_LO        RW    0             chips 31:0 of the word
-0x058    CODE_DATA_HI        RW    0             chips 63:32; a write launches
-                                                 the code write
-0x060    COMBINE_CYCLES      RO    0             cycles of the last combine phase
-0x064    PASS_COUNT          RO    0             passes started since ``rst_n``
-0x068    OVER_COUNT          RO    0             bits 19:0, cells of the last pass
-                                                 that ended with DONE whose
-                                                 magnitude met THRESHOLD (from
-                                                 version 0x02)
-=======  ==================  ====  ============  ================================
+=======  ==================  ====  ==============  ================================
+offset   name                type  reset           content
+=======  ==================  ====  ==============  ================================
+0x000    ID                  RO    see below       bits 31:16 0x4143, 15:8 version
+                                                   0x02 (0x01 in release 1.0),
+                                                   7:0 LANES
+0x004    CONTROL             WO    0               bit 0 START, bit 1 ABORT (write
+                                                   1 to act; reads 0)
+0x008    STATUS              RO    0; BUSY and     bit 0 BUSY, 1 DONE, 2
+                                   CORE_READY      START_ERROR, 3 ABORTED, 4
+                                   follow the      CORE_READY
+                                   ``clk`` side
+                                   and are not
+                                   reset by
+                                   ``presetn``
+0x00C    IRQ_STATUS          W1C   0               bit 0 DONE event, bit 1 ERROR
+                                                   event
+0x010    IRQ_ENABLE          RW    0               bits 1:0, as IRQ_STATUS
+0x020    PRIMARY_LENGTH      RW    1023            bits 13:0, N
+0x024    SECONDARY_LENGTH    RW    1               bits 10:0, S
+0x028    SECONDARY_BASE      RW    160             bits 7:0, B
+0x02C    EPOCHS              RW    16              bits 4:0, E
+0x030    CODE_PHASE          RW    0               bits 14:0, H
+0x034    CARRIER_STEP        RW    0               F
+0x038    CARRIER_PHASE       RW    0               P0
+0x03C    FFT_SHIFT           RW    0               bits 3:0, K
+0x040    THRESHOLD           RW    0               bits 15:0, T
+0x044    PASS_TAG            RW    0               bits 7:0
+0x050    CODE_ADDR           RW    0               bits 7:0, next code word
+0x054    CODE_DATA_LO        RW    0               chips 31:0 of the word
+0x058    CODE_DATA_HI        RW    0               chips 63:32; a write launches
+                                                   the code write
+0x060    COMBINE_CYCLES      RO    0               cycles of the last combine phase
+0x064    PASS_COUNT          RO    0               passes started since ``rst_n``,
+                                                   updated at each accepted start
+                                                   and with each DONE event; 0
+                                                   after ``presetn`` until the
+                                                   next of these
+0x068    OVER_COUNT          RO    0               bits 19:0, cells of the last pass
+                                                   that ended with DONE whose
+                                                   magnitude met THRESHOLD (from
+                                                   version 0x02)
+=======  ==================  ====  ==============  ================================
 
 Unused bits read 0 and ignore writes. The PRIMARY_LENGTH reset value 1023 is
 odd on purpose, so a start before configuration is refused.
@@ -154,7 +164,13 @@ Requests that meet
 case                                       outcome
 =========================================  ====================================
 CODE_DATA_HI write while BUSY              refused with ``apb_pslverr``; the
-                                           memory and CODE_ADDR are unchanged
+                                           memory, CODE_ADDR and CODE_DATA_HI
+                                           are unchanged. BUSY is as the
+                                           ``clk`` side sees it: a code write
+                                           that reaches the ``clk`` side after
+                                           the edge that takes the fourth
+                                           report is accepted, though STATUS
+                                           may still read BUSY
 START while BUSY                           refused as above; the running pass
                                            goes on
 START in the last cycles of a pass         if the request reaches the ``clk``
@@ -169,11 +185,14 @@ START in the last cycles of a pass         if the request reaches the ``clk``
                                            OVER_COUNT of the ending pass), and
                                            the start is then accepted. Exactly
                                            one of the two happens. A write
-                                           whose first access edge comes three
-                                           ``pclk`` cycles or more before that
-                                           edge is refused, one at or after it
-                                           is accepted, and between the two
-                                           the outcome is free
+                                           whose setup edge (``apb_psel`` 1,
+                                           ``apb_penable`` 0) comes at least
+                                           three ``pclk`` cycles, and at least
+                                           two ``pclk`` cycles plus four
+                                           ``clk`` cycles, before that edge is
+                                           refused, one at or after it is
+                                           accepted, and between the two the
+                                           outcome is free
 configuration write while BUSY             takes effect at the next start only
 ABORT in the cycle the pass ends           either the pass ends normally (DONE)
                                            or it is aborted (ABORTED); the order
@@ -198,12 +217,22 @@ the fourth report                          normal end, however soon after that
                                            if enabled. COMBINE_CYCLES and
                                            OVER_COUNT hold the pass's figures
                                            and PASS_COUNT reads 0
+``rst_n`` low during a start               the write completes with
+                                           ``apb_pslverr``, or without error
+                                           if the ``clk`` side accepted the
+                                           start before its reset took hold,
+                                           and the reset then ends that pass
+                                           as in the rows above. No pass runs
+                                           after the reset
 ``rst_n`` low during a code write          the APB write completes with
                                            ``apb_pslverr``; the word may or may
-                                           not have been written
+                                           not have been written, and
+                                           CODE_ADDR and CODE_DATA_HI are
+                                           unchanged
 ``presetn`` low during a pass              the pass runs to its end and sends
-                                           its reports; the DONE event is lost
-                                           if it comes during the reset
+                                           its reports; its DONE event is lost
+                                           as :doc:`specification` gives under
+                                           Resets
 ``presetn`` low during a code write or     the request may or may not reach the
 start                                      ``clk`` side; the handshake returns
                                            to idle

@@ -331,10 +331,12 @@ front end, so a transfer accepted in the cycle before ``smp_ready`` falls is
 held, not lost. No skid buffer beyond the port register is needed, and none is
 built.
 
-The result port's output register loads when it is empty and a report is
-waiting, or when its report is taken (``res_valid`` and ``res_ready`` both
-1), one gate behind ``res_ready``, so a report is never offered twice. While
-it is empty it keeps its last report. A report offered while
+The result port's output register loads the next report when it is empty
+or when its report is taken (``res_valid`` and ``res_ready`` both 1), one
+gate behind ``res_ready``, so a report is never offered twice. It loads only
+when a report enters it. While it is empty it therefore keeps the last
+report it offered, also after the fourth report and after an abort, which
+drops the reports that have not entered it. A report offered while
 ``rst_n`` is low is not taken, and it raises no DONE. The result sink must
 drive ``res_ready`` without waiting for ``res_valid``. The four reports of a
 pass wait in the detector's best list until the output register takes them,
@@ -383,13 +385,17 @@ Reset of ``clk`` alone (``rst_n``)
   the ``clk`` side is still in reset then, until at most three ``pclk``
   cycles after its synchronized reset ends. Meanwhile a code write or a
   start completes at once with
-  ``apb_pslverr`` set, and ``STATUS.BUSY`` reads 0. The ``pclk`` registers
-  keep their values.
+  ``apb_pslverr`` set, and ``STATUS.BUSY`` reads 0. A start, code write or
+  abort that is under way when ``rst_n`` falls completes with
+  ``apb_pslverr`` (an abort without it) and changes nothing on the ``clk``
+  side after its reset, unless the ``clk`` side answered it before the reset
+  took hold. The ``pclk`` registers keep their values.
 
 Reset of ``pclk`` alone (``presetn``)
   The registers return to their reset values and the interrupt falls. A pass
   in progress on ``clk`` runs to its end and sends its reports. Its DONE event
-  is lost if it arrives during the reset. A code write or start in flight may
+  is lost if it reaches the register file from the fall of ``presetn`` until
+  the fourth ``pclk`` edge after it rises. A code write or start in flight may
   or may not have reached the ``clk`` side. The handshake returns to idle from
   either side's reset.
 
@@ -406,6 +412,24 @@ synchronizers, the pass-done event as a four-phase handshake whose request
 is held through a core reset until the ``pclk`` side answers it, and the
 interrupt is registered in the ``pclk`` domain. Config register writes during a
 pass change only the next pass.
+
+The ``pclk`` side learns of a core reset from its own copy of ``rst_n``
+within two ``pclk`` edges, but a legal ``rst_n`` pulse can end the ``clk``
+side's reset well before that. A request that the ``pclk`` side launches in
+that gap would reach a ``clk`` side that is already out of reset and looks
+new. The command crossing therefore holds its ``clk`` side refusing every
+request from the core reset on, until it has seen the ``pclk`` side's view
+of the core reset (``~CORE_READY``, registered) rise and fall again through
+a two-flop synchronizer. By then the ``pclk`` side has dropped any request
+it launched before it saw the reset, and ended that access with
+``apb_pslverr``. The hold itself returns to the ``pclk`` side through a
+second two-flop synchronizer, and a request is launched only once it reads
+the hold released. The release therefore always arrives at the ``clk`` side
+before the next request, at any ratio of the two clocks. A refused request is
+answered with the refused outcome, as after the ``clk`` side's own reset, and
+the ``pclk`` side has already ended the access, so it drains the
+acknowledge. Each synchronizer samples a single flop, so no asynchronous
+reset output reaches the command path.
 
 Throughput
 ----------

@@ -195,5 +195,8 @@ BUSY, copies the configuration, pulses ``pass_start``, drives
 for ``reports_done``, then returns the done event. ``acq_apb_regs`` holds the
 register file in the ``pclk`` domain, and ``acq_cdc_handshake`` carries each
 request across with its acknowledge. The command crossing also returns an
-outcome bit (parameter ``OUTCOME``), and the done crossing holds its request
-through a core reset until it is answered (parameter ``HOLD_REQUEST``).
+outcome bit (parameter ``OUTCOME``) and, after a core reset, refuses
+requests until the register file has seen that reset (parameter
+``HOLD_AFTER_RESET``, input ``src_dst_down``, output ``src_open``). The
+done crossing holds its request through a core reset until it is answered
+(parameter ``HOLD_REQUEST``).
