@@ -480,7 +480,7 @@ fault-patches:
 	done
 	@echo "fault-patches: $(words $(FAULT_PATCHES)) patches apply exactly"
 
-# Locked bench on the RTL with each macro output made unknown at the first
+# Bench on the RTL with each macro output made unknown at the first
 # free edge after an access that its clock gate does not pass, as the macro
 # model did on the free clock. A run is named TEST or TEST-SEED.
 MACRO_IDLE_BUILD ?= build/macro_idle

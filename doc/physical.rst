@@ -526,10 +526,11 @@ first estimate, because the estimate did not allow for the spread inside an
 island.
 
 The spares take 182.8 um\ :sup:`2` of the 252.9 um\ :sup:`2` that the
-utilization limit of 54.0% leaves. The floorplan check reports 53.83% with
-the spares and 8,243.7 um\ :sup:`2` of cells, against 53.37% and
-8,060.9 um\ :sup:`2` without them, which is the 1.4 figure, since the
-netlist is unchanged.
+utilization limit of 54.0% left at release 1.5. The floorplan check
+reported 53.83% there with the spares and 8,243.7 um\ :sup:`2` of cells,
+against 53.37% and 8,060.9 um\ :sup:`2` without them, the 1.4 figure,
+since that netlist was unchanged. The 1.6 netlist reports 53.90% with the
+spares.
 
 Spare check
 ~~~~~~~~~~~
@@ -614,37 +615,37 @@ equivalence check pairs registers by name. The stage times on its own
 extraction, which reads hold at FF about 1.4 ps better than sign-off's, so
 a change's hold rests on its sign-off run.
 
-The drill (``tests/cases/metal/drill.patch``) tries the stage on the 1.5
+The drill (``tests/cases/metal/drill.patch``) tried the stage on the 1.5
 layout with a patch that keeps the function, and its sign-off has its own
 configuration, ``signoff/bhola_acq-1.5-drill.toml``, frozen against the 1.5
-DEF with ``base_layers`` kept. ``runs/spares_1_5.rst`` gives its figures.
+DEF with ``base_layers`` kept. Both belong to the 1.5 layout and run at its
+release commit 2af2b7d. ``runs/spares_1_5.rst`` gives their figures.
 
 Results at placement
 --------------------
 
-The figures below are from run ``rel-1.5`` in ``runs/runs.rst``, at the
+The figures below are from run ``rel-1.6`` in ``runs/runs.rst``, at the
 slow corner after detailed placement, with ideal clocks, 5% OCV and the
-uncertainty. Figures through the SRAMs are estimates.
+uncertainty (``make report``). Figures through the SRAMs are estimates.
 
 ================================== ====================
 figure                             value
 ================================== ====================
-placed cells (no taps)             52,974, of them 1,512 spares (51,310 in
-                                   ``rel-1.4``)
-cell area                          9,610.3 um2 (9,372.7)
+placed cells (no taps)             53,125, of them 1,512 spares (52,974 in
+                                   ``rel-1.5``)
+cell area                          9,606.9 um2 (9,610.3)
 core                               236.90 x 169.29 um
-utilization (cells, taps, macros)  57.6% (57.0%)
-SLVT cells                         12.4% (limit 35%)
-worst setup slack                  +39.3 ps
+utilization (cells, taps, macros)  57.6% (57.6%)
+SLVT cells                         11.3% (limit 35%)
+worst setup slack                  +24.9 ps (+39.3)
 total negative slack               0 ps
-scan flops                         14,476 in 8 chains, 126 spare flops off
+scan flops                         14,483 in 8 chains, 126 spare flops off
                                    the chains
 ================================== ====================
 
-At global placement one endpoint was under zero, a detector register at
--0.3 ps. After the placement's repair the only endpoint under +50 ps is an
-FFT twiddle product at +45.8 ps. Release 1.4 had 25 endpoints under +50 ps
-after its repair (``runs/spares_1_5.rst``).
+After the placement's repair 18 endpoints are under +50 ps (``make
+unit-slack``), 16 of them in the correlators, the worst a correlator's dump
+register at +24.9 ps, and two in the lanes' accumulate loop.
 
 Target checks
 -------------
@@ -683,19 +684,19 @@ pins are hung ahead of them on purpose, and their lead is listed. You can
 point the check at another stage with ``CLOCK_STAGE``, and
 ``CLOCK_PROPAGATE=0`` keeps the clocks ideal.
 
-The results below are from run ``rel-1.5``.
+The results below are from run ``rel-1.6``.
 
 =================================== ===============================================================
 run                                 result
 =================================== ===============================================================
-``make vt-check``                   on ``eco.def``, the signed-off layout: 3.7% SLVT of 56,309
+``make vt-check``                   on ``eco.def``, the signed-off layout: 3.3% SLVT of 56,807
                                     cells, pass (``make signoff`` reads that layout; CI reads
-                                    ``placed.def``, 12.4% of 52,974)
-``make floorplan-check``            pass, utilization at the floorplan 53.83% with 1,512 spare
+                                    ``placed.def``, 11.3% of 53,125)
+``make floorplan-check``            pass, utilization at the floorplan 53.90% with 1,512 spare
                                     cells (182.79 um2), 126 spare flops off the chains
-``make spare-check``                pass, 63 islands, worst reach 22.95 um of 25
-``make clock-check``                ``11_clock_tree``, ``clk`` 210.7 to 238.7 ps, skew 27.9 ps,
-                                    ``pclk`` 100.7 to 107.8 ps, skew 7.1 ps, pass
+``make spare-check``                pass, 63 islands, worst reach 22.92 um of 25
+``make clock-check``                ``11_clock_tree``, ``clk`` 199.6 to 223.8 ps, skew 24.3 ps,
+                                    ``pclk`` 101.4 to 106.9 ps, skew 5.5 ps, pass
 =================================== ===============================================================
 
 Arrival counts from the clock port, behind the driving cell that the

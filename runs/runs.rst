@@ -403,3 +403,15 @@ between commits and are kept for the decision they supported.
      - 56,309, none moved
      - 40,104
      - :doc:`spares_1_5`
+   * - ``rel-1.6``
+     - 2b66af7 (release 1.6)
+     - mended command crossing and result port, GDS and whole sign-off from a
+       clean checkout
+     - +5.3 routed, +20.0 in the ECO (+19.2 at sign-off)
+     - 0
+     - +1.4 at FF in the ECO (+1.4 at sign-off)
+     - 0
+     - 0
+     - 53,125 placed, 56,807 after the ECO
+     - 40,104
+     - :doc:`faults_1_6`, :doc:`signoff`

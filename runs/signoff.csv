@@ -102,3 +102,18 @@ bhola_acq-1.5-drill,standard_cell_power_mw,8.75425
 bhola_acq-1.5-drill,synth_cells,49111
 bhola_acq-1.5-drill,timed_endpoints,60663
 bhola_acq-1.5-drill,wire_length_um,437668
+bhola_acq-1.6,bench_combine_cycles,14336
+bhola_acq-1.6,cell_area_um2,9957.67
+bhola_acq-1.6,core_area_um2,40104.5
+bhola_acq-1.6,die_area_um2,41877.9
+bhola_acq-1.6,excepted_endpoints,4460
+bhola_acq-1.6,exceptions,23
+bhola_acq-1.6,hold_slack_ns,0.001446
+bhola_acq-1.6,max_delays_ns,10.833
+bhola_acq-1.6,period_ns,0.833
+bhola_acq-1.6,power_mw,35.1106
+bhola_acq-1.6,setup_slack_ns,0.019211
+bhola_acq-1.6,standard_cell_power_mw,8.73569
+bhola_acq-1.6,synth_cells,49436
+bhola_acq-1.6,timed_endpoints,60691
+bhola_acq-1.6,wire_length_um,428798

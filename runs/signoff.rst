@@ -1,6 +1,94 @@
 Whole sign-off runs
 ===================
 
+Whole sign-off of release 1.6
+-----------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean checkout of commit
+2b66af7 with an empty ``build/``. Release 1.5 was rebuilt from its commit
+2af2b7d (eco DEF sha256 321fc87c..., as released), and the 1.6 layout (eco
+DEF sha256 e98f8364..., the layout of run ``rel-1.6``, equal to the working
+build's) went through the whole sign-off of ``signoff/bhola_acq-1.6.toml``
+in 67 minutes, beside other work on the machine::
+
+    PASS  frozen       7 of 7 items passed, 460 s
+    PASS  slack        42 of 42 items passed, 539 s
+    PASS  crossings    10 of 10 items passed, 1226 s
+    PASS  coverage     6 of 6 items passed, 1411 s
+    PASS  power        4 of 4 items passed, 1556 s
+    PASS  bench        16 of 16 items passed, 1828 s
+    PASS  ir           2 of 2 items passed, 1922 s
+    PASS  drc          3 of 3 items passed, 2275 s
+    PASS  mutants      2 of 2 items passed, 2423 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 1617 s
+    figures: ... cell_area_um2=9957.7 ... power_mw=35.111 period_ns=0.833 setup_slack_ns=0.019211
+      hold_slack_ns=0.001446 ... standard_cell_power_mw=8.7357
+    SIGNOFF PASS bhola_acq-1.6: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The goals are the period (0.833 ns, at most 0.833), both power bounds
+(35.111 mW at most 37.2, standard cells 8.736 mW at most 9.6), the die and
+the combine cycles. The ``frozen`` check found 0 changes in the ports,
+pins, pin order, outline and the M8, V8 and M9 layers against the rebuilt
+1.5 eco DEF. ``crossings`` passed with the two new synchronizers of the
+command crossing listed. Mutants: 27 of 30 over all modules and 19 of 20 in
+control logic, with the survivors of 1.5 (9, 12, 27 and 90). Coverage:
+1,319 of 1,321 lines and 522 of 523 branches, the two lines and the branch
+left being the command crossing's return to idle when a request falls
+before it is answered (``runs/coverage.rst``). Faults: all fourteen caught,
+the two new ones by the bench. The bench's runs took 55 s in all.
+
+Worst slack of each mode and corner (extracted wires, 5% OCV, 30 ps setup
+and 8 ps hold uncertainty):
+
+=======  ======  ===========  ==========
+mode     corner  setup (ps)   hold (ps)
+=======  ======  ===========  ==========
+func     SS      +19.2        +9.6
+func     TT      +73.4        +5.4
+func     FF      +95.8        +1.4
+shift    SS      +460.6       +9.6
+shift    TT      +576.8       +5.4
+shift    FF      +640.5       +1.4
+=======  ======  ===========  ==========
+
+Clock: mean insertion 199.1 ps at SS, skew 27.3 ps, port skew 11.9 ps
+(``u_sample_port.samples_owed``), slew 40.3 ps (1.5: 208.6, 33.0, 8.1,
+42.1). Static drop: 0.87% on VDD and 1.09% on VSS, both worst at the clock
+leaf buffer ``clkbuf_leaf_0_clk`` (54.6, 82.4 um); 1.5 had 0.70% and
+0.80%. DRC: 0 markers judged in the default seed's 90 windows, 45,111 in
+stock rules not judged. LVS clean.
+
+Power by class on the ``workload`` run at 833 ps, SS (``make power-split``
+on the same run), against 1.5's whole run:
+
+============================== ========== ==========
+class                          1.5 (mW)   1.6 (mW)
+============================== ========== ==========
+macros                         26.37      26.37
+flops                          3.70       3.71
+clock tree                     2.49       2.47
+other logic                    2.57       2.56
+standard cells                 8.75       8.74
+leakage of standard cells      1.19       1.21
+of it SLVT cells               0.41       0.43
+spare cells, all of it leakage 0.016      0.016
+in all                         35.12      35.11
+============================== ========== ==========
+
+``make signoff`` then ran every own check on the same build, and all
+passed, in 107 minutes for the whole target with the 1.5 rebuild and the
+layout: the four-state reset check on the RTL and routed netlist with its
+faults, scan shift through all eight chains on the placed and routed
+netlists with the cut chain caught, SLVT share (11.3% of 53,125 placed
+cells, 3.3% of 56,807 in ``eco.def``), the clock tree, the floorplan check
+(utilization 53.90% with the spares, every spare flop off the chains), the
+spare check on the routed layout, every bad case, 24 fault and mutant
+patches, the FFT twiddle check and its five mutants, the hand-off views and
+their comparison with 1.5's, the power split, the stall check on RTL and
+routed netlist with its four faults, the twelve runs with the idle macro
+model and its fault, the two abort mutants, and the proof of survivor 90.
+
 Release run of release 1.5
 --------------------------
 
