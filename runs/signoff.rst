@@ -1,6 +1,23 @@
 Whole sign-off runs
 ===================
 
+Release run of release 1.6
+--------------------------
+
+The clean checkout of the whole run below, moved to commit 6fd7050 (the
+recorded figures and the change's record, with no source or flow change),
+held the layout of the whole run. ``signoff run signoff/bhola_acq-1.6.toml
+--release -j 8`` then ended in SIGNOFF PASS after 67 minutes, beside a CI
+run, with the release bars leaving nothing open::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       14 of 14 items passed, 1444 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS bhola_acq-1.6: 31 passed; not applicable: antenna, rebuilt, levels
+
+CI passed on commit 6fd7050: 26 passed, 0 failed, in 1,345 s beside the
+release run.
+
 Whole sign-off of release 1.6
 -----------------------------
 
