@@ -16,7 +16,8 @@ run, with the release bars leaving nothing open::
     SIGNOFF PASS bhola_acq-1.6: 31 passed; not applicable: antenna, rebuilt, levels
 
 CI passed on commit 6fd7050: 26 passed, 0 failed, in 1,345 s beside the
-release run.
+release run; and on commit 08e4b25, with the README of the release: 26
+passed, 0 failed, in 1,171 s.
 
 Whole sign-off of release 1.6
 -----------------------------
