@@ -215,6 +215,29 @@ written at its start, were read with ``scripts/drc_windows.py`` and the run
 then stopped, for seeds 19906, 25439, 171837, 4, 5 and 11, before the four
 chosen ones ran whole.
 
+DRC windows of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off of release 1.6 ran the deck with the default seed and
+found no marker judged in its 90 windows (45,111 markers in stock rules,
+not judged). On the 1.6 layout (DEF sha256 e98f8364...) the four seeds of
+1.5 ran whole with ``--only drc``, each on 90 windows, side by side at
+``-j 4``, and found no marker judged (43,644, 45,492, 46,694 and 47,499
+markers in stock rules for seeds 19906, 25439, 171837 and 11). Together
+they read every pin window and every SRAM pin edge
+(``scripts/drc_windows.py --pins`` with the four runs)::
+
+    drc windows: 201 windows read by the 4 runs together
+    drc windows: 10 of 10 SRAM pin edges read
+    drc windows: 14 of 14 pin windows read
+
+Each seed is needed on this layout. Seed 171837 alone reads the result
+port's lowest window, ``scan_in[2:7]`` and ``scan_out``, seed 19906 alone
+the top result window, the window of ``smp_ready`` and ``smp_valid`` and
+the pin edges of banks 0, 2, 6 and 7, seed 25439 alone the window of
+``res_ready`` and ``res_valid`` and ``scan_in[0:1]``, and seed 11 alone
+bank 1's pin edge.
+
 DRC windows of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -134,6 +134,10 @@ mutants caught, all         27 of 30        27 of 30
 faults caught               12 of 12        14 of 14
 ==========================  ==============  ==============
 
+Four more runs of the DRC deck with seeds 19906, 25439, 171837 and 11 found
+no marker judged and together read every pin window and SRAM pin edge
+(``runs/closure.rst``).
+
 The drop on VSS rose by 0.29 points to 1.09%, worst at the clock leaf
 buffer ``clkbuf_leaf_0_clk`` (54.6, 82.4 um), still within the 2% limit. The
 cause of the rise was not traced.
