@@ -628,7 +628,7 @@ the 1.6 layout.
        report that an abort dropped.
      - minor
      - The register loads only when a report enters it.
-     - The result sink's check that ``res_data`` keeps the last offered
-       report while ``res_valid`` is 0, in every run. Run ``apb`` takes a
-       report after an abort and meets the takes of reports 1 and 2 with
-       an abort. The fault ``res_data_load_on_take``.
+     - The result sink's check that ``res_data`` keeps its last report
+       while ``res_valid`` is 0, restarted at each core reset, in every
+       run. Run ``apb`` takes a report after an abort and meets the takes
+       of reports 1 and 2 with an abort. The fault ``res_data_load_on_take``.

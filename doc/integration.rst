@@ -32,7 +32,8 @@ had already left its reset, so a START ended with ``apb_pslverr`` while its
 pass ran. Now such a write ends with ``apb_pslverr`` and nothing runs
 after the reset ("Bhola-ACQ interface", row "``rst_n`` low during a
 start"). And ``res_data`` changed after the last report of a pass was
-taken, or after an abort; it now keeps the last report offered. The
+taken, or after an abort; it now keeps its last report, as
+:doc:`specification` gives under Stall. The
 register map (ID version 0x02), clock, ports, pin places and order, outline
 and supply straps are those of 1.5, and so is the spare island plan. It is a
 new layout. ``make release-compare`` finds the 1.6 abstract equal to

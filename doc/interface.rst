@@ -44,7 +44,7 @@ because ``smp_ready`` stays 0 while ``smp_valid`` is 0 and samples are owed.
 A source that waited for ``smp_ready`` would never send again. ``smp_data`` and ``res_data`` are
 laid out as :doc:`specification` describes under Samples and Reports.
 ``res_data`` has no defined value while ``res_valid`` is 0, and from release
-1.2 it keeps the last report there.
+1.2 it keeps its last report there, as :doc:`specification` gives under Stall.
 
 The engine accepts exactly E x N/2 sample transfers in a pass and none
 outside a pass. ``smp_ready`` is 0 in every cycle in which no pass owes

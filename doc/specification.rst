@@ -336,8 +336,11 @@ or when its report is taken (``res_valid`` and ``res_ready`` both 1), one
 gate behind ``res_ready``, so a report is never offered twice. It loads only
 when a report enters it. While it is empty it therefore keeps the last
 report it offered, also after the fourth report and after an abort, which
-drops the reports that have not entered it. A report offered while
-``rst_n`` is low is not taken, and it raises no DONE. The result sink must
+drops the reports that have not entered it. A report that enters it at one
+of the first three ``clk`` edges after ``rst_n`` falls is never offered,
+since ``res_valid`` carries the raw ``rst_n``, and ``res_data`` then keeps
+that report. A report offered while ``rst_n`` is low is not taken, and it
+raises no DONE. The result sink must
 drive ``res_ready`` without waiting for ``res_valid``. The four reports of a
 pass wait in the detector's best list until the output register takes them,
 so the stall latency needs no queue.
